@@ -1,0 +1,359 @@
+Natore-SIC specification
+========================
+
+Natore-SIC cancels the downlink leakage of four transmit layers in four
+receive streams of a subband full-duplex radio unit. It keeps the leakage
+channel of 64 cached beams in twelve single-port SRAMs, builds the working
+coefficients of the scheduled beam by interpolating two cached neighbour
+beams, subtracts the estimate of a 4x4 matrix FIR with six complex taps per
+stream pair (96 taps), and refines every tap with an LMS update once per
+sample. The block is one flat level, ``natore_sic``, on ASAP7, clocked by
+``clk`` at 1,350 MHz (740.7 ps) at the slow corner.
+
+This document fixes every rule that the RTL, the reference model
+(``model/sic_model.py``) and the testbench share. Ports, packets and
+registers are in the interface specification (doc/interface.rst). The
+layout, clocking and power plan follow the function.
+
+Conventions
+-----------
+
+- Edges are rising edges of ``clk``, numbered in order. A beat *is taken at
+  edge t* when its TVALID is high at edge t and the port is out of reset.
+- RNE(v / 2^s) is v divided by 2^s and rounded to the nearest integer, ties
+  to the even integer. RNE(v / 2^0) is v.
+- sat16, sat8 clamp a value to the signed 16-bit or 8-bit range.
+- A complex value is written (I, Q). A coefficient is 32 bits, {Q, I}, each
+  half a signed Q1.15 number.
+
+Sizing
+------
+
+The lane count ``LANES`` (L) sets the size. It is 6 in this design; the RTL
+elaborates for 3 to 7. Taps are numbered t = 24r + 6l + d for receive stream
+r (0 to 3), transmit layer l (0 to 3) and delay d (0 to 5). Lane i owns the
+taps t = cL + i (slot c) and handles one complex tap per cycle, so a pass
+over all taps takes C = ceil(96 / L) cycles.
+
+=====  ==========  ===================  ==============================
+L      C (cycles)  rate per stream      note
+=====  ==========  ===================  ==============================
+3      32          42.2 Msps            20 MHz subbands only
+5      20          67.5 Msps            needs reload selects
+6      16          84.4 Msps            chosen; lane i = delay i
+7      14          96.4 Msps            needs reload selects
+=====  ==========  ===================  ==============================
+
+Full load is 61.44 Msps, one rx beat every 21.97 cycles, so L must be at
+least 5. At L = 6 lane i holds exactly the taps of delay i, and its slot
+c = 4r + l. The choice of L after the first synthesis is recorded in the
+runs table.
+
+Samples and passes
+------------------
+
+Every rx beat is answered by exactly one cx beat, in order, L_CX = 36 edges
+later (an rx beat taken at edge t gives a cx beat at edge t + 36). The rest
+of this section defines its data.
+
+An rx beat taken at edge t *starts a pass* when no pass started at edges
+t-15 to t-1. A closer beat is an *overrun*: its cx data equals its rx data,
+it starts no pass, it leaves the tx queue and history alone, and it is
+counted (``rx_overrun``). The receive buffer holds four beats in flight; a
+beat that finds it full is answered with cx data zero, starts no pass and
+is counted (``rx_lost``). At the rx spacing of this specification the buffer
+never fills.
+
+Passes are numbered n = 0, 1, 2 ... from reset. Pass n carries:
+
+- the configuration in force at its rx edge t (see Configuration timing),
+- the coefficient set in force at t (see Beam switch), with its set number
+  and its valid bit,
+- the transmit history X_n[l][d], complex 12-bit, for l = 0..3 and d = 0..5.
+
+Transmit queue and history
+--------------------------
+
+tx beats enter a queue of four entries. The rx beat that starts a pass takes
+at most one entry; a tx beat taken at the same edge as that rx beat is in
+the queue before the rx beat looks at it. The queue has two states.
+
+- Fill (after reset, after an underflow and after an overflow): a pass that
+  finds at least two entries drops all but the newest two, takes the older
+  of those and moves to Run. A pass that finds fewer takes nothing.
+- Run: a pass takes the oldest entry. A pass that finds the queue empty
+  takes nothing, counts ``tx_underflow`` and moves to Fill.
+
+A tx beat that finds four entries overwrites the oldest one, counts
+``tx_overflow`` and moves the queue to Fill. An overrun rx beat takes
+nothing.
+
+The history shifts once per pass: X_n[l][0] is the sample taken by pass n,
+or zero when it took none, and X_n[l][d] = X_{n-1}[l][d-1] for d >= 1. The
+history is zero after reset.
+
+The queue keeps the tx and rx beats one pass apart in spite of the 21/22
+cycle jitter of two streams at 61.44 Msps, because its level in Run moves
+between one and two. A tx stream that stops (an uplink-only symbol) shifts
+zeros in after one underflow, and when it starts again the queue refills
+to two entries before it is used.
+
+Estimate and cancellation
+-------------------------
+
+For a stream r that is enabled in pass n whose set is valid:
+
+- S_r = sum over l = 0..3 and d = 0..5 of W[24r + 6l + d] * X_n[l][d], complex
+  and exact (products of 16 by 12 bits, 34-bit sums),
+- est_r = (RNE(Re S_r / 2^11), RNE(Im S_r / 2^11)),
+- cx_r = (sat16(rx_I - est_I), sat16(rx_Q - est_Q)).
+
+A tap of 1.0 (32767) thus maps a full-scale tx sample to a full-scale rx
+sample. For a disabled stream, or in a pass whose set is not valid, cx_r
+equals rx_r and no multiplier of that stream switches.
+
+W is the set's coefficient before the update of this pass (the estimate
+reads each tap ahead of its update).
+
+LMS update
+----------
+
+The error of stream r in pass n is e_r(n) = cx_r(n), and
+
+- e8_r(n) = (sat8(RNE(e_I / 2^8)), sat8(RNE(e_Q / 2^8))),
+- x8_n[l][d] = (sat8(RNE(X_I / 2^4)), sat8(RNE(X_Q / 2^4))).
+
+The update is delayed by D = 2 passes. In pass m every tap t = 24r + 6l + d
+of stream r is updated, after the estimate has read it, when all of these
+hold:
+
+- LMS is enabled in pass m, and stream r is enabled in passes m and m-2,
+- the set of pass m is valid and is the same set (same set number) as that
+  of pass m-2,
+- pass m is not frozen by a beam switch (see Beam switch).
+
+The update is
+
+- P = e8_r(m-2) * conj(x8_{m-2}[l][d]), that is
+  P_I = e_I x_I + e_Q x_Q and P_Q = e_Q x_I - e_I x_Q,
+- dw = (RNE(P_I / 2^k), RNE(P_Q / 2^k)) in Q1.15 LSBs, with k the step of
+  pass m,
+- W[t] = (sat16(W_I + dw_I), sat16(W_Q + dw_Q)).
+
+A stream that is disabled keeps its taps. Passes 0 and 1 take no update.
+
+In the lanes the update of a tap lands three cycles after the tap is read,
+so it is written long before the next pass reads it (16 cycles later at
+minimum spacing). e8 and x8 of pass m-2 are loaded into per-lane registers
+as the pass token of pass m reaches the lane, so passes in flight never
+share a register (this closes the review case of one error register serving
+two passes).
+
+Configuration timing
+--------------------
+
+A configuration packet (STEP, ENABLE, BEAM) whose last beat is taken at edge
+c applies to the passes of rx beats taken at edge c + 2 and later. Passes of
+earlier beats use the old value. The pass keeps the values it started with.
+
+Beam lookup and interpolation
+-----------------------------
+
+The lookup SRAM holds one 32-bit word per beam ID (0 to 255):
+
+=======  ===============  ==================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================
+4:0      even slot se     even cached beam 2 se
+9:5      odd slot so      odd cached beam 2 so + 1
+25:10    weight a         unsigned Q1.15, 0 to 0x8000 (1.0)
+26       wb_en            write the set back to the cache at the next switch
+27       wb_parity P      0: write to even beam 2 se; 1: to odd beam 2 so + 1
+28       valid            the word describes a beam
+31:29    check            {^bits[28:26], ^bits[25:10], ^bits[9:0]}
+=======  ===============  ==================================================
+
+A word is *good* when valid is 1, its check field matches and a <= 0x8000.
+The working set is, for every tap and for I and Q separately,
+
+  w = sat16(w_e + RNE(a * (w_o - w_e) / 2^15))
+
+where w_e and w_o are the tap in the even and the odd cached beam. A weight
+of 0 gives the even beam exactly and 0x8000 the odd beam exactly.
+
+Write-back belongs only to a set that equals one cached beam: a LUT_WRITE
+with wb_en = 1 is rejected (not written, ``lut_reject`` counted) unless
+a = 0 with P = 0, or a = 0x8000 with P = 1. Without this rule an
+interpolated set written back into one neighbour would drag that beam
+towards the other on every visit.
+
+Cache layout
+------------
+
+Cached beam b (0 to 63) lives in the even macros (b even) or the odd macros
+(b odd), in slot b / 2 (integer division). Word j (0 to 7) of bank macro m
+(0 to 5) at address 8 (b / 2) + j holds the taps 12j + m in bits 31:0 and
+12j + m + 6 in bits 63:32. At L = 6 these are slots 2j and 2j + 1 of lane m,
+so each lane reloads from, and writes back to, its own two macros, and all
+six macros of a parity share one address in every cycle.
+
+Beam switch
+-----------
+
+A BEAM command names a beam ID. A *switch* writes back the outgoing set when
+that is due, reloads and interpolates the new set into the pending bank of
+every lane, and *swaps* at a fixed edge T: passes of rx beats taken at edge
+T or later use the new set, earlier ones the old set. Each swap gives the
+new set the next set number.
+
+Freeze. Passes of rx beats taken from edge c + 2 of a BEAM command (edge c)
+until the swap that serves it take no LMS update. The pass in flight when
+the command arrives completes its update, so the outgoing set never depends
+on the command's phase within a pass.
+
+Full switch. A BEAM command at edge c when no switch is in progress starts a
+full switch with S = c and T = S + 34. At L = 6 it runs as follows (cycles
+after S):
+
+=============  ==============================================================
+Cycle          Step
+=============  ==============================================================
+1 to 6         decode, lookup read, lookup word registered and checked
+up to 26       the pass in flight (rx beat at S + 1 at the latest) makes its
+               last updates; row j is final by S + 2j + 12
+15 + 2j        write-back of row j (slots 2j, 2j + 1 of every lane) to
+               parity P, address 8 s_P + j, if due
+16 + 2j        reload read of row j from both parities (addresses 8 se + j
+               and 8 so + j)
+22 + 2j        interpolated row j written into the pending banks
+34             swap: passes of rx beats taken at S + 34 or later use the set
+=============  ==============================================================
+
+The write-back of row j goes first and the read of the same row follows, so
+a reload that names the beam just written back reads the refined data. Row
+j is final before its write, since the last updating pass fetches slot
+2j + 1 in lane 5 at S + 2j + 9 at the latest and writes it three cycles
+later. Rows 6 and 7 land in the pending bank after the swap edge but ahead of
+the first fetch of slots 12 to 15 by the new set (fetch of slot c in lane i
+at T + 1 + c + i at the earliest), which the bench checks through the
+cancellation of the first new pass. The switch owns the bank macros from
+S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
+seen at the ports; the cycles inside a switch are the implementation's, and
+a reply may come some cycles earlier or later than this table implies.
+
+The write-back is due when the outgoing set is valid, the global write-back
+enable (ENABLE) is set in the pass of the command edge, and the outgoing
+lookup word has wb_en = 1.
+
+Commands closer than a switch. No command is dropped, and every rx beat
+taken 36 or more edges after a BEAM command uses that command's set or a
+newer one's. A command at edge c_B while a switch is in progress:
+
+- replaces the target of the running full switch when c_B <= S + 10, so that
+  its lookup is ready before the first reload read; the swap stays at
+  T = S + 34 and a write-back already started stays;
+- otherwise is *queued*: it becomes a reload-only switch with reads at
+  R + 2j, pending rows at R + 2j + 6 and its swap at T_B = R + 7, where
+  T_B = max(T + 10, c_B + 13). It does no write-back, since the set it
+  replaces is frozen from its start and takes no update;
+- replaces the target of a queued switch whose reads have not started
+  (c_B + 6 <= R), without moving R or T_B;
+- else waits behind the reload-only switch in progress, as a new queued
+  switch with T = max(T_prev + 10, c_B + 13).
+
+A queued switch starts no earlier than T_prev + 3 because it reloads into the
+bank that the previous set used: row j is written only after the last pass
+of the previous set has read slots 2j and 2j + 1 in every lane. Each
+replacement counts ``beam_replaced``.
+
+Worst case. A full switch starts at S. The latest command that can still
+replace its target is at S + 10, and is served at S + 34, 24 edges after it.
+A command at S + 11 is queued with T_B = max(S + 44, S + 24) = S + 44, which
+is 33 edges after it. A third command at S + 12 replaces the queued target
+(its lookup is ready at S + 18, before R = S + 37) and is served at S + 44,
+32 edges after it. A command just after the queued switch has started its
+reads (c = R - 5 = S + 32) waits for T = max(S + 54, S + 45) = S + 54, 22
+edges after it. The longest wait from a command to its set is therefore 34
+edges, met by the full switch itself. The Murphi model of the sequencer
+checks the bound for every spacing of up to three commands and every pass
+phase (see Verification).
+
+Invalid lookup. A BEAM command whose lookup word is not good still writes
+back the outgoing set when that is due. At its swap the set becomes not
+valid: the estimate is zero (cx equals rx), LMS and a later write-back are
+blocked, and ``invalid_lookup`` is counted. The set is also not valid after
+reset, so the first switch after reset writes nothing back.
+
+Every swap sends a switch-done event (doc/interface.rst).
+
+Configuration access to the cache
+---------------------------------
+
+COEF_WRITE and COEF_READ run on the bank macros of one parity in the first
+edge at which no switch owns them, through a one-deep waiting register. A
+cache access that finds the register full is dropped and counted
+(``access_drop``). The host therefore sends at most one cache access between
+a BEAM command and its switch-done event. Accesses run in packet order, so a
+read after a write of the same word returns the written value, and a word
+written before a write-back that targets it is overwritten by the
+write-back. LUT_WRITE and LUT_READ run in the edge after their packet, which
+is never taken by a switch, because every switch reads the lookup macro
+once in the edge after its own packet.
+
+Reset
+-----
+
+``rst_n`` is asynchronous. Two flops synchronise it and the result resets
+the control state synchronously. The synchronised reset is ORed into every
+clock-gate enable, so every gate is open during reset.
+
+- Minimum length: ``rst_n`` low at eight consecutive edges. This covers the
+  synchroniser (two edges), the enable register and the gate latch (two
+  edges) and the reset of every pipeline with margin.
+- Release: if ``rst_n`` is first sampled high at edge r, beats taken at edge
+  r + 3 and later are accepted, and beats at edges up to r + 2 are ignored on
+  every input port.
+- Outputs: from the second edge after ``rst_n`` is first sampled low until
+  the first reply, event or cx beat after the release, every output is low.
+- Reset state: every queue and counter empty, tx queue in Fill, history,
+  e8 and x8 registers zero, no switch in progress, set not valid, active
+  beam ID 0, set number 0, streams all enabled, LMS and write-back disabled,
+  step k = 0.
+- Not reset: coefficient banks, the SRAMs and the datapath pipelines. The
+  valid bit of the set keeps them out of every output.
+- A reset during a write-back leaves that beam partly written. A reset cuts
+  a configuration packet: the first beat after the release starts a new
+  packet, and a remainder of the old one fails its check or its beat count.
+
+Clocks and gating
+-----------------
+
+There is one clock, ``clk``. Mode ``func`` runs it at 1,350 MHz; mode
+``shift`` runs scan shift at 200 MHz with ``scan_en`` high. Every register
+but the port registers and the synchroniser sits behind a clock gate (an ICG
+with its test enable on ``scan_en``): one per unit or lane whose enable is
+registered in the unit one cycle early, and below it one per bank slot and
+pipeline stage. Port registers run free or are gated at the leaf by their
+own TVALID. SRAM clocks are gated with their unit, and ``ce`` is held low
+while ``scan_en`` is high.
+
+Floorplan
+---------
+
+Each lane is a column of the full core height, west to east in lane order,
+with its even macro at the top (R0) and its odd macro at the bottom (MX),
+both at the column's east side so that the pins on their west edge face the
+lane's own cells. The lookup macro sits on the north edge in a middle
+column, beside the cfg pins. The tx queue is at the west edge, next to the
+tx pins and lane 0; the accumulator, rx buffer and subtraction at the east
+edge, next to the rx and cx pins and lane 5. Signals use M1 to M7, and M8
+and M9 carry only power.
+
+Verification
+------------
+
+- The reference model ``model/sic_model.py`` implements this document at
+  edge level and writes stimulus and expected outputs to tests/cases/.
+- The testbench replays them and checks every cx and sts beat.
+- Two Murphi models (``make model``) check the bank-macro protocol and the
+  switch sequencer.

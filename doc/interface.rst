@@ -79,7 +79,7 @@ Code    Name          Beats  Argument and data beats           Reply beats
                              arg[4] LMS, arg[5] write-back
 0x4     LUT_WRITE     2      arg[7:0] address; beat 2 word     none
 0x5     LUT_READ      1      arg[7:0] address                  2
-0x6     COEF_WRITE    3      arg[5:0] cached beam b,           none
+0x6     COEF_WRITE    3      arg[7:0] cached beam b,           none
                              arg[10:8] macro m (0 to 5),
                              arg[14:12] word j;
                              beat 2 tap 12j + m,
@@ -122,12 +122,17 @@ switch done    [31:28] 0xE, [15:12] swap count mod 16, [8] set valid,
 error          [31:28] 0xF, [15:0] sticky error bits when sent
 =============  ==============================================================
 
-Each event has a reserved register and needs no queue entry. A swap that
+Each event has a reserved register and needs no queue entry. The swap
+count is a 4-bit count of swaps since reset that wraps and is never
+cleared, so the first switch-done event after reset shows 1. A swap that
 comes before the previous switch-done event has gone out updates that event
-(the swap count shows the merge). An error event is raised when a sticky
+(the swap count shows the merge). When both events wait, switch done goes
+first. An error event is raised when a sticky
 bit goes from 0 to 1.
 
-The reply queue holds two replies, the one being sent and one waiting. A
+The reply queue holds two replies, the one being sent and one waiting. An
+entry is in use from its request until the edge at which its last beat is
+sent. A
 read request (LUT_READ, COEF_READ, WORK_READ, STATUS_READ) that finds both
 in use is dropped with no reply and counted (``read_drop``). A host that
 sends each read request only after the header beat of the previous reply

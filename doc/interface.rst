@@ -176,6 +176,10 @@ reload of the same beam
 bank macros: switch and      the access waits in a one-deep register and
 cache access                 runs when the switch releases the macros; a
                              second access meanwhile is dropped
+cache word: COEF_WRITE,      the reload of that switch does not see the
+then a BEAM that replaces    write
+the target of a running
+switch
 lookup word: LUT_WRITE then  the command reads the new word
 BEAM
 lookup word: BEAM then       the switch uses the word read at its command

@@ -235,7 +235,7 @@ j is final before its write, since the last updating pass fetches slot
 2j + 1 in lane 5 at S + 2j + 9 at the latest and writes it three cycles
 later. Rows 6 and 7 land in the pending bank after the swap edge but ahead of
 the first fetch of slots 12 to 15 by the new set (fetch of slot c in lane i
-at T + 1 + c + i at the earliest), which the bench checks through the
+at t + 2 + c + i or later for an rx beat at t), which the bench checks through the
 cancellation of the first new pass. The switch owns the bank macros from
 S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
 seen at the ports; the cycles inside a switch are the implementation's, and
@@ -252,16 +252,19 @@ newer one's. A command at edge c_B while a switch is in progress:
 - replaces the target of the running full switch when c_B <= S + 10, so that
   its lookup is ready before the first reload read; the swap stays at
   T = S + 34 and a write-back already started stays;
-- otherwise is *queued*: it becomes a reload-only switch with reads at
-  R + 2j, pending rows at R + 2j + 6 and its swap at T_B = R + 7, where
+- otherwise, when no switch is queued, is *queued*: it becomes a
+  reload-only switch with reads from R = T_B - 7 and its swap at
   T_B = max(T + 10, c_B + 13). It does no write-back, since the set it
   replaces is frozen from its start and takes no update;
 - replaces the target of a queued switch whose reads have not started
   (c_B + 6 <= R), without moving R or T_B;
 - else waits behind the reload-only switch in progress, as a new queued
-  switch with T = max(T_prev + 10, c_B + 13).
+  switch with T = max(T_prev + 16, c_B + 13), so that its reads follow the
+  last read of the previous one with one edge free for a waiting cache
+  access.
 
-A queued switch starts no earlier than T_prev + 3 because it reloads into the
+A switch is in progress from its command to its swap edge T; a command at
+edge T starts a new switch. A queued switch starts no earlier than T_prev + 3 because it reloads into the
 bank that the previous set used: row j is written only after the last pass
 of the previous set has read slots 2j and 2j + 1 in every lane. Each
 replacement counts ``beam_replaced``.
@@ -272,7 +275,7 @@ A command at S + 11 is queued with T_B = max(S + 44, S + 24) = S + 44, which
 is 33 edges after it. A third command at S + 12 replaces the queued target
 (its lookup is ready at S + 18, before R = S + 37) and is served at S + 44,
 32 edges after it. A command just after the queued switch has started its
-reads (c = R - 5 = S + 32) waits for T = max(S + 54, S + 45) = S + 54, 22
+reads (c = R - 5 = S + 32) waits for T = max(S + 60, S + 45) = S + 60, 28
 edges after it. The longest wait from a command to its set is therefore 34
 edges, met by the full switch itself. The Murphi model of the sequencer
 checks the bound for every spacing of up to three commands and every pass
@@ -289,12 +292,17 @@ Every swap sends a switch-done event (doc/interface.rst).
 Configuration access to the cache
 ---------------------------------
 
-COEF_WRITE and COEF_READ run on the bank macros of one parity in the first
-edge at which no switch owns them, through a one-deep waiting register. A
-cache access that finds the register full is dropped and counted
-(``access_drop``). The host therefore sends at most one cache access between
-a BEAM command and its switch-done event. Accesses run in packet order, so a
-read after a write of the same word returns the written value, and a word
+COEF_WRITE and COEF_READ run on the bank macros of one parity through a
+one-deep waiting register, in packet order with the switches: an access
+runs after the last reload read of every switch started by an earlier BEAM
+command and before the first write-back or reload read of every switch
+started by a later one. A full or queued switch starts at its own command;
+a command that replaces a target starts no switch, so a reload reads the
+cache as left by the packets before the command that started its switch. A
+cache access that finds the waiting register full is dropped, gets no
+reply and is counted (``access_drop``). The host therefore sends at most
+one cache access between a BEAM command and its switch-done event. A read
+after a write of the same word returns the written value, and a word
 written before a write-back that targets it is overwritten by the
 write-back. LUT_WRITE and LUT_READ run in the edge after their packet, which
 is never taken by a switch, because every switch reads the lookup macro

@@ -54,6 +54,8 @@ module sic_switch
   // remaining count of a switch is T - c - 2.
   localparam logic [5:0] FULL_REMAINING = 6'd31;   // T = c + 34, one edge after p
   localparam logic [5:0] QUEUE_MINIMUM = 6'd10;    // T = c + 13
+  localparam logic [5:0] QUEUE_AFTER_FULL = 6'd9;  // T = T_prev + 10
+  localparam logic [5:0] QUEUE_AFTER_QUEUED = 6'd15; // T = T_prev + 16
   localparam logic [5:0] FULL_REPLACE = 6'd22;     // c <= S + 10
   localparam logic [5:0] QUEUE_REPLACE = 6'd11;    // c + 6 <= T - 7
   localparam logic [5:0] FULL_START = 6'd21;       // first reload read at S + 17
@@ -133,11 +135,17 @@ module sic_switch
   assign create_full = ~newest_valid & ~ev_swap;
   assign create_slot = newest_valid ? ~newest : head;
 
+  // Behind a reload-only switch the gap is 16 edges, so that its reads end
+  // with one edge free for a waiting cache access.
+  logic [5:0] queue_gap;
+
+  assign queue_gap = entry_full[newest] ? QUEUE_AFTER_FULL : QUEUE_AFTER_QUEUED;
+
   always_comb begin
     if (!newest_valid)
       queued_remaining = QUEUE_MINIMUM;
-    else if (entry_remaining[newest] + 6'd9 > QUEUE_MINIMUM)
-      queued_remaining = entry_remaining[newest] + 6'd9;
+    else if (entry_remaining[newest] + queue_gap > QUEUE_MINIMUM)
+      queued_remaining = entry_remaining[newest] + queue_gap;
     else
       queued_remaining = QUEUE_MINIMUM;
   end

@@ -1,0 +1,51 @@
+# Natore-SIC build: cases, simulation, layout up to placement, and sign-off runs.
+# The tool commands are in tools/tools.mk; the layout stages in flow/flow.mk.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG = signoff/natore_sic.toml
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+
+.PHONY: help cases bench mutants synth place check-floorplan early ci signoff picture
+
+help:
+	@echo "make ci          what CI runs: bench and sign-off groups, layout to placement, checks"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make bench       sign-off groups lock, design and bench"
+	@echo "make place       synthesis and layout up to detailed placement"
+	@echo "make early       sign-off --early on the placed design"
+	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
+	@echo "make signoff     the whole sign-off run"
+
+# CASES
+# Stimulus and expected outputs come from the reference model; the files say so.
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# LAYOUT
+synth: flow-synth
+place: flow-place
+check-floorplan: flow-check
+picture: flow-picture
+
+early: flow-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
+
+# CI
+ci: bench place check-floorplan early
+
+# SIGN-OFF
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full

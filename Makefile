@@ -9,6 +9,7 @@ CONFIG = signoff/natore_sic.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
 -include model/murphi/model.mk
 
 .PHONY: help cases bench mutants synth place check-floorplan early ci signoff picture
@@ -17,6 +18,7 @@ help:
 	@echo "make ci          what CI runs: bench and sign-off groups, layout to placement, checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off groups lock, design and bench"
+	@echo "make sim         every bench run in the simulator, with the SRAM models of tb/"
 	@echo "make place       synthesis and layout up to detailed placement"
 	@echo "make early       sign-off --early on the placed design"
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"

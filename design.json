@@ -17,14 +17,61 @@
     "rtl/natore_sic.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "natore_sic_tb", "files": ["tb/natore_sic_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40, "plusargs": []},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "natore_sic_tb",
+    "files": [
+      "tb/natore_sic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=config",
+      "+test=flood",
+      "+test=cases",
+      "+test=phase",
+      "+test=spacing",
+      "+test=reset",
+      "+test=packet_reset",
+      "+test=tx_gaps"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/sic_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/natore_sic.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,852 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import sic_model as sm  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py"
+RATE_FULL = 5625          # 1350 / 61.44 Msps in 1/256 edge
+RATE_HALF = 11250         # 1350 / 30.72 Msps
+SYMBOL = 2192
+
+KIND_RST, KIND_TX, KIND_RX, KIND_CFG = 1, 2, 3, 4
+
+
+# CHANNEL
+
+def cached_beam(beam):
+    """Leakage taps of cached beam b as stored in the cache."""
+    rng = random.Random(1000 + beam)
+    taps = []
+    for t in range(sm.TAPS):
+        delay = t % 6
+        magnitude = 2600 * (0.55 ** delay) * rng.uniform(0.4, 1.0)
+        angle = rng.uniform(0, 2 * math.pi)
+        taps.append((int(magnitude * math.cos(angle)), int(magnitude * math.sin(angle))))
+    return taps
+
+
+def true_channel(word, drift_seed):
+    """Channel that the radio sees for a lookup word: its interpolated set plus a small drift."""
+    f = sm.lut_fields(word)
+    even = cached_beam(2 * f["se"])
+    odd = cached_beam(2 * f["so"] + 1)
+    rng = random.Random(drift_seed)
+    taps = []
+    for e, o in zip(even, odd):
+        w = sm.interpolate(e, o, min(f["a"], 0x8000))
+        taps.append((w[0] + rng.randint(-60, 60), w[1] + rng.randint(-60, 60)))
+    return taps
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.stim = sm.Stimulus()
+        self.cfg_busy = set()
+        self.tx_history = []
+        self.channel = None
+        self.channel_next = None
+        self.noise = 150
+        self.rx_level = None
+        self.tx_level = 500
+        self.markers = {}
+        self.stim.put(1, "rst", 0)
+        self.stim.put(9, "rst", 1)
+        self.ready = 12
+
+    # inputs
+
+    def reset(self, edge, length=8):
+        self.stim.put(edge, "rst", 0)
+        self.stim.put(edge + length, "rst", 1)
+        return edge + length + 3
+
+    def packet(self, edge, beats):
+        for n, beat in enumerate(beats):
+            if edge + n in self.cfg_busy:
+                raise ValueError(f"{self.name}: cfg beat collision at edge {edge + n}")
+            self.cfg_busy.add(edge + n)
+            self.stim.put(edge + n, "cfg", (beat & 0xFFFFFFFF, int(n == len(beats) - 1)))
+        return edge + len(beats)
+
+    def nop(self, edge):
+        return self.packet(edge, [sm.header(sm.OP_NOP, 0)])
+
+    def beam(self, edge, beam_id):
+        return self.packet(edge, [sm.header(sm.OP_BEAM, beam_id)])
+
+    def step(self, edge, k):
+        return self.packet(edge, [sm.header(sm.OP_STEP, k)])
+
+    def enable(self, edge, streams=0xF, lms=1, wb=1):
+        return self.packet(edge, [sm.header(sm.OP_ENABLE, streams | lms << 4 | wb << 5)])
+
+    def lut_write(self, edge, address, word):
+        return self.packet(edge, [sm.header(sm.OP_LUT_WRITE, address), word])
+
+    def lut_read(self, edge, address):
+        return self.packet(edge, [sm.header(sm.OP_LUT_READ, address)])
+
+    @staticmethod
+    def coef_arg(beam, macro, row):
+        return beam | macro << 8 | row << 12
+
+    def coef_write(self, edge, beam, macro, row, low, high):
+        arg = self.coef_arg(beam, macro, row)
+        return self.packet(edge, [sm.header(sm.OP_COEF_WRITE, arg), low, high])
+
+    def coef_read(self, edge, beam, macro, row):
+        return self.packet(edge, [sm.header(sm.OP_COEF_READ, self.coef_arg(beam, macro, row))])
+
+    def work_read(self, edge, tap):
+        return self.packet(edge, [sm.header(sm.OP_WORK_READ, tap)])
+
+    def status_read(self, edge, clear=0):
+        return self.packet(edge, [sm.header(sm.OP_STATUS_READ, clear)])
+
+    def write_beam(self, edge, beam, taps=None):
+        taps = taps or cached_beam(beam)
+        for macro in range(6):
+            for row in range(8):
+                low, high = sm.row_taps(macro, row)
+                edge = self.coef_write(edge, beam, macro, row, sm.tap_pack(taps[low]), sm.tap_pack(taps[high]))
+        return edge
+
+    def read_beam(self, edge, beam, spacing=8, rows=range(8), macros=range(6)):
+        for macro in macros:
+            for row in rows:
+                self.coef_read(edge, beam, macro, row)
+                edge += spacing
+        return edge
+
+    # samples
+
+    def set_channel(self, edge, word, seed):
+        """The leakage of the new beam reaches the receiver from this edge on."""
+        self.channel_next = (edge, true_channel(word, seed))
+
+    def tx_sample(self):
+        level = self.tx_level
+        return [(max(-2048, min(2047, int(self.rng.gauss(0, level)))),
+                 max(-2048, min(2047, int(self.rng.gauss(0, level))))) for _ in range(4)]
+
+    def rx_sample(self, edge, streams=0xF):
+        if self.channel_next is not None and edge >= self.channel_next[0]:
+            self.channel = self.channel_next[1]
+            self.channel_next = None
+        n = len(self.tx_history)
+        out = []
+        for r in range(4):
+            acc_i = acc_q = 0
+            if self.channel is not None:
+                for l in range(4):
+                    for d in range(6):
+                        index = n - 3 - d
+                        if index < 0:
+                            continue
+                        x = self.tx_history[index][l]
+                        w = self.channel[24 * r + 6 * l + d]
+                        acc_i += w[0] * x[0] - w[1] * x[1]
+                        acc_q += w[0] * x[1] + w[1] * x[0]
+            noise = self.noise
+            if self.rx_level is not None:
+                acc_i = acc_q = self.rx_level << 11
+            i = sm.sat((acc_i >> 11) + self.rng.randint(-noise, noise), 16)
+            q = sm.sat((acc_q >> 11) + self.rng.randint(-noise, noise), 16)
+            out.append((i, q))
+        return sm.rx_pack(out)
+
+    def put_tx(self, edge, present=True):
+        layers = self.tx_sample()
+        self.tx_history.append(layers if present else [(0, 0)] * 4)
+        if present:
+            self.stim.put(edge, "tx", sm.tx_pack(layers))
+
+    def put_rx(self, edge, probe=None, tag=0):
+        self.stim.put(edge, "rx", self.rx_sample(edge))
+        if probe is not None:
+            self.stim.events[edge]["probe"] = probe if isinstance(probe, list) else [probe]
+        if tag:
+            self.stim.events[edge]["tag"] = tag
+
+    def traffic(self, start, count, rate=RATE_FULL, tx_lag=128, tag=0, tx_pattern=None, probes=None):
+        """rx beats at start + k * rate / 256, tx beats tx_lag / 256 of an edge later."""
+        probes = probes or {}
+        last = start
+        for k in range(count):
+            rx_edge = start + (k * rate) // 256
+            tx_edge = start + (k * rate + tx_lag) // 256
+            mode = tx_pattern(k) if tx_pattern else 1
+            if mode >= 1:
+                self.put_tx(tx_edge)
+            elif mode == 0:
+                self.put_tx(tx_edge, present=False)
+            if mode == 2:
+                self.put_tx(tx_edge + 3)
+            self.put_rx(rx_edge, probe=probes.get(rx_edge), tag=tag)
+            last = rx_edge
+        return last
+
+    # run
+
+    def build(self, drain=120):
+        self.stim.end = max(self.stim.end, max(self.stim.events)) + drain
+        model = sm.Model()
+        model.run(self.stim)
+        return model
+
+
+# RUNS
+
+def lut_exact(beam, wb_en=1):
+    """Lookup word that selects cached beam b alone."""
+    slot = beam >> 1
+    if beam & 1:
+        return sm.lut_word(slot, slot, 0x8000, wb_en, 1)
+    return sm.lut_word(slot, slot, 0, wb_en, 0)
+
+
+def lut_between(even_beam, odd_beam, weight):
+    return sm.lut_word(even_beam >> 1, odd_beam >> 1, weight, 0, 0)
+
+
+def setup(case, edge, beams, words):
+    for beam in beams:
+        edge = case.write_beam(edge, beam)
+    for beam_id, word in words.items():
+        edge = case.lut_write(edge, beam_id, word)
+    return edge
+
+
+def run_workload(case, symbol):
+    words = {0x21: lut_exact(4), 0x22: lut_between(10, 11, 0x2C00), 0x23: lut_exact(5), 0x24: lut_exact(11)}
+    edge = setup(case, case.ready, [4, 5, 10, 11], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+
+    # symbols with a switch at each start
+    order = [0x21, 0x22, 0x23]
+    start = edge + 40
+    case.markers["window_from"] = start
+    for n, beam_id in enumerate(order):
+        case.beam(start - 30, beam_id)
+        case.set_channel(start - 30 + 36, words[beam_id], 50 + n)
+        start = case.traffic(start, symbol) + 22
+    case.markers["window_to"] = start
+
+    # switch latency sweep, one switch per distance
+    ids = [0x21, 0x23]
+    for n, distance in enumerate(range(28, 41)):
+        probe_edge = start + (3 * RATE_FULL) // 256
+        command = probe_edge - distance
+        beam_id = ids[n % 2]
+        case.beam(command, beam_id)
+        case.set_channel(command + 36, words[beam_id], 70 + n)
+        start = case.traffic(start, 6, probes={probe_edge: (1, command)}) + 22
+
+    # maximum rate, then one edge too close
+    case.beam(start, 0x24)
+    case.set_channel(start + 36, words[0x24], 90)
+    start = case.traffic(start + 60, 4)
+    start = case.traffic(start + 22, 256, rate=16 * 256, tx_lag=96, tag=16) + 16
+    start = case.traffic(start, 32, rate=15 * 256, tx_lag=96, tag=15) + 40
+
+    # readback
+    edge = case.status_read(start + 40)
+    edge = case.work_read(edge + 12, 5)
+    edge = case.read_beam(edge + 12, 4, spacing=12, rows=[0, 7], macros=[0, 5])
+    case.status_read(edge + 12)
+
+
+def run_idle(case, cycles=4000):
+    words = {0x30: lut_exact(6)}
+    edge = setup(case, case.ready, [6, 7], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 5)
+    edge = case.beam(edge, 0x30)
+    start = edge + 60
+    case.markers["window_from"] = start
+    case.markers["window_to"] = start + cycles
+    case.status_read(start + cycles + 10)
+
+
+def run_partial(case, count):
+    words = {0x40: lut_exact(8), 0x41: lut_between(8, 9, 0x5000)}
+    edge = setup(case, case.ready, [8, 9], words)
+    edge = case.enable(edge + 2, 0x3, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0x40)
+    case.set_channel(edge + 36, words[0x40], 5)
+    start = edge + 60
+    case.markers["window_from"] = start
+    half = count // 2
+    start = case.traffic(start, half, rate=RATE_HALF) + 44
+    case.beam(start - 30, 0x41)
+    case.set_channel(start + 6, words[0x41], 6)
+    start = case.traffic(start, count - half, rate=RATE_HALF) + 44
+    case.markers["window_to"] = start
+    edge = case.status_read(start + 40)
+    case.read_beam(edge + 12, 8, spacing=12, rows=[3], macros=[1, 4])
+
+
+def run_config(case):
+    words = {0x10: lut_exact(2), 0x11: lut_between(2, 3, 0x3000), 0x12: lut_exact(3),
+             0x13: lut_between(2, 3, 0x8000), 0x14: lut_between(2, 3, 0x0001)}
+    extreme = cached_beam(2)
+    extreme[0] = (32767, -32768)
+    extreme[7] = (-32768, 32767)
+    edge = case.write_beam(case.ready, 2, extreme)
+    edge = case.write_beam(edge, 3)
+    for beam_id, word in words.items():
+        edge = case.lut_write(edge, beam_id, word)
+
+    # lookup readback, rejection and an invalid word
+    edge = case.lut_write(edge, 0x15, lut_between(2, 3, 0x7000))
+    edge = case.lut_read(edge + 4, 0x10)
+    edge = case.lut_read(edge + 10, 0x13)
+    edge = case.lut_write(edge + 10, 0x10, sm.lut_word(1, 1, 0x4000, 1, 0))
+    edge = case.lut_read(edge + 2, 0x10)
+    edge = case.lut_write(edge + 10, 0x12, sm.lut_word(1, 1, 0x8000, 1, 0))
+    edge = case.lut_write(edge + 2, 0x15, sm.lut_word(1, 1, 0x0000, 1, 1))
+    edge = case.lut_write(edge + 2, 0x16, sm.lut_word(1, 1, 0x9000, 0, 0))
+    edge = case.lut_write(edge + 2, 0x17, sm.lut_word(4, 9, 0x1234, 0, 0, valid=0))
+    for address in (0x12, 0x15, 0x16, 0x17):
+        edge = case.lut_read(edge + 10, address)
+    edge = case.nop(edge + 10)
+
+    # cache readback
+    edge = case.coef_read(edge + 4, 2, 0, 0)
+    edge = case.coef_read(edge + 10, 3, 5, 7)
+    edge = case.coef_write(edge + 10, 3, 5, 7, 0x12345678, 0x9ABCDEF0)
+    edge = case.coef_read(edge, 3, 5, 7)
+    edge = case.coef_write(edge + 10, 3, 5, 7, sm.tap_pack(cached_beam(3)[89]), sm.tap_pack(cached_beam(3)[95]))
+    edge = case.coef_read(edge + 3, 3, 5, 7)
+
+    # interpolated sets, every tap read back
+    edge = case.enable(edge + 10, 0xF, 0, 0)
+    edge = case.step(edge, 3)
+    for beam_id in (0x11, 0x14):
+        edge = case.beam(edge + 4, beam_id)
+        edge += 60
+        for tap in range(sm.TAPS):
+            edge = case.work_read(edge, tap) + 9
+    edge = case.beam(edge + 4, 0x13)
+    edge += 60
+    for tap in (0, 7, 50, 95):
+        edge = case.work_read(edge, tap) + 9
+
+    # bad packets
+    edge = case.status_read(edge + 20)
+    bad = [
+        [sm.header(sm.OP_BEAM, 0x10, check=0x3)],
+        [sm.header(sm.OP_BEAM, 0x10), 0],
+        [sm.header(sm.OP_LUT_WRITE, 0x10)],
+        [sm.header(sm.OP_LUT_WRITE, 0x10), 0, 0],
+        [sm.header(sm.OP_COEF_WRITE, Case.coef_arg(3, 1, 1)), 0],
+        [sm.header(sm.OP_COEF_WRITE, Case.coef_arg(3, 1, 1)), 0, 0, 0],
+        [sm.header(sm.OP_COEF_WRITE, Case.coef_arg(3, 6, 1)), 0, 0],
+        [sm.header(sm.OP_COEF_READ, Case.coef_arg(3, 7, 1))],
+        [sm.header(sm.OP_WORK_READ, 96)],
+        [sm.header(sm.OP_WORK_READ, 127)],
+        [sm.header(sm.OP_STATUS_READ, 0), 0],
+        [sm.header(sm.OP_NOP, 0), 0],
+    ] + [[sm.header(op, 0x55)] for op in range(0xA, 0x10)]
+    for beats in bad:
+        edge = case.packet(edge + 6, beats)
+    edge = case.status_read(edge + 20)
+    edge = case.coef_read(edge + 10, 3, 1, 1)
+    edge = case.status_read(edge + 20, clear=1)
+    edge = case.status_read(edge + 20)
+
+    # traffic with stream enables and steps
+    case.set_channel(0, words[0x10], 1)
+    edge = case.enable(edge + 20, 0x5, 1, 1)
+    edge = case.step(edge, 2)
+    edge = case.beam(edge, 0x10)
+    start = case.traffic(edge + 40, 60) + 22
+    case.enable(start - 10, 0xF, 1, 1)
+    case.step(start - 8, 0)
+    start = case.traffic(start, 30) + 22
+    case.step(start - 8, 15)
+    start = case.traffic(start, 30) + 22
+    case.step(start - 8, 7)
+    start = case.traffic(start, 30) + 22
+
+    # full-scale rx, so that the subtraction and the error words saturate
+    case.step(start - 8, 12)
+    case.noise = 32767
+    start = case.traffic(start, 60) + 22
+    case.noise = 150
+    start = case.traffic(start, 20) + 22
+
+    # errors just under the top of the 8-bit range, with a weak set so that the estimate stays small
+    edge = case.write_beam(start, 0, [(w[0] // 64, w[1] // 64) for w in cached_beam(0)])
+    edge = case.write_beam(edge, 1, [(w[0] // 64, w[1] // 64) for w in cached_beam(1)])
+    edge = case.lut_write(edge, 0x18, lut_exact(0))
+    edge = case.step(edge, 8)
+    edge = case.beam(edge, 0x18)
+    case.rx_level = 24512
+    case.noise = 20
+    start = case.traffic(edge + 40, 40) + 22
+    case.rx_level = None
+    case.noise = 150
+    case.beam(start - 10, 0x10)
+    start = case.traffic(start + 30, 10) + 22
+
+    # configuration edges: a packet ending two edges before an rx beat applies to it, one edge before does not
+    for lead in (2, 1):
+        rx_edge = start + 22
+        case.enable(rx_edge - lead, 0x3 if lead == 2 else 0x6, 1, 1)
+        start = case.traffic(rx_edge, 4) + 22
+        rx_edge = start + 22
+        case.step(rx_edge - lead, 1 if lead == 2 else 6)
+        start = case.traffic(rx_edge, 6) + 22
+        rx_edge = start + 22
+        case.beam(rx_edge - lead, 0x10 if lead == 2 else 0x12)
+        start = case.traffic(rx_edge, 6) + 22
+    case.enable(start - 6, 0xF, 1, 1)
+    case.step(start - 4, 4)
+    start = case.traffic(start, 6) + 22
+
+    # overrun, underflow and overflow
+    case.put_tx(start)
+    case.put_rx(start)
+    case.put_rx(start + 10)
+    start = case.traffic(start + 40, 10) + 22
+    start = case.traffic(start, 10, tx_pattern=lambda k: 0 if k < 4 else 1) + 40
+    for n in range(6):
+        case.put_tx(start + 3 * n)
+    start = case.traffic(start + 40, 10) + 22
+    edge = case.status_read(start + 20)
+
+    # replacement and invalid lookup
+    edge = case.beam(edge + 20, 0x12)
+    edge = case.beam(edge + 2, 0x11)
+    edge = case.beam(edge + 80, 0x17)
+    edge = case.status_read(edge + 80)
+    edge = case.work_read(edge + 12, 3)
+
+    # counters that saturate: ten replacements and five dropped writes per switch
+    edge += 40
+    ids = [0x10, 0x11, 0x12, 0x13, 0x14]
+    for n in range(26):
+        command = edge
+        for m in range(11):
+            case.beam(command + m, ids[(n + m) % 5])
+        for m in range(6):
+            case.coef_write(command + 12 + 3 * m, 2, 1, m, 0x1000 * n + m, 0x2000 + m)
+        edge = command + 34 + 6
+    edge = case.status_read(edge + 40)
+    edge = case.coef_read(edge + 12, 2, 1, 0)
+    edge = case.status_read(edge + 20, clear=1)
+    case.status_read(edge + 20)
+
+
+def run_flood(case):
+    words = {0x50: lut_exact(20), 0x51: lut_exact(21), 0x52: lut_between(20, 21, 0x6000)}
+    edge = setup(case, case.ready, [20, 21], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 5)
+    edge = case.beam(edge, 0x50)
+    case.set_channel(edge + 36, words[0x50], 3)
+    start = edge + 40
+    end = case.traffic(start, 60)
+
+    # COEF_READ flood: one waits for the switch, the others are dropped
+    command = start + 300
+    case.beam(command, 0x51)
+    case.set_channel(command + 36, words[0x51], 4)
+    case.coef_read(command + 2, 20, 0, 0)
+    for n in range(4):
+        case.coef_read(command + 8 + 6 * n, 20, 1, n)
+    case.status_read(command + 80)
+
+    # STATUS_READ flood behind a waiting COEF_READ
+    command = start + 600
+    case.beam(command, 0x52)
+    case.set_channel(command + 36, words[0x52], 5)
+    case.coef_read(command + 2, 21, 2, 2)
+    for n in range(26):
+        case.status_read(command + 3 + n)
+    case.status_read(command + 90)
+
+    # back-to-back status reads outside a switch
+    for n in range(4):
+        case.status_read(command + 140 + n)
+    for n, address in enumerate((0x50, 0x51, 0x52)):
+        case.lut_read(command + 200 + 12 * n, address)
+    case.work_read(command + 240, 17)
+    case.status_read(command + 260)
+    case.traffic(end + 22, 40)
+
+
+def run_cases(case):
+    words = {0x60: lut_exact(12), 0x61: lut_between(12, 13, 0x4000), 0x62: lut_exact(13),
+             0x63: sm.lut_word(7, 7, 0, 1, 0) ^ (1 << 29), 0x64: lut_exact(14)}
+    edge = setup(case, case.ready, [12, 13, 14, 15], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+
+    # (1) jitter between tx and rx at full rate
+    edge = case.beam(edge, 0x61)
+    case.set_channel(edge + 36, words[0x61], 1)
+    start = case.traffic(edge + 40, 300, tx_lag=220) + 22
+    start = case.traffic(start, 300, tx_lag=20) + 22
+
+    # (2) a rejected interpolated write-back word, then visits of beam 12 that change nothing
+    edge = case.lut_write(start, 0x61, sm.lut_word(6, 6, 0x4000, 1, 0))
+    edge = case.lut_read(edge + 4, 0x61)
+    case.step(edge + 2, 15)
+    case.noise = 40
+    start = edge + 40
+    for visit in range(2):
+        case.beam(start, 0x60)
+        case.channel_next = (start + 36, cached_beam(12))
+        start = case.traffic(start + 40, 40) + 22
+        case.beam(start, 0x61)
+        case.set_channel(start + 36, words[0x61], 10 + visit)
+        start = case.traffic(start + 40, 40) + 22
+    edge = case.read_beam(start, 12, spacing=9, rows=[0, 4, 7])
+    edge = case.read_beam(edge, 13, spacing=9, rows=[0, 7], macros=[0, 3, 5])
+
+    # (3) cache writes around a switch: before it, waiting behind it, and dropped
+    case.noise = 150
+    edge = case.step(edge + 4, 4)
+    edge = case.beam(edge, 0x60)
+    case.set_channel(edge + 36, words[0x60], 12)
+    start = case.traffic(edge + 40, 40) + 22
+    case.coef_write(start, 12, 2, 3, 0x11112222, 0x33334444)
+    command = start + 4
+    case.beam(command, 0x62)
+    case.set_channel(command + 36, words[0x62], 13)
+    case.coef_write(command + 2, 12, 3, 3, 0x55556666, 0x77778888)
+    case.coef_write(command + 6, 12, 4, 3, 0x0000AAAA, 0x0000BBBB)
+    start = case.traffic(command + 2, 10) + 22
+    edge = case.coef_read(start + 10, 12, 2, 3)
+    for macro in (3, 4, 5):
+        edge = case.coef_read(edge + 8, 12, macro, 3)
+    edge = case.status_read(edge + 12)
+
+    # (4) invalid lookup: write-back still done, then pass-through and no later write-back
+    edge = case.beam(edge + 10, 0x60)
+    case.set_channel(edge + 36, words[0x60], 14)
+    start = case.traffic(edge + 40, 40) + 22
+    command = start
+    case.beam(command, 0x63)
+    start = case.traffic(command + 2, 30) + 22
+    edge = case.read_beam(start, 12, spacing=9, rows=[1, 6])
+    edge = case.read_beam(edge, 14, spacing=9, rows=[1], macros=[0, 5])
+    edge = case.status_read(edge + 10)
+    edge = case.beam(edge + 10, 0x64)
+    case.set_channel(edge + 36, words[0x64], 15)
+    start = case.traffic(edge + 40, 30) + 22
+    edge = case.read_beam(start, 14, spacing=9, rows=[1], macros=[0, 5])
+
+    # after reset the first switch writes nothing back
+    start = case.traffic(edge + 40, 30) + 60
+    ready = case.reset(start)
+    edge = case.enable(ready, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.status_read(edge + 2)
+    edge = case.beam(edge + 10, 0x62)
+    case.set_channel(edge + 36, words[0x62], 16)
+    start = case.traffic(edge + 40, 30) + 22
+    edge = case.read_beam(start, 14, spacing=9, rows=[0, 1, 7])
+    case.status_read(edge + 10)
+
+
+def run_phase(case):
+    words = {0x70: lut_exact(16), 0x71: lut_exact(17), 0x72: lut_exact(18)}
+    edge = setup(case, case.ready, [16, 17, 18, 19], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 3)
+    edge = case.beam(edge, 0x72)
+    case.set_channel(edge + 36, words[0x72], 1)
+    start = case.traffic(edge + 40, 8, rate=16 * 256, tx_lag=64) + 16
+    ids = [0x70, 0x71]
+    for phase in range(16):
+        beam_id = ids[phase % 2]
+        start = case.traffic(start, 6, rate=16 * 256, tx_lag=64)
+        case.beam(start + phase, beam_id)
+        case.set_channel(start + phase + 36, words[beam_id], 10 + phase)
+        start = case.traffic(start + 16, 6, rate=16 * 256, tx_lag=64) + 16
+        written = 18 if phase == 0 else 16 if phase % 2 == 1 else 17
+        first = start
+        for macro in range(6):
+            for row in range(8):
+                case.coef_read(first + 2 + 7 * (8 * macro + row), written, macro, row)
+        start = case.traffic(start, 24, rate=16 * 256, tx_lag=64) + 16
+        start = max(start, first + 2 + 7 * 48 + 4)
+    case.status_read(start + 20)
+
+
+def run_spacing(case):
+    words = {0x80: lut_exact(22), 0x81: lut_exact(23), 0x82: lut_between(22, 23, 0x5555),
+             0x83: lut_exact(24), 0x84: lut_exact(25)}
+    edge = setup(case, case.ready, [22, 23, 24, 25], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0x84)
+    case.set_channel(edge + 36, words[0x84], 1)
+    start = case.traffic(edge + 40, 6, rate=22 * 256) + 22
+
+    scenarios = [[0, 1], [0, 10], [0, 11], [0, 12], [0, 16], [0, 20], [0, 24], [0, 30],
+                 [0, 11, 12], [0, 1, 2], [0, 12, 32]]
+    rotation = [0x80, 0x81, 0x82, 0x83, 0x84]
+    rep = 0
+    active = 0x84
+    for number, offsets in enumerate(scenarios):
+        serve = swap_edges(offsets)
+        for role in range(len(offsets)):
+            for shift in (-1, 0):
+                ids = []
+                while len(ids) < len(offsets):
+                    candidate = rotation[rep % 5]
+                    rep += 1
+                    if candidate != active and (not ids or candidate != ids[-1]):
+                        ids.append(candidate)
+                active = ids[-1]
+                command = start + 30
+                probe_edge = command + serve[role] + shift
+                for offset, beam_id in zip(offsets, ids):
+                    case.beam(command + offset, beam_id)
+                case.set_channel(command + 36, words[ids[-1]], 20 + rep)
+                probes = [(number * 4 + r, command + offsets[r])
+                          for r in range(len(offsets)) if serve[r] == serve[role]]
+                first = probe_edge - 3 * 22
+                start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+                start = max(start, command + max(serve) + 12)
+    case.status_read(start + 20)
+
+
+def swap_edges(offsets):
+    """Swap edge of the set that serves each command, relative to the first."""
+    swaps = []
+    full_swap = 34
+    queued = None
+    for offset in offsets:
+        if offset == 0:
+            swaps.append(full_swap)
+        elif offset <= 10 and queued is None:
+            swaps = [full_swap] * len(swaps)
+            swaps.append(full_swap)
+        elif queued is not None and offset + 6 <= queued - 7:
+            swaps = [queued if s == queued else s for s in swaps]
+            swaps.append(queued)
+        else:
+            gap = 16 if queued is not None else 10
+            previous = queued if queued is not None else full_swap
+            queued = max(previous + gap, offset + 13)
+            swaps.append(queued)
+    return swaps
+
+
+def run_reset(case):
+    words = {0x90: lut_exact(26), 0x91: lut_exact(27, wb_en=0), 0x92: lut_exact(28)}
+    edge = setup(case, case.ready, [26, 27, 28, 29], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0x91)
+    case.set_channel(edge + 36, words[0x91], 1)
+    start = case.traffic(edge + 40, 6, rate=40 * 256) + 40
+
+    # a reset in each edge of a pass
+    for phase in range(16):
+        start = case.traffic(start, 3, rate=40 * 256)
+        ready = case.reset(start + phase)
+        edge = case.enable(ready, 0xF, 1, 1)
+        edge = case.step(edge, 4)
+        edge = case.beam(edge, 0x91)
+        start = case.traffic(ready + 1, 8, rate=30 * 256) + 40
+        case.status_read(start - 20)
+
+    # a reset in each edge of a switch that writes beam 26 back; a reset that meets the BEAM packet
+    # itself, or the swap, is left out because its outcome is not defined
+    for phase in range(3, 32):
+        edge = case.enable(start, 0xF, 1, 1)
+        edge = case.beam(edge, 0x90)
+        start = case.traffic(edge + 10, 6, rate=22 * 256) + 40
+        command = start
+        case.beam(command, 0x92)
+        case.traffic(command + 2, 3, rate=22 * 256)
+        ready = case.reset(command + phase)
+        edge = case.write_beam(ready, 26)
+        edge = case.enable(edge, 0xF, 1, 1)
+        edge = case.beam(edge, 0x91)
+        start = case.traffic(max(ready + 40, command + 70), 12, rate=22 * 256) + 22
+        start = max(start, edge + 40)
+        start = case.traffic(start, 4, rate=22 * 256) + 40
+    case.status_read(start + 20)
+
+
+def run_packet_reset(case):
+    words = {0xA0: lut_exact(30), 0xA1: lut_exact(31)}
+    edge = setup(case, case.ready, [30, 31], words)
+    edge = case.lut_read(edge + 4, 0xA0)
+    cut_packets = [
+        [sm.header(sm.OP_LUT_WRITE, 0xA0), lut_exact(4)],
+        [sm.header(sm.OP_COEF_WRITE, Case.coef_arg(30, 2, 5)), 0x0BAD0BAD, 0x0BAD0BAD],
+    ]
+    start = edge + 20
+    for beats in cut_packets:
+        for cut in range(len(beats)):
+            low = start + cut + 2
+            for n, beat in enumerate(beats):
+                edge_n = low - cut + n
+                if n == len(beats) - 1 and edge_n < low + 3:
+                    edge_n = low + 3
+                case.cfg_busy.add(edge_n)
+                case.stim.put(edge_n, "cfg", (beat, int(n == len(beats) - 1)))
+            ready = case.reset(low)
+            case.lut_read(ready - 1, 0xA1)
+            edge = case.status_read(ready)
+            if cut > 0:
+                for n, beat in enumerate(beats[cut:]):
+                    last = cut + n == len(beats) - 1
+                    case.cfg_busy.add(edge + 8 + n)
+                    case.stim.put(edge + 8 + n, "cfg", (beat, int(last)))
+            edge = case.status_read(edge + 20)
+            edge = case.lut_read(edge + 12, 0xA0)
+            edge = case.coef_read(edge + 10, 30, 2, 5)
+            start = edge + 40
+    case.status_read(start)
+
+
+def run_tx_gaps(case):
+    words = {0xB0: lut_exact(32), 0xB1: lut_between(32, 33, 0x1800)}
+    edge = setup(case, case.ready, [32, 33], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0xB1)
+    case.set_channel(edge + 36, words[0xB1], 1)
+    start = case.traffic(edge + 40, 200) + 22
+
+    # tx silent for a stretch while rx runs
+    start = case.traffic(start, 300, tx_pattern=lambda k: 0) + 22
+    start = case.traffic(start, 200) + 22
+    edge = case.status_read(start)
+
+    # tx beats missing and doubled
+    missing = lambda k: 0 if k % 37 == 5 else 1
+    doubled = lambda k: 2 if k % 41 == 7 else 1
+    start = case.traffic(edge + 20, 200, tx_pattern=missing) + 22
+    start = case.traffic(start, 200, tx_pattern=doubled) + 22
+    start = case.traffic(start, 200, tx_lag=250) + 22
+    case.status_read(start + 20)
+
+
+RUNS = {
+    "workload": (run_workload, 11, {"symbol": SYMBOL}),
+    "idle": (run_idle, 12, {}),
+    "partial": (run_partial, 13, {"count": 600}),
+    "config": (run_config, 14, {}),
+    "flood": (run_flood, 15, {}),
+    "cases": (run_cases, 16, {}),
+    "phase": (run_phase, 17, {}),
+    "spacing": (run_spacing, 18, {}),
+    "reset": (run_reset, 19, {}),
+    "packet_reset": (run_packet_reset, 20, {}),
+    "tx_gaps": (run_tx_gaps, 21, {}),
+}
+
+
+# OUTPUT
+
+def hexline(*fields):
+    return "".join(f"{value & ((1 << (4 * width)) - 1):0{width}x}" for value, width in fields)
+
+
+def write_case(case, model, folder):
+    os.makedirs(folder, exist_ok=True)
+    banner = f"// generated by {COMMAND} (run {case.name}); do not edit\n"
+
+    stim_lines = []
+    for edge in sorted(case.stim.events):
+        slot = case.stim.events[edge]
+        if "rst" in slot:
+            stim_lines.append(hexline((edge, 8), (KIND_RST, 1), (0, 1), (slot["rst"], 32)))
+        if "tx" in slot:
+            stim_lines.append(hexline((edge, 8), (KIND_TX, 1), (0, 1), (slot["tx"], 32)))
+        if "cfg" in slot:
+            data, last = slot["cfg"]
+            stim_lines.append(hexline((edge, 8), (KIND_CFG, 1), (last, 1), (data, 32)))
+        if "rx" in slot:
+            stim_lines.append(hexline((edge, 8), (KIND_RX, 1), (0, 1), (slot["rx"], 32)))
+
+    cx_lines = []
+    index_of = {}
+    for n, item in enumerate(sorted(model.cx, key=lambda c: c["edge"])):
+        index_of[id(item)] = n
+        flags = int(item["check"]) | int(item["cancelled"]) << 1
+        cx_lines.append(hexline((item["edge"], 8), (flags, 2), (item["tag"], 2), (item["data"], 32)))
+
+    probe_lines = []
+    for probe in model.probes:
+        record = probe["record"]
+        if id(record) not in index_of:
+            continue
+        probe_lines.append(hexline((index_of[id(record)], 8), (probe["command"], 8), (probe["group"], 2),
+                                   (int(probe["expects_new"]), 2), (probe["alt"] or 0, 32)))
+
+    reply_lines = []
+    for reply in model.replies:
+        beats = reply["beats"] + [0] * (5 - len(reply["beats"]))
+        masks = reply["masks"] + [0] * (5 - len(reply["masks"]))
+        fields = [(reply["earliest"], 8), (len(reply["beats"]), 2)]
+        fields += [(b, 8) for b in beats] + [(m, 8) for m in masks]
+        reply_lines.append(hexline(*fields))
+
+    def event_lines(events):
+        return [hexline((e["earliest"], 8), (e["data"], 8), (e["mask"], 8)) for e in events]
+
+    switch_lines = event_lines(model.switch_events)
+    error_lines = event_lines(sorted(model.error_events, key=lambda e: e["earliest"]))
+
+    params = [len(stim_lines), len(cx_lines), len(probe_lines), len(reply_lines), len(switch_lines),
+              len(error_lines), case.stim.end, case.markers.get("window_from", 0),
+              case.markers.get("window_to", 0)]
+    files = {"params.hex": [f"{p:08x}" for p in params], "stim.hex": stim_lines, "cx.hex": cx_lines,
+             "probe.hex": probe_lines, "reply.hex": reply_lines, "switch.hex": switch_lines,
+             "error.hex": error_lines}
+    for name, lines in files.items():
+        with open(os.path.join(folder, name), "w") as out:
+            out.write(banner)
+            for line in lines:
+                out.write(line + "\n")
+    return {name: len(lines) for name, lines in files.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("runs", nargs="*")
+    args = parser.parse_args()
+    names = args.runs or list(RUNS)
+    failed = False
+    for name in names:
+        builder, seed, options = RUNS[name]
+        case = Case(name, seed)
+        builder(case, **options)
+        model = case.build()
+        if model.problems:
+            failed = True
+            print(f"{name}: {len(model.problems)} ambiguous expectations")
+            for problem in model.problems[:20]:
+                print("  " + problem)
+            continue
+        counts = write_case(case, model, os.path.join(args.out, name))
+        print(f"{name}: {case.stim.end} edges, " + ", ".join(f"{k} {v}" for k, v in counts.items()))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

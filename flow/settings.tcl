@@ -1,0 +1,70 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/natore_sic.v"}]
+set top natore_sic
+set threads 8
+
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach tag {R L SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+lappend lef_files $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_256x32.lef
+
+set lib_files {}
+foreach lib_vt {RVT LVT SLVT} {
+    foreach lib_group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+        lappend lib_files $platform/lib/NLDM/asap7sc7p5t_[format $lib_group $lib_vt]
+    }
+}
+lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib
+
+# Small cells are kept out for routability; flops stay DFFHQN until the scan swap, which makes them
+# SDFH, and no later step may pick a flop without a scan twin.
+set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* SDFHx4* ICG*}
+
+# The layout times the functional mode with scan_en left open (see constraints/func.sdc).
+set sdc_file constraints/func.sdc
+
+# FLOORPLAN
+set site asap7sc7p5t
+set utilization 0.62             ;# placed cells, taps and macros over the core, before the tree and repair
+set aspect 1.5                   ;# width over height
+set core_margin 2.16             ;# die edge to core, 8 rows
+set width_step 0.432             ;# 8 sites and 9 M5 tracks
+set height_step 2.16             ;# 8 rows and 45 M4 tracks
+set tap_pitch 25.0               ;# tap distance of tapcell
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Units by column, west to east. Lanes take their own bank macros and a sixth of the cache logic.
+set west_units {u_txref}
+set centre_units {u_cfg u_switch u_lut u_sync}
+set east_units {u_accum u_rxpath}
+set lanes 6
+
+# MACROS
+set lane_macro fakeram_256x64
+set lookup_macro fakeram7_256x32
+set macro_halo_x 1.08            ;# row ends clear of the macro edges, the pin side open
+set macro_halo_y 1.08
+set min_row_piece 14.0           ;# row pieces beside a macro are this long or absent
+
+# PINS
+set pin_layer_x M4               ;# west and east edges
+set pin_layer_y M5               ;# north and south edges
+set pin_pitch_min 0.192          ;# 4 M4 tracks, 4 M5 tracks
+
+# POWER GRID
+set grid_top_pins M9
+
+# SCAN
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set clock_gate_pattern ICGx*
+
+# PLACEMENT
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set signal_layers M2-M7          ;# M1 holds the cell pins and rails; M8 and M9 carry power only
+set clock_layers M4-M7

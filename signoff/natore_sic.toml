@@ -1,0 +1,48 @@
+include = "signoff/natore_sic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/natore_sic.v"
+def = "build/flow/10_detail_place.def"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode rst_n still reaches only the reset synchroniser"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL has the scan ports only"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"

@@ -127,7 +127,9 @@ count is a 4-bit count of swaps since reset that wraps and is never
 cleared, so the first switch-done event after reset shows 1. A swap that
 comes before the previous switch-done event has gone out updates that event
 (the swap count shows the merge). When both events wait, switch done goes
-first. An error event is raised when a sticky
+first. Bits not listed in an event word are zero. Sticky bits that rise
+while an error event waits go out in that event. The swap count is apart
+from the saturating swap counter of status word 3. An error event is raised when a sticky
 bit goes from 0 to 1.
 
 The reply queue holds two replies, the one being sent and one waiting. An
@@ -136,7 +138,8 @@ sent. A
 read request (LUT_READ, COEF_READ, WORK_READ, STATUS_READ) that finds both
 in use is dropped with no reply and counted (``read_drop``). A host that
 sends each read request only after the header beat of the previous reply
-never loses one. A COEF_READ that waits behind a switch keeps its place in
+never loses one. A COEF_READ that finds both reply entries in use is
+counted as ``read_drop`` only, whatever the waiting register holds. A COEF_READ that waits behind a switch keeps its place in
 the order, so the replies behind it wait too.
 
 Status words

@@ -62,7 +62,8 @@ it starts no pass, it leaves the tx queue and history alone, and it is
 counted (``rx_overrun``). The receive buffer holds four beats in flight; a
 beat that finds it full is answered with cx data zero, starts no pass and
 is counted (``rx_lost``). At the rx spacing of this specification the buffer
-never fills.
+never fills. A beat occupies the buffer from the edge it is taken to the
+edge of its cx beat.
 
 Passes are numbered n = 0, 1, 2 ... from reset. Pass n carries:
 
@@ -284,7 +285,8 @@ phase (see Verification).
 Invalid lookup. A BEAM command whose lookup word is not good still writes
 back the outgoing set when that is due. At its swap the set becomes not
 valid: the estimate is zero (cx equals rx), LMS and a later write-back are
-blocked, and ``invalid_lookup`` is counted. The set is also not valid after
+blocked, and ``invalid_lookup`` is counted. A command whose target is
+replaced before its swap counts nothing. The set is also not valid after
 reset, so the first switch after reset writes nothing back.
 
 Every swap sends a switch-done event (doc/interface.rst).
@@ -329,9 +331,13 @@ clock-gate enable, so every gate is open during reset.
   step k = 0.
 - Not reset: coefficient banks, the SRAMs and the datapath pipelines. The
   valid bit of the set keeps them out of every output.
+- Beats taken at edges s and s + 1, where s is the first edge that samples
+  ``rst_n`` low, are ignored.
 - A reset during a write-back leaves that beam partly written. A reset cuts
   a configuration packet: the first beat after the release starts a new
-  packet, and a remainder of the old one fails its check or its beat count.
+  packet. A remainder of the old one fails its check or its beat count
+  unless its first data word happens to form a good header with the right
+  count, so the host resends a cut packet whole and never relies on this.
 
 Clocks and gating
 -----------------

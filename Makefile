@@ -12,7 +12,7 @@ include flow/flow.mk
 include tb/bench.mk
 -include model/murphi/model.mk
 
-.PHONY: help cases bench mutants synth place check-floorplan early ci signoff picture
+.PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture
 
 help:
 	@echo "make ci          what CI runs: bench and sign-off groups, layout to placement, checks"
@@ -36,6 +36,10 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
+# Bench, coverage and mutants in one run, as CI takes them.
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
 # LAYOUT
 synth: flow-synth
 place: flow-place
@@ -46,7 +50,7 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
 
 # CI
-ci: bench place check-floorplan early
+ci: function place check-floorplan early
 
 # SIGN-OFF
 signoff:

@@ -107,7 +107,7 @@ Request      Data beats
 ===========  ================================================================
 LUT_READ     the lookup word
 COEF_READ    tap 12j + m, tap 12j + m + 6 of the cached beam
-WORK_READ    the tap of the active set
+WORK_READ    the tap of the active set, or zero while the set is not valid
 STATUS_READ  status words 0 to 3 (below)
 ===========  ================================================================
 

@@ -62,8 +62,10 @@ it starts no pass, it leaves the tx queue and history alone, and it is
 counted (``rx_overrun``). The receive buffer holds four beats in flight; a
 beat that finds it full is answered with cx data zero, starts no pass and
 is counted (``rx_lost``). At the rx spacing of this specification the buffer
-never fills. A beat occupies the buffer from the edge it is taken to the
-edge of its cx beat.
+never fills. A beat that is kept holds its place for the 34 edges after the
+one at which it is taken: a beat taken at edge t finds the buffer full when
+four kept beats were taken at edges t - 34 to t - 1. A beat that finds it
+full counts ``rx_lost`` only, not ``rx_overrun``.
 
 Passes are numbered n = 0, 1, 2 ... from reset. Pass n carries:
 
@@ -323,8 +325,10 @@ clock-gate enable, so every gate is open during reset.
 - Release: if ``rst_n`` is first sampled high at edge r, beats taken at edge
   r + 3 and later are accepted, and beats at edges up to r + 2 are ignored on
   every input port.
-- Outputs: from the second edge after ``rst_n`` is first sampled low until
-  the first reply, event or cx beat after the release, every output is low.
+- Outputs: from the third edge after ``rst_n`` is first sampled low (edge
+  s + 3, the first edge after the synchronised reset has reached the output
+  registers) until the first reply, event or cx beat after the release,
+  every output is low.
 - Reset state: every queue and counter empty, tx queue in Fill, history,
   e8 and x8 registers zero, no switch in progress, set not valid, active
   beam ID 0, set number 0, streams all enabled, LMS and write-back disabled,

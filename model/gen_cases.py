@@ -359,6 +359,7 @@ def run_config(case):
         [sm.header(sm.OP_WORK_READ, 127)],
         [sm.header(sm.OP_STATUS_READ, 0), 0],
         [sm.header(sm.OP_NOP, 0), 0],
+        [sm.header(sm.OP_NOP, 0), 0, 0, 0, 0],
     ] + [[sm.header(op, 0x55)] for op in range(0xA, 0x10)]
     for beats in bad:
         edge = case.packet(edge + 6, beats)
@@ -397,6 +398,17 @@ def run_config(case):
     case.rx_level = 24512
     case.noise = 20
     start = case.traffic(edge + 40, 40) + 22
+
+    # step 0 with rx at either rail and tx at its rails, so that e8, x8, the subtraction and the
+    # update all saturate
+    case.step(start - 8, 0)
+    case.tx_level = 4000
+    case.rx_level = 32767
+    start = case.traffic(start, 16) + 22
+    case.rx_level = -32768
+    start = case.traffic(start, 16) + 22
+    case.tx_level = 500
+    case.step(start - 8, 8)
     case.rx_level = None
     case.noise = 150
     case.beam(start - 10, 0x10)
@@ -543,7 +555,9 @@ def run_cases(case):
     command = start
     case.beam(command, 0x63)
     start = case.traffic(command + 2, 30) + 22
-    edge = case.read_beam(start, 12, spacing=9, rows=[1, 6])
+    edge = case.work_read(start, 3)
+    edge = case.work_read(edge + 9, 50)
+    edge = case.read_beam(edge + 9, 12, spacing=9, rows=[1, 6])
     edge = case.read_beam(edge, 14, spacing=9, rows=[1], macros=[0, 5])
     edge = case.status_read(edge + 10)
     edge = case.beam(edge + 10, 0x64)
@@ -551,17 +565,135 @@ def run_cases(case):
     start = case.traffic(edge + 40, 30) + 22
     edge = case.read_beam(start, 14, spacing=9, rows=[1], macros=[0, 5])
 
-    # after reset the first switch writes nothing back
+    # after reset the set is not valid, so WORK_READ gives zero although the banks keep their
+    # taps, and the first switch writes nothing back
     start = case.traffic(edge + 40, 30) + 60
     ready = case.reset(start)
     edge = case.enable(ready, 0xF, 1, 1)
     edge = case.step(edge, 4)
     edge = case.status_read(edge + 2)
+    edge = case.work_read(edge + 9, 0)
+    edge = case.work_read(edge + 9, 95)
     edge = case.beam(edge + 10, 0x62)
     case.set_channel(edge + 36, words[0x62], 16)
     start = case.traffic(edge + 40, 30) + 22
     edge = case.read_beam(start, 14, spacing=9, rows=[0, 1, 7])
-    case.status_read(edge + 10)
+    edge = case.status_read(edge + 10)
+
+    # (5) cache accesses in packet order around queued and replaced switches, with LMS off so
+    # that the active taps can be read back exactly
+    edge = case.lut_write(edge + 20, 0x65, lut_exact(15))
+    edge = case.enable(edge + 2, 0xF, 0, 1)
+    marks = [0x0ACE0000 | n for n in range(12)]
+
+    # a write after a queued command is not seen by its reload, and lands after it
+    command = edge + 20
+    case.beam(command, 0x60)
+    case.beam(command + 12, 0x65)
+    case.coef_write(command + 14, 15, 2, 4, marks[0], marks[1])
+    case.work_read(command + 17, 12 * 4 + 2)
+    case.work_read(command + 18, 12 * 4 + 8)
+    case.set_channel(command + 36, words[0x60], 17)
+    start = case.traffic(command + 2, 8) + 22
+    edge = case.work_read(start, 12 * 4 + 2)
+    edge = case.work_read(edge + 9, 12 * 4 + 8)
+    edge = case.coef_read(edge + 9, 15, 2, 4)
+
+    # a switch queued behind a full one writes nothing back, so a write to the outgoing beam
+    # that runs between them stays
+    command = edge + 20
+    case.beam(command, 0x60)
+    case.coef_write(command + 4, 12, 2, 5, marks[10], marks[11])
+    case.beam(command + 12, 0x65)
+    start = case.traffic(command + 2, 8) + 22
+    edge = case.coef_read(start, 12, 2, 5)
+
+    # a write held behind a full switch is seen by the reload of a switch queued after it
+    command = edge + 20
+    case.beam(command, 0x60)
+    case.coef_write(command + 4, 15, 4, 5, marks[8], marks[9])
+    case.beam(command + 12, 0x65)
+    start = case.traffic(command + 2, 8) + 22
+    edge = case.work_read(max(start, command + 80), 12 * 5 + 4)
+    edge = case.work_read(edge + 9, 12 * 5 + 10)
+    edge = case.coef_read(edge + 9, 15, 4, 5)
+
+    # a write held behind a queued switch, then a write-back of that word by the full switch that
+    # is commanded at the queued swap edge; only that switch writes back
+    edge = case.enable(edge + 20, 0xF, 0, 0)
+    command = edge + 20
+    case.beam(command, 0x60)
+    case.beam(command + 12, 0x62)
+    case.coef_write(command + 14, 13, 1, 6, marks[2], marks[3])
+    case.enable(command + 30, 0xF, 0, 1)
+    case.beam(command + 44, 0x64)
+    case.work_read(command + 60, 12 * 6 + 1)
+    case.work_read(command + 61, 12 * 6 + 7)
+    start = case.traffic(command + 2, 8) + 22
+    edge = case.coef_read(start, 13, 1, 6)
+    edge = case.coef_read(edge + 9, 13, 0, 6)
+
+    # a write before the command that starts a switch is seen by the target that replaces it,
+    # a write after that command is not
+    edge = case.enable(edge + 20, 0xF, 0, 0)
+    command = edge + 20
+    case.coef_write(command - 5, 15, 0, 2, marks[4], marks[5])
+    case.beam(command, 0x60)
+    case.coef_write(command + 2, 15, 3, 1, marks[6], marks[7])
+    case.beam(command + 6, 0x65)
+    start = case.traffic(command + 2, 6) + 22
+    for tap in (12 * 2 + 0, 12 * 2 + 6, 12 * 1 + 3, 12 * 1 + 9):
+        edge = case.work_read(start, tap)
+        start = edge + 9
+    edge = case.coef_read(start, 15, 3, 1)
+    edge = case.coef_read(edge + 9, 15, 0, 2)
+    edge = case.status_read(edge + 12)
+
+    # (6) receive buffer: three overrun beats behind a pass fill it, so later beats are lost
+    # until the pass beat leaves it
+    start = case.traffic(edge + 20, 10) + 60
+    case.put_tx(start)
+    for offset in (0, 1, 2, 3, 20, 30):
+        case.put_rx(start + offset)
+    start = case.traffic(start + 40, 10) + 22
+    edge = case.status_read(start)
+
+    # a beat that is close and finds the buffer full: its cx data is zero and it counts no overrun
+    start = edge + 60
+    for offset in range(5):
+        case.put_rx(start + offset)
+    start = case.traffic(start + 50, 6) + 22
+    edge = case.status_read(start, clear=1)
+
+    # two sticky bits that rise two edges apart: one error event carries both, or the second
+    # bit gets an event of its own
+    start = case.traffic(edge + 20, 4) + 22
+    case.packet(start - 19, [sm.header(sm.OP_BEAM, 0x60, check=0x3)])
+    case.put_rx(start - 17)
+    edge = case.status_read(start + 10)
+
+    # the entry of a kept beat at t0 is free again for a beat at t0 + 35 but not at t0 + 34, while
+    # the beats at t0 + 1 to t0 + 3 hold the other three
+    edge = case.status_read(edge + 20, clear=1)
+    for late in ((35,), (34, 35)):
+        start = case.traffic(edge + 20, 4) + 60
+        case.put_tx(start)
+        for offset in (0, 1, 2, 3) + late:
+            case.put_rx(start + offset)
+        start = case.traffic(start + 60, 6) + 22
+        edge = case.status_read(start)
+
+    # (7) a target with a bad lookup word that is replaced before its swap counts no
+    # invalid_lookup, in a full and in a queued switch
+    command = edge + 40
+    case.beam(command, 0x63)
+    case.beam(command + 5, 0x64)
+    command += 60
+    case.beam(command, 0x60)
+    case.beam(command + 12, 0x63)
+    case.beam(command + 20, 0x64)
+    start = case.traffic(command + 2, 6) + 22
+    case.status_read(start + 10)
 
 
 def run_phase(case):
@@ -600,7 +732,7 @@ def run_spacing(case):
     start = case.traffic(edge + 40, 6, rate=22 * 256) + 22
 
     scenarios = [[0, 1], [0, 10], [0, 11], [0, 12], [0, 16], [0, 20], [0, 24], [0, 30],
-                 [0, 11, 12], [0, 1, 2], [0, 12, 32]]
+                 [0, 11, 12], [0, 1, 2], [0, 12, 32], [0, 31, 41], [0, 33], [0, 34], [0, 12, 44]]
     rotation = [0x80, 0x81, 0x82, 0x83, 0x84]
     rep = 0
     active = 0x84
@@ -630,24 +762,25 @@ def run_spacing(case):
 
 def swap_edges(offsets):
     """Swap edge of the set that serves each command, relative to the first."""
-    swaps = []
-    full_swap = 34
-    queued = None
+    started = []
+    serving = []
     for offset in offsets:
-        if offset == 0:
-            swaps.append(full_swap)
-        elif offset <= 10 and queued is None:
-            swaps = [full_swap] * len(swaps)
-            swaps.append(full_swap)
-        elif queued is not None and offset + 6 <= queued - 7:
-            swaps = [queued if s == queued else s for s in swaps]
-            swaps.append(queued)
+        running = [s for s in started if s["swap"] > offset]
+        queued = [s for s in running if s["kind"] == "queued"]
+        if not running:
+            switch = {"kind": "full", "start": offset, "swap": offset + 34}
+            started.append(switch)
+        elif not queued and offset <= running[0]["start"] + 10:
+            switch = running[0]
+        elif queued and offset + 6 <= queued[-1]["swap"] - 7:
+            switch = queued[-1]
         else:
-            gap = 16 if queued is not None else 10
-            previous = queued if queued is not None else full_swap
-            queued = max(previous + gap, offset + 13)
-            swaps.append(queued)
-    return swaps
+            previous = running[-1]
+            gap = 16 if previous["kind"] == "queued" else 10
+            switch = {"kind": "queued", "start": offset, "swap": max(previous["swap"] + gap, offset + 13)}
+            started.append(switch)
+        serving.append(switch)
+    return [s["swap"] for s in serving]
 
 
 def run_reset(case):
@@ -669,16 +802,19 @@ def run_reset(case):
         start = case.traffic(ready + 1, 8, rate=30 * 256) + 40
         case.status_read(start - 20)
 
-    # a reset in each edge of a switch that writes beam 26 back; a reset that meets the BEAM packet
-    # itself, or the swap, is left out because its outcome is not defined
-    for phase in range(3, 32):
+    # a reset in each edge of a switch that writes beam 26 back, from two edges before the BEAM
+    # packet to three edges after the swap; the state after the release is read back where the
+    # reset meets the packet or the swap
+    for phase in range(-2, 38):
         edge = case.enable(start, 0xF, 1, 1)
         edge = case.beam(edge, 0x90)
         start = case.traffic(edge + 10, 6, rate=22 * 256) + 40
         command = start
         case.beam(command, 0x92)
-        case.traffic(command + 2, 3, rate=22 * 256)
+        case.traffic(command + (2 if phase < 36 else 6), 3, rate=22 * 256)
         ready = case.reset(command + phase)
+        if phase <= 2 or phase >= 32:
+            ready = case.status_read(ready) + 1
         edge = case.write_beam(ready, 26)
         edge = case.enable(edge, 0xF, 1, 1)
         edge = case.beam(edge, 0x91)
@@ -806,7 +942,8 @@ def write_case(case, model, folder):
         reply_lines.append(hexline(*fields))
 
     def event_lines(events):
-        return [hexline((e["earliest"], 8), (e["data"], 8), (e["mask"], 8)) for e in events]
+        return [hexline((e["earliest"], 8), (e["data"], 8), (e["mask"], 8), (int(e.get("optional", False)), 2))
+                for e in events]
 
     switch_lines = event_lines(model.switch_events)
     error_lines = event_lines(sorted(model.error_events, key=lambda e: e["earliest"]))

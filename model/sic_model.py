@@ -3,6 +3,8 @@ from collections import defaultdict
 
 L_CX = 36
 PASS_CYCLES = 16
+RX_HOLD = 34
+RX_ENTRIES = 4
 SWITCH_FULL = 34
 REPLACE_WINDOW = 10
 TAPS = 96
@@ -206,6 +208,7 @@ class Model:
         self.pass_edges = []
         self.notes = []
         self.served = {}
+        self.optional_raises = set()
         self.accept_from = None
         self.reset_low = None
         self._reset_state(0)
@@ -234,7 +237,8 @@ class Model:
         self.reply_entries = []
         self.reply_chain = None
         self.access = None
-        self.rx_recent = []
+        self.rx_buffer = []
+        self.macro_release = 0
         self.schedule = defaultdict(list)
         self._log_status(edge)
 
@@ -248,12 +252,16 @@ class Model:
         for entry in self.reply_entries:
             if entry["end_hi"] >= low - 1:
                 self.problems.append(f"edge {low}: reset meets a reply requested at edge {entry['request']}")
+        # An event that waits when the reset comes may go out before the outputs fall, or never.
         for raised in self.raises:
-            if low - EVENT_WINDOW - 2 <= raised[0] <= low + 2:
-                self.problems.append(f"edge {low}: reset meets an error event raised at edge {raised[0]}")
+            if low - RESET_QUIET <= raised[0] < low:
+                self.optional_raises.add(raised[0])
+        for event in self.switch_events:
+            if low - RESET_QUIET <= event["earliest"] < low:
+                event["optional"] = True
         for switch in self._switches():
-            if low - RESET_QUIET <= switch.swap <= low + 2:
-                self.problems.append(f"edge {low}: reset meets the swap at edge {switch.swap}")
+            if switch.swap <= low + 1:
+                self._cut_swap(switch)
             if switch.kind == "full" and switch.writeback is not None:
                 parity_bit, slot = switch.writeback
                 beam = 2 * slot + parity_bit
@@ -261,9 +269,6 @@ class Model:
                     for row in range(8):
                         self.cache[cache_key(beam, macro, row)] = None
                 self.notes.append(f"edge {low}: write-back of beam {beam} cut by reset")
-        for swap_edge in self.swap_edges:
-            if low - RESET_QUIET <= swap_edge <= low + 2:
-                self.problems.append(f"edge {low}: reset meets the switch-done event of edge {swap_edge}")
         if self.access is not None:
             run = self.access["run"]
             if run >= low - 2:
@@ -274,6 +279,18 @@ class Model:
         self._reset_state(low)
         self.schedule = defaultdict(list)
         self.accept_from = None
+
+    def _cut_swap(self, switch):
+        # A swap at the reset edge or the one after it may still take place and send its events
+        # before the outputs fall at s + 3. The reset clears its effect either way.
+        number = self.swap_total + 1
+        event = 0xE << 28 | (number & 15) << 12 | int(switch.good) << 8 | switch.beam
+        self.switch_events.append({"earliest": switch.swap, "data": event, "mask": 0xFFFFFFFF,
+                                   "optional": True})
+        if not switch.good and not (self.sticky >> BIT_INVALID_LOOKUP) & 1:
+            sticky = self.sticky | 1 << BIT_INVALID_LOOKUP
+            self.error_events.append({"earliest": switch.swap, "data": 0xF << 28 | sticky,
+                                      "mask": 0xFFFFFFFF, "optional": True})
 
     def _switches(self):
         return ([self.full] if self.full is not None else []) + list(self.queued)
@@ -419,18 +436,16 @@ class Model:
             self._log_status(capture["edge"], tag=("clear", capture["id"]))
 
     def _work_read(self, edge, tap, reply):
-        value = self.active.taps[tap]
         reply["work"] = {"edge": edge, "tap": tap, "valid": self.active.valid}
+        if not self.active.valid:
+            reply["beats"].append(0)
+            reply["masks"].append(0xFFFFFFFF)
+            return
+        value = self.active.taps[tap]
         reply["beats"].append(tap_pack(value) if value is not None else 0)
-        reply["masks"].append(0xFFFFFFFF if (value is not None and self.active.valid) else 0)
+        reply["masks"].append(0xFFFFFFFF if value is not None else 0)
 
     # CACHE ACCESS
-
-    def _owned(self, edge):
-        full = self.full
-        if full is not None and full.start + 1 <= edge <= full.start + 30:
-            return full.start + 31
-        return None
 
     def _cache_access(self, edge, opcode, arg, data, reply):
         beam = arg & 0x3F
@@ -444,13 +459,10 @@ class Model:
                 return None
             if edge <= run + 1:
                 self.problems.append(f"edge {edge}: cache access may find the waiting register full")
-        run = edge + 1
-        free = self._owned(run)
-        if free is not None:
-            run = free
-        for switch in self.queued:
-            if switch.start - 1 <= run <= switch.reload + 15:
-                self.problems.append(f"edge {edge}: cache access meets a queued switch")
+
+        # Packet order puts the access after the last reload read of every switch started so far.
+        # A switch started later reads from two edges after that at the earliest.
+        run = max(edge + 1, self.macro_release + 1)
         self.access = {"op": opcode, "key": key, "run": run, "data": data, "reply": reply, "edge": edge}
         self.schedule[run].append(("access", self.access))
         return run
@@ -478,9 +490,7 @@ class Model:
         switch.good = lut_good(word)
 
     def _beam(self, edge, beam):
-        for switch in self._switches():
-            if switch.swap - 1 <= edge <= switch.swap + 1:
-                self.problems.append(f"edge {edge}: BEAM at the swap edge {switch.swap}")
+        # a swap at this edge has already been applied, so the command starts a new switch
         if self.full is not None and not self.queued and edge <= self.full.start + REPLACE_WINDOW:
             switch = self.full
             self._lookup(switch, beam)
@@ -495,12 +505,14 @@ class Model:
             swap = max(previous.swap + gap, edge + 13)
             switch = Switch("queued", edge, swap, swap - 7)
             self._lookup(switch, beam)
+            self._claim_macros(edge, switch.reload, swap + 7)
             self.queued.append(switch)
             self.schedule[switch.reload].append(("reload", switch))
             self.schedule[switch.swap].append(("swap", switch))
         else:
             switch = Switch("full", edge, edge + SWITCH_FULL, edge + 16)
             self._lookup(switch, beam)
+            self._claim_macros(edge, edge + 15, edge + 30)
             outgoing = self.active
             if outgoing.valid and self.config["wb"] and lut_fields(outgoing.word)["wb_en"]:
                 f = lut_fields(outgoing.word)
@@ -512,6 +524,11 @@ class Model:
         switch.commands.append(edge)
         self.unserved.append((edge, switch))
         self._log_status(edge)
+
+    def _claim_macros(self, edge, first, last):
+        if self.access is not None and self.access["run"] >= first:
+            self.problems.append(f"edge {edge}: a waiting cache access would run after the switch's reads")
+        self.macro_release = max(self.macro_release, last)
 
     def _writeback(self, edge, switch):
         if switch.writeback is None:
@@ -619,14 +636,20 @@ class Model:
         return out, estimates
 
     def _rx_beat(self, edge, data, probe, tag):
-        self.rx_recent = [e for e in self.rx_recent if e >= edge - 37]
-        if len(self.rx_recent) >= 4:
-            self.problems.append(f"edge {edge}: rx beat may find the receive buffer full")
-        self.rx_recent.append(edge)
         record = {"edge": edge + L_CX, "src": edge, "data": data, "check": True,
                   "cancelled": False, "tag": tag, "set": None}
         self.cx.append(record)
-        if self.last_pass is not None and edge - self.last_pass <= PASS_CYCLES - 1:
+        close = self.last_pass is not None and edge - self.last_pass <= PASS_CYCLES - 1
+
+        # receive buffer: a kept beat holds its entry for the RX_HOLD edges after its own
+        self.rx_buffer = [t for t in self.rx_buffer if t >= edge - RX_HOLD]
+        if len(self.rx_buffer) >= RX_ENTRIES:
+            record["data"] = 0
+            self._set_sticky(edge, BIT_RX_LOST)
+            return
+        self.rx_buffer.append(edge)
+
+        if close:
             self._count(edge, "rx_overrun")
             return
         self.last_pass = edge
@@ -726,9 +749,6 @@ class Model:
             else:
                 self.accept_from = edge + 3
         accepting = self.accept_from is not None and edge >= self.accept_from
-        if self.reset_low is not None and self.accept_from is None and "cfg" in inputs:
-            if inputs["cfg"][1] and edge <= self.reset_low + 2:
-                self.problems.append(f"edge {edge}: packet ends in the first edges of a reset")
         actions = self.schedule.pop(edge, [])
         if not accepting:
             return
@@ -801,23 +821,19 @@ class Model:
                 reply["beats"].append(words[w])
                 reply["masks"].append(0xFFFFFFFF & ~vary[w])
 
-        for edge, bit in self.raises:
+        # Bits that rise while an error event waits go out in it, so an event raised within the
+        # window of an earlier one may be merged into that one.
+        raise_edges = sorted({edge for edge, _ in self.raises})
+        for n, edge in enumerate(raise_edges):
             sticky = self._sticky_at(edge)
-            vary = 0
-            later = self._sticky_at(edge + EVENT_WINDOW)
-            vary |= sticky ^ later
-            for other, other_bit in self.raises:
-                if other != edge and abs(other - edge) <= EVENT_WINDOW:
-                    self.problems.append(f"edge {edge}: error events of edges {edge} and {other} may merge")
-                elif other == edge and other_bit != bit:
-                    self.problems.append(f"edge {edge}: two sticky bits rise together")
+            vary = sticky ^ self._sticky_at(edge + EVENT_WINDOW)
             for clear in self.clears:
                 if edge - 2 <= clear <= edge + EVENT_WINDOW:
                     self.problems.append(f"edge {edge}: error event near a status clear")
-            if any(e["earliest"] == edge for e in self.error_events):
-                continue
+            merged = n > 0 and edge - raise_edges[n - 1] <= EVENT_WINDOW
+            optional = merged or edge in self.optional_raises
             self.error_events.append({"earliest": edge, "data": 0xF << 28 | sticky,
-                                      "mask": 0xFFFFFFFF & ~vary})
+                                      "mask": 0xFFFFFFFF & ~vary, "optional": optional})
 
         for reply in self.replies:
             work = reply.get("work")
@@ -826,7 +842,7 @@ class Model:
             p = work["edge"]
             changes = self.tap_changes[work["tap"]]
             lo = bisect.bisect_left(changes, p - 34)
-            if lo < len(changes) and changes[lo] <= p + 8:
+            if work["valid"] and lo < len(changes) and changes[lo] <= p + 8:
                 reply["masks"][1] = 0
             if any(p - 8 <= s <= p + 8 for s in self.swap_edges):
                 reply["masks"][1] = 0

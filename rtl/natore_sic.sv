@@ -214,7 +214,8 @@ module natore_sic
   logic        reload_bank;
   logic [15:0] reload_weight;
   logic        switch_window;
-  logic        switch_owns;
+  logic [1:0]  switch_reads_open;
+  logic        switch_reads_end;
 
   sic_switch #(
     .LANES (LANES)
@@ -254,7 +255,8 @@ module natore_sic
     .reload_bank       (reload_bank),
     .reload_weight     (reload_weight),
     .switch_window     (switch_window),
-    .switch_owns       (switch_owns)
+    .switch_reads_open (switch_reads_open),
+    .switch_reads_end  (switch_reads_end)
   );
 
   // CACHE
@@ -296,8 +298,10 @@ module natore_sic
     .reload_bank         (reload_bank),
     .reload_weight       (reload_weight),
     .switch_window       (switch_window),
-    .switch_owns         (switch_owns),
+    .switch_reads_open   (switch_reads_open),
+    .switch_reads_end    (switch_reads_end),
     .active_bank         (active_bank),
+    .set_valid           (set_valid),
     .coef_req            (coef_req),
     .coef_we             (coef_we),
     .coef_beam           (coef_beam),

@@ -24,8 +24,10 @@ module sic_cache
   input  logic                          reload_bank,
   input  logic [15:0]                   reload_weight,
   input  logic                          switch_window,
-  input  logic                          switch_owns,
+  input  logic [1:0]                    switch_reads_open,
+  input  logic                          switch_reads_end,
   input  logic                          active_bank,
+  input  logic                          set_valid,
 
   input  logic                          coef_req,
   input  logic                          coef_we,
@@ -83,22 +85,38 @@ module sic_cache
   logic [2:0]  waiting_macro;
   logic [7:0]  waiting_address;
   logic [63:0] waiting_data;
+  logic [1:0]  waiting_switches;   // earlier switches still to finish their reload reads
+  logic        accept;
+  logic [1:0]  switches_ahead;
+  logic        run_next;
   logic        run;
   logic        read_parity;
   logic [2:0]  read_macro;
 
-  // the access runs in the first edge at which no switch owns the macros
-  assign run = waiting_valid & ~switch_owns;
+  // The access keeps packet order with the switches: it runs in the edge after the last reload
+  // read of every switch started before it, which the sequencer leaves free before the first
+  // access of a later switch. The decision is registered, so the macro ports see a flop.
+  assign accept = coef_req & ~(waiting_valid & ~run);
+  assign switches_ahead = switch_reads_open - {1'b0, switch_reads_end};
+
+  always_comb begin
+    if (accept)
+      run_next = switches_ahead == 2'd0;
+    else
+      run_next = waiting_valid & ~run & switch_reads_end & (waiting_switches == 2'd1);
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       waiting_valid <= 1'b0;
+      run <= 1'b0;
       coef_drop <= 1'b0;
       read_pending <= 1'b0;
       coef_rvalid <= 1'b0;
     end else begin
       coef_drop <= coef_req & waiting_valid & ~run;
-      if (coef_req && !(waiting_valid && !run))
+      run <= run_next;
+      if (accept)
         waiting_valid <= 1'b1;
       else if (run)
         waiting_valid <= 1'b0;
@@ -108,12 +126,15 @@ module sic_cache
   end
 
   always_ff @(posedge gclk) begin
-    if (coef_req && !(waiting_valid && !run)) begin
+    if (accept) begin
       waiting_we <= coef_we;
       waiting_parity <= coef_beam[0];
       waiting_macro <= coef_macro;
       waiting_address <= {coef_beam[5:1], coef_word};
       waiting_data <= coef_wdata;
+      waiting_switches <= switches_ahead;
+    end else if (switch_reads_end && waiting_switches != 2'd0) begin
+      waiting_switches <= waiting_switches - 2'd1;
     end
     if (run) begin
       read_parity <= waiting_parity;
@@ -169,8 +190,10 @@ module sic_cache
   logic            work_half;
   logic [2:0]      issued_lane;
   logic            issued_half;
+  logic            issued_valid;
   logic [2:0]      capture_lane;
   logic            capture_half;
+  logic            capture_valid;
 
   assign work_head = work_queue[0];
   // a wake registered one edge earlier keeps the lanes' clocks running for the row read
@@ -214,21 +237,25 @@ module sic_cache
       work_half = work_slot[0];
   end
 
-  // the lane registers its row one edge after the request
+  // The lane registers its row one edge after the request. The valid bit of the set is taken
+  // with the bank select, so a read at a swap returns the old or the new set whole.
   always_ff @(posedge gclk) begin
     if (work_issue) begin
       issued_lane <= work_lane;
       issued_half <= work_half;
+      issued_valid <= set_valid;
     end
     if (work_issued) begin
       capture_lane <= issued_lane;
       capture_half <= issued_half;
+      capture_valid <= issued_valid;
     end
   end
 
+  // a set that is not valid reads as zero
   always_ff @(posedge gclk) begin
     if (work_capture)
-      work_rdata <= row_data[capture_lane][32*capture_half +: 32];
+      work_rdata <= capture_valid ? row_data[capture_lane][32*capture_half +: 32] : 32'd0;
   end
 
   // ROW REQUESTS TO THE LANES

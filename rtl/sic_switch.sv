@@ -45,7 +45,8 @@ module sic_switch
   output logic        reload_bank,
   output logic [15:0] reload_weight,
   output logic        switch_window,
-  output logic        switch_owns
+  output logic [1:0]  switch_reads_open,
+  output logic        switch_reads_end
 );
 
   // Times are kept as the edges left until the swap: remaining = T - e in the
@@ -176,7 +177,6 @@ module sic_switch
 
   // ENGINE STARTS
 
-  logic [1:0]      engine_full;
   logic [1:0][4:0] engine_step;
   logic            engine_next;
   logic            start;
@@ -185,9 +185,9 @@ module sic_switch
   logic            start_allowed_queued;
   logic            other_quiet;
 
-  // Two reload-only switches can overlap by a few rows: the later one reads
-  // in the other cycles, and only with one tap pair a row per lane.
-  assign other_quiet = ~engine_active[~engine_next] | (PERIOD == 2 && engine_step[~engine_next][0] == 1'b0 && !engine_full[~engine_next]);
+  // A reload-only switch may start while the other engine finishes, once its first read comes
+  // two edges after the other's last one. The edge between is kept for a waiting cache access.
+  assign other_quiet = ~engine_active[~engine_next] | (engine_step[~engine_next] >= 5'(LAST_STEP - 3));
   assign start_allowed_full = entry_valid[head] & entry_full[head] & ~entry_started[head] & (entry_remaining[head] == FULL_START) & ~engine_active[engine_next] & ~engine_active[~engine_next];
   assign start_allowed_queued = entry_valid[head] & ~entry_full[head] & ~entry_started[head] & (entry_remaining[head] <= QUEUE_START_HIGH) & (entry_remaining[head] >= QUEUE_START_LOW) & ~engine_active[engine_next] & other_quiet;
   assign start = start_allowed_full | start_allowed_queued;
@@ -344,7 +344,6 @@ module sic_switch
 
     always_ff @(posedge gclk) begin
       if (starts_here) begin
-        engine_full[g] <= entry_full[start_entry];
         engine_bank[g] <= entry_bank[start_entry];
         engine_wb_due[g] <= entry_wb_due[start_entry] & entry_full[start_entry];
         engine_out_parity[g] <= entry_out_parity[start_entry];
@@ -434,6 +433,23 @@ module sic_switch
   end
 
   assign switch_window = (|entry_valid) | (|engine_active) | (tail_count != 3'd0);
-  assign switch_owns = (|entry_valid) | (|engine_active);
+
+  // RELOAD READS OUTSTANDING
+
+  // switches started whose last reload read is still to come; they end in start order
+  logic [1:0] last_read;
+
+  for (genvar g = 0; g < 2; g++) begin : g_last_read
+    assign last_read[g] = engine_active[g] & (engine_step[g] == 5'(LAST_STEP - 1));
+  end
+
+  assign switch_reads_end = |last_read;
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      switch_reads_open <= 2'd0;
+    else
+      switch_reads_open <= switch_reads_open + {1'b0, create} - {1'b0, switch_reads_end};
+  end
 
 endmodule

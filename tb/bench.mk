@@ -4,6 +4,7 @@
 
 BENCH_DIR    ?= build/bench
 BENCH_CLOCK  ?= 0.7407
+BENCH_JOBS   ?= 4
 BENCH_MODELS := tb/fakeram_256x64_sim.v tb/fakeram7_256x32_sim.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -12,7 +13,7 @@ BENCH_RUNS   := $(shell python3 -c "import json; print(' '.join(p.replace(' ', '
 .PHONY: sim
 
 $(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) tb/natore_sic_tb.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
 	  --top-module natore_sic_tb -Mdir $(BENCH_DIR) $(BENCH_MODELS) $(BENCH_RTL) tb/natore_sic_tb.sv
 
 sim: $(BENCH_DIR)/Vnatore_sic_tb

@@ -757,6 +757,39 @@ def run_spacing(case):
                 first = probe_edge - 3 * 22
                 start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
                 start = max(start, command + max(serve) + 12)
+
+    # Switches queued behind a queued one. In the first scenario a cache write ends at 42, after
+    # the command at 32 and before the one at 50, whose switches both reload the written beam.
+    # The written taps are the cached ones negated. The write goes to the last row that the switch
+    # at 32 reads where a beat of the repetition uses that switch's set, so that a write that
+    # lands early shows, and to the first row that the switch at 50 reads elsewhere. In the second
+    # scenario a full switch is commanded at the swap edge of the switch at 32.
+    behind_queued = [
+        ([0, 11, 32, 50], [(0x83, 0x84, 0x80, 0x82, 22), (0x84, 0x83, 0x82, 0x81, 23)]),
+        ([0, 11, 32, 60], [(0x80, 0x81, 0x83, 0x84, None), (0x81, 0x80, 0x84, 0x83, None)]),
+    ]
+    for number, (offsets, choices) in enumerate(behind_queued, start=len(scenarios)):
+        serve = swap_edges(offsets)
+        for role in range(len(offsets)):
+            for shift in (-1, 0):
+                *ids, written = choices[shift + 1]
+                command = start + 30
+                probe_edge = command + serve[role] + shift
+                for offset, beam_id in zip(offsets, ids):
+                    case.beam(command + offset, beam_id)
+                first = probe_edge - 3 * 22
+                if written is not None:
+                    beats = [first + 22 * k - command for k in range(7)]
+                    row = 7 if any(serve[2] <= b < serve[3] for b in beats) else 0
+                    taps = cached_beam(written)
+                    low, high = (sm.tap_pack((-taps[t][0], -taps[t][1])) for t in sm.row_taps(0, row))
+                    case.coef_write(command + 40, written, 0, row, low, high)
+                    case.coef_read(command + max(serve) + 10, written, 0, row)
+                case.set_channel(command + 36, words[ids[-1]], 20 + number * 8 + 2 * role + shift)
+                probes = [(number * 4 + r, command + offsets[r])
+                          for r in range(len(offsets)) if serve[r] == serve[role]]
+                start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+                start = max(start, command + max(serve) + 24)
     case.status_read(start + 20)
 
 

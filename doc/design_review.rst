@@ -34,8 +34,10 @@ C4. Bench runs are named by their plusargs.
      - Replace the running target while its reload has not started,
        otherwise queue a reload-only switch that swaps 10 edges after the
        previous one; no command is dropped. Longest wait 34 edges.
-     - bench ``+test=spacing``: pairs 1, 11, 12, 16, 20, 24, 30 apart and a
-       burst of three; Murphi switch model
+     - bench ``+test=spacing``: pairs 1, 10, 11, 12, 16, 20, 24, 30, 33 and
+       34 apart, bursts of three and four (0/11/12, 0/1/2, 0/12/32,
+       0/31/41, 0/12/44, 0/11/32/50 with a cache write, 0/11/32/60); Murphi
+       switch model
    * - R3
      - At minimum spacing the error of pass n reached the lanes after pass
        n+2 had begun, and one error register served two passes.
@@ -111,8 +113,11 @@ C4. Bench runs are named by their plusargs.
      - COEF_WRITE packets sent during a switch were lost without notice.
      - medium
      - One cache access may wait; a second is dropped and counted, and the
-       interface limits the host to one access per switch.
-     - bench ``+test=config``
+       interface limits the host to one access per switch. Accesses and
+       switches take the bank macros in packet order (found by the Murphi
+       bank model).
+     - bench ``+test=config``, ``+test=cases``, ``+test=spacing``; Murphi
+       bank model
    * - C4
      - A BEAM command to an invalid lookup word had no defined result, and
        the reset state could write back undefined banks.

@@ -44,8 +44,10 @@ set_keep_hierarchy -in_place {sic_cfg sic_beam_lut sic_switch sic_cache sic_txre
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # SYNTHESIS
-synthesize
+# The stages and hints guide the equivalence check of this netlist and of the layout's.
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/natore_sic.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt

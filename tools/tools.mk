@@ -23,9 +23,59 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	@cat $(SYNTH_DIR)/units.rpt
 
 # LAYOUT
-# A stage runs as one layout session that reads the earlier stage's database.
-LAYOUT_RUN = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# A stage runs as one layout session that reads the earlier stage's database. The settings that
+# only laypnr knows stand in LAYOUT_HOOKS, which every stage reads.
+LAYOUT_HOOKS = tools/laypnr_hooks.tcl
+LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # PICTURES AND CHECKS
 # The open OpenROAD reads the DEF, since it cannot read the layout tool's database.
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
+
+# EQUIVALENCE
+# eqcheck refuses a path through a symbolic link and inputs in its own folder, so every job runs in
+# the real build folder with its inputs one folder below. scan_en is held low, and the scan outputs,
+# which the RTL ties low and the layout drives from the chains, leave both designs.
+EQCHECK ?= eqcheck
+EQ_DIR := $(shell realpath -m build)/eqcheck
+EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+EQ_WALL = 3600
+
+$(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
+	    --findings $(EQ_DIR)/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+# eqcheck-NAME proves a netlist against the RTL. The RTL reads a few arrays past their end, which it
+# leaves undefined (the reference's findings list them), so an x of the reference may take any value.
+.PHONY: eqcheck equivalence
+eqcheck equivalence: eqcheck-synth eqcheck-routed
+
+define eq_job
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	$(PYTHON) tools/eq_netlist.py $(2) $(EQ_DIR)/in/$(1).v $(RTL_TOP) scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(1).v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(RTL_TOP)'"; \
+	  echo "verilog_design2_top: '$(RTL_TOP)'"; \
+	  echo "liberty_files: [$$$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL)"; \
+	  echo "report_json: $(1).json"; \
+	  echo "log_file: $(1).log"; } > $(EQ_DIR)/$(1).yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$$$?; tail -5 $(1).out; \
+	    if [ $$$$status -ne 0 ]; then echo "eqcheck $(1): exit $$$$status, not proved"; exit 1; fi
+endef

@@ -50,7 +50,9 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
 
 # CI
-ci: function place check-floorplan early
+# The layout runs through detailed routing and its ECO; flow-judge fails on any finding of the
+# routed layout that signoff/pending does not list, and the final netlist is proved against the RTL.
+ci: function flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 signoff:

@@ -34,7 +34,6 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # ASYNCHRONOUS RESET
 # rst_n has no phase relation to clk and reaches only the first stage of the reset synchroniser.
-# Its arrival is bounded to one functional period, and it has no hold check, because the synchroniser
-# absorbs an edge that lands in the setup and hold window.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+# Its arrival is bounded by the port budget above, against the clock like any input, and it has no
+# hold check, because the synchroniser absorbs an edge that lands in the setup and hold window.
 set_false_path -hold -from [get_ports rst_n]

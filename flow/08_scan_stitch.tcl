@@ -75,20 +75,13 @@ foreach members $chains {
         incr position
     }
 
-    # scan_out[k] was tied low in the netlist: its tie cell goes, and the port joins the last QN.
+    # scan_out[k] was tied low in the netlist: the port joins the last QN, and the tie cell goes with
+    # any buffer that synthesis put behind it.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
-        foreach driver [$old getITerms] {
-            set cell [$driver getInst]
-            if {[[$cell getMaster] getType] eq "CORE_TIELOW" || [string match TIE* [[$cell getMaster] getName]]} {
-                odb::dbInst_destroy $cell
-            }
-        }
-        if {[llength [$old getITerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_cone $old
     }
     $port connect $previous
     puts "SCAN chain $chain: [llength $members] flops"

@@ -4,32 +4,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REGION MEMBERS
 # Repair adds buffers that belong to no group, and moves some drivers of long nets out of their
-# column; the legaliser would push either kind back across the die. So every cell now joins the
-# group of the region that it stands in, or leaves its group if it stands in none.
-set block [ord::get_db_block]
-set regions {}
-foreach region [$block getRegions] {
-    lappend regions [list [lindex [$region getBoundaries] 0] [lindex [$region getGroups] 0]]
-}
-set changed 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    lassign [$inst getLocation] x y
-    set home NULL
-    foreach item $regions {
-        lassign $item box group
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            set home $group
-            break
-        }
-    }
-    set group [$inst getGroup]
-    if {$group eq $home} continue
-    if {$group ne "NULL"} { $group removeInst $inst }
-    if {$home ne "NULL"} { $home addInst $inst }
-    incr changed
-}
-puts "REGIONS $changed cells moved to the group of the region they stand in"
+# column; the legaliser would push either kind back across the die.
+join_regions
 
 # LEGALISATION
 detailed_placement

@@ -2,15 +2,23 @@
 # the content of its inputs changes: its .inputs file lists their checksums and is rewritten only
 # when they differ, so dates alone start nothing.
 
-FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/func.sdc
+FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 FLOW_PLAN = $(FLOW_BUILD)/floorplan.tcl
+FLOW_FINAL = 15_eco
+REPORTS = $(FLOW_BUILD)/reports
+HANDOFF = build/handoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: flow-synth flow-place flow-check flow-picture flow-congestion FORCE
+.PHONY: flow-synth flow-place flow-tree flow-global-route flow-route flow-eco flow-results flow-judge flow-gds handoff flow-check flow-picture flow-congestion FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
 flow-synth: $(SYNTH_NETLIST)
 flow-place: $(FLOW_BUILD)/10_detail_place.odb
+flow-tree: $(FLOW_BUILD)/12_tree_repair.odb
+flow-global-route: $(FLOW_BUILD)/13_global_route.odb
+flow-route: $(FLOW_BUILD)/14_detail_route.odb
+flow-eco: $(FLOW_BUILD)/$(FLOW_FINAL).odb
 
 # CHECKSUMS
 $(FLOW_BUILD)/%.inputs: FORCE
@@ -39,6 +47,11 @@ $(eval $(call flow_stage,07_global_place,$(FLOW_BUILD)/06_scan_swap.odb $(FLOW_P
 $(eval $(call flow_stage,08_scan_stitch,$(FLOW_BUILD)/07_global_place.odb))
 $(eval $(call flow_stage,09_repair,$(FLOW_BUILD)/08_scan_stitch.odb))
 $(eval $(call flow_stage,10_detail_place,$(FLOW_BUILD)/09_repair.odb))
+$(eval $(call flow_stage,11_clock_tree,$(FLOW_BUILD)/10_detail_place.odb))
+$(eval $(call flow_stage,12_tree_repair,$(FLOW_BUILD)/11_clock_tree.odb))
+$(eval $(call flow_stage,13_global_route,$(FLOW_BUILD)/12_tree_repair.odb))
+$(eval $(call flow_stage,14_detail_route,$(FLOW_BUILD)/13_global_route.odb))
+$(eval $(call flow_stage,15_eco,$(FLOW_BUILD)/14_detail_route.odb $(FLOW_BUILD)/14_detail_route.spef))
 $(FLOW_PLAN): $(FLOW_BUILD)/01_floorplan.odb
 
 # CHECKS AND PICTURE
@@ -46,7 +59,7 @@ $(FLOW_PLAN): $(FLOW_BUILD)/01_floorplan.odb
 # legal placement. flow-check-bad runs it on a faulty case, which it must fail on both faults.
 FLOORPLAN_CHECK = $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
-.PHONY: flow-check-bad
+.PHONY: flow-check-bad flow-picture-routed
 flow-check: $(FLOW_BUILD)/10_detail_place.odb
 	CHECK_UTIL_DEF=$(FLOW_BUILD)/08_scan_stitch.def CHECK_DEF=$(FLOW_BUILD)/10_detail_place.def \
 	    $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/check_floorplan.log 2>&1 \
@@ -68,3 +81,90 @@ flow-congestion: $(FLOW_BUILD)/10_detail_place.odb
 flow-picture: $(FLOW_BUILD)/placed.png
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/10_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# PARASITICS
+# Each routed stage is extracted in a session of its own, so that no saved database holds an
+# extraction.
+$(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_STAGE=$* $(LAYOUT_RUN) -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$*_extract.log; exit 1; }
+
+# RESULTS OF THE ROUTED LAYOUT
+# Timing in each mode at each corner, one session each, and the placement, supply and routing
+# checks; flow-judge holds them to zero, but for what signoff/pending lists.
+TIMING_CASES = func_ss func_ff shift_ss shift_ff
+FLOW_RESULTS = $(foreach case,$(TIMING_CASES),$(REPORTS)/$(FLOW_FINAL)_$(case)_timing.txt) \
+    $(REPORTS)/$(FLOW_FINAL)_checks.txt
+
+flow-results: $(FLOW_RESULTS)
+
+$(REPORTS)/$(FLOW_FINAL)_%_timing.txt: $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/timing.tcl constraints/func.sdc constraints/shift.sdc
+	TIMING_STAGE=$(FLOW_FINAL) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(LAYOUT_RUN) -log $(FLOW_BUILD)/$(FLOW_FINAL)_$*_timing.log flow/timing.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(FLOW_FINAL)_$*_timing.log; exit 1; }
+
+$(REPORTS)/$(FLOW_FINAL)_checks.txt: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/checks.tcl
+	CHECK_STAGE=$(FLOW_FINAL) $(LAYOUT_RUN) -log $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log flow/checks.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log; exit 1; }
+
+flow-judge: $(FLOW_RESULTS)
+	$(PYTHON) flow/judge.py --pending signoff/pending --stage $(FLOW_FINAL) --reports $(REPORTS) $(TIMING_CASES)
+
+# The judge on made-up reports: one listed miss passes, every other finding fails, and so does a
+# report that is missing.
+.PHONY: flow-judge-bad
+flow-judge-bad:
+	@mkdir -p $(FLOW_BUILD)
+	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
+	    --reports tests/cases/judge_bad func_ss shift_ss > $(FLOW_BUILD)/judge_bad.log 2>&1
+	@cat $(FLOW_BUILD)/judge_bad.log
+	@grep -q "^PENDING  natore_sic:slack:setup/func/SS" $(FLOW_BUILD)/judge_bad.log
+	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_bad.log) -eq 8
+	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
+	    --reports tests/cases/judge_bad func_ff > $(FLOW_BUILD)/judge_missing.log 2>&1
+	@grep -q "no timing report" $(FLOW_BUILD)/judge_missing.log
+
+# GDS
+# The DEF is streamed from a folder in which the KLayout technology's relative LEF paths resolve,
+# since without the technology LEF the routed vias are lost. The kit ships no layout of the SRAM
+# macros: their cells stay empty, and sign-off takes them as black boxes by their LEF pins.
+GDS = $(FLOW_BUILD)/natore_sic.gds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+flow-gds: $(GDS)
+$(GDS): $(FLOW_BUILD)/$(FLOW_FINAL).def flow/gds.py
+	@mkdir -p $(FLOW_BUILD)/gds
+	ln -sfn $(PLATFORM_DIR)/.. $(FLOW_BUILD)/gds/platforms
+	cp $< $(FLOW_BUILD)/gds/natore_sic.def
+	$(KLAYOUT_PYTHON) flow/gds.py $(FLOW_BUILD)/gds/natore_sic.def $(PLATFORM_DIR)/KLayout/asap7.lyt $@ \
+	    $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RLS]*_220121a.gds) \
+	    --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	    --empty 'fakeram.*' > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+	@tail -2 $(FLOW_BUILD)/gds.log
+
+# ROUTED PICTURE
+flow-picture-routed: $(FLOW_BUILD)/routed.png
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/$(FLOW_FINAL).def flow/picture_routed.tcl
+	FLOW_BUILD=$(FLOW_BUILD) PICTURE_DEF=$< $(OPENROAD_RUN) flow/picture_routed.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
+
+# HAND-OFF
+# GDS, abstract LEF, netlist, parasitics and constraints of the final layout, and a timing model at
+# each corner, each written in a session with that corner alone.
+HANDOFF_VIEWS = $(HANDOFF)/natore_sic.gds $(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic_ff.lib
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/natore_sic.gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/natore_sic_%.lib: $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(@D)
+	HANDOFF_STAGE=$(FLOW_FINAL) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
+	    $(LAYOUT_RUN) -log $(FLOW_BUILD)/handoff_$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/handoff_$*.log; exit 1; }
+
+# EQUIVALENCE OF THE NETLISTS
+$(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
+$(eval $(call eq_job,routed,$(FLOW_BUILD)/$(FLOW_FINAL).v))
+$(FLOW_BUILD)/$(FLOW_FINAL).v: $(FLOW_BUILD)/$(FLOW_FINAL).odb

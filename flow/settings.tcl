@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/natore_sic.v"}]
 set top natore_sic
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach tag {R L SL} {
@@ -19,6 +19,10 @@ foreach lib_vt {RVT LVT SLVT} {
     }
 }
 lappend lib_files $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib
+
+# From the clock tree on, the slow and the fast corner are timed and repaired in one session. The
+# SRAM views are typical only and serve both.
+set fast_lib_files [lmap file $lib_files { string map {_SS_ _FF_} $file }]
 
 # Small cells are kept out for routability; flops stay DFFHQN until the scan swap, which makes them
 # SDFH, and no later step may pick a flop without a scan twin.
@@ -68,3 +72,29 @@ set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7          ;# M1 holds the cell pins and rails; M8 and M9 carry power only
 set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_wire_layer M5          ;# clock wires are estimated on the layer they mostly take
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew 70                ;# aim at SS, so that the typical corner stays under 60 ps
+set clock_sink_slew 75
+set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set port_clock_limit 30         ;# port registers within this of the mean arrival, every corner
+set port_clock_window 22         ;# what the tree stage aims at, for routing to come
+set port_clock_buffer BUFx2_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_step 50.0         ;# um between repeaters on an SRAM clock wire
+set sram_clock_delay {50 0.63}   ;# ps for such a chain and ps per um of it at SS, to choose where it taps the tree
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 3
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set route_adjustment 0.25        ;# share of each layer's tracks that global routing leaves free
+set fill_cells {}                ;# each threshold voltage's own, for its implant
+foreach tag {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

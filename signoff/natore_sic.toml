@@ -1,9 +1,13 @@
 include = "signoff/natore_sic.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/natore_sic.v"
-def = "build/flow/10_detail_place.def"
+synth = "$layout/synth/natore_sic.v"
+def = "$layout/15_eco.def"
+gds = "$layout/natore_sic.gds"
 
 # MACROS
 [[macro]]
@@ -27,12 +31,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and reaches only the two-flop reset synchroniser"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode rst_n still reaches only the reset synchroniser"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,135 @@
+source flow/stage.tcl
+open_stage 10_detail_place {ss ff}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well before the registers
+# that they exchange data with. Their clock pins are taken off here and joined to the register tree
+# of their own clock gate once it is built.
+set sram_clocks {}
+foreach inst [concat [find_instances $lane_macro] [find_instances $lookup_macro]] {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# TREE
+estimate_parasitics -placement
+# Synthesis gives every clock gate the smallest size; the tree may size them up for their loads.
+unset_dont_use $clock_gate_sizes
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_slew -max_sink_slew $clock_sink_slew
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM joins a net of its own gate's branch, followed through the tree's buffers and inverters
+# only, never through another gate, and of the gate's own polarity. A chain of repeaters runs from
+# that net's driver to the pin. The net is the one whose arrival, with the chain's delay, lands
+# nearest the mean arrival at the registers at SS, so that far macros tap the branch nearer its root.
+proc is_tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}
+}
+proc branch_nets {root} {
+    set found {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        if {$net ne $root && !$inverted} {
+            lappend found $net
+        }
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isOutputSignal] || ![is_tree_cell $inst]} continue
+            set flip [string match *INV* [[$inst getMaster] getName]]
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [list [$out getNet] [expr {$inverted ^ $flip}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# From here on the constraints' helpers measure the built tree.
+set clock_tree_built 1
+estimate_parasitics -placement
+set target [mean_clock_arrival clk ss]
+set dbu [$block getDbUnitsPerMicron]
+foreach item $sram_clocks {
+    lassign $item inst root
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net [branch_nets $root] {
+        set driver [driver_of $net]
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set miss [expr {abs($arrival + [lindex $sram_clock_delay 0] + [lindex $sram_clock_delay 1] * $distance - $target)}]
+        if {$best eq "" || $miss < $best} {
+            lassign [list $miss $net $x $y $distance $arrival] best leaf driver_x driver_y length start
+        }
+    }
+    if {$best eq ""} {
+        error "CLOCK [$inst getName]: no net under [$root getName]"
+    }
+    dict set taps $inst [list $leaf $driver_x $driver_y $length $start]
+}
+
+# The first repeater stands beside the pin, the others on the line back to the driver.
+dict for {inst tap} $taps {
+    lassign $tap leaf driver_x driver_y length start
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    $pin connect $leaf
+    set count [expr {max(1, int(ceil($length / $sram_clock_step)))}]
+    set load [get_pins "[$inst getName]/clk"]
+    for {set step 0} {$step < $count} {incr step} {
+        set x [expr {($pin_x + ($driver_x - $pin_x) * $step / double($count)) / $dbu - ($step == 0 ? 1.0 : 0.0)}]
+        set y [expr {($pin_y + ($driver_y - $pin_y) * $step / double($count)) / $dbu}]
+        set repeater [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load -location [list $x $y] \
+            -buffer_name sram_clock -net_name sram_clock]
+        set load [get_pins "[get_full_name $repeater]/A"]
+    }
+    puts [format "CLOCK %-40s on %-34s at %5.1f ps, %5.1f um away, %d repeaters" [$inst getName] [$leaf getName] \
+        $start $length $count]
+}
+
+# PORT REGISTERS
+# Registers at the ports are held near the mean arrival at every corner, where their budgets count.
+align_port_clocks 5
+
+# LEGALISATION
+join_regions
+detailed_placement
+
+# PORT BUDGETS BEHIND THE TREE
+# The constraints are read again, so that the port delays count from the tree's mean arrival.
+read_constraints placement
+
+# REPORTS
+# The SRAM clock pins against the mean arrival at the registers, at each corner.
+set reports $build_dir/reports
+file mkdir $reports
+set summary [open $reports/11_sram_clock.rpt w]
+foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    puts $summary [format "%s mean register arrival %.1f" $corner $mean]
+    foreach item $sram_clocks {
+        set pin [get_pins "[[lindex $item 0] getName]/clk"]
+        with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+        puts $summary "  [[lindex $item 0] getName] $text"
+    }
+}
+close $summary
+report_clock_latency > $reports/11_clock.rpt
+report_clock_skew >> $reports/11_clock.rpt
+report_clock_skew -hold >> $reports/11_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/11_clock.rpt
+report_stage_timing 11
+report_port_clocks 11
+
+save_stage 11_clock_tree

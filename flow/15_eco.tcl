@@ -1,0 +1,84 @@
+source flow/stage.tcl
+set clock_tree_built 1
+read_libraries {ss ff}
+read_db $build_dir/14_detail_route.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build_dir/reports
+file mkdir $reports
+
+# TIMING OF THE ROUTED LAYOUT
+# The parasitics are those that the routed layout gave in a session of their own, so that this
+# database never holds an extraction. They serve both corners.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+read_spef $build_dir/14_detail_route.spef
+set scan_en_free 1
+read_sdc $sdc_file
+set_dont_use $dont_use
+report_stage_timing 15_before_eco
+
+with_output_to_variable text { report_worst_slack -max -digits 3 }
+regexp {([-0-9.]+)\s*$} [string trim $text] -> setup_worst
+with_output_to_variable text { report_worst_slack -min -digits 3 }
+regexp {([-0-9.]+)\s*$} [string trim $text] -> hold_worst
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set electrical [llength [regexp -all -inline {VIOLATED} $text]]
+puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_worst $hold_worst $electrical]
+
+# ECO ROUND
+# Fillers go, the repairs run on the extracted wires, new and resized cells are legalised with the
+# rest held in place, and only the nets that changed are routed again. Sign-off's own extraction
+# read setup up to 5 ps worse than this one, hence the margin.
+set eco_setup_margin 8
+set eco_hold_margin 2
+if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $electrical > 0} {
+    remove_fillers
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_design
+    layout_hook repair
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_dont_use $hold_cells
+    # A delay cell can end up driving a long wire, so slew and load are mended once more.
+    repair_design
+
+    set held {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        } else {
+            incr changed
+        }
+    }
+    puts "ECO $changed new or resized cells are legalised, [llength $held] held in place"
+    join_regions
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+
+    filler_placement $fill_cells
+    global_connect
+    lassign [split $signal_layers -] bottom_layer top_layer
+    set drc_report $reports/15_eco_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    if {![file exists $drc_report]} {
+        close [open $drc_report w]
+    }
+} else {
+    puts "ECO nothing to repair: the routed layout is taken over as it is"
+    file copy -force $reports/14_detail_route_drc.rpt $reports/15_eco_drc.rpt
+}
+
+save_stage 15_eco
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/15_eco.v

@@ -1,0 +1,46 @@
+source flow/stage.tcl
+set stage $::env(TIMING_STAGE)
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+
+# DESIGN
+# One mode and one corner a session, on the extracted layout, as sign-off times it. Here scan_en
+# takes the value of the mode.
+set clock_tree_built 1
+read_libraries $corner
+read_db $build_dir/$stage.odb
+source $platform/setRC.tcl
+read_spef $build_dir/$stage.spef
+read_sdc constraints/$mode.sdc
+
+# FIGURES
+set reports $build_dir/reports
+set name ${stage}_${mode}_${corner}
+set results [open $reports/${name}_timing.txt w]
+foreach {side label} {max setup min hold} {
+    with_output_to_variable text { report_worst_slack -$side -digits 2 }
+    if {![regexp {([-0-9.]+)\s*$} [string trim $text] -> worst]} { error "TIMING no worst slack in '$text'" }
+    with_output_to_variable text { report_tns -$side -digits 2 }
+    if {![regexp {([-0-9.]+)\s*$} [string trim $text] -> total]} { error "TIMING no total slack in '$text'" }
+    puts $results "${label}_wns $worst"
+    puts $results "${label}_tns $total"
+}
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+puts $results "setup_checks [llength [regexp -all -inline -line {^\S} $text]]"
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+puts $results "electrical_violations [llength [regexp -all -inline {VIOLATED} $text]]"
+
+# PORT REGISTER CLOCKS
+set offsets [dict get [port_clock_offsets [port_registers]] $corner]
+set worst 0.0
+dict for {inst offset} $offsets {
+    if {abs($offset) > abs($worst)} { set worst $offset }
+}
+puts $results [format "port_clock_worst %.2f" $worst]
+close $results
+
+# PATHS
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/${name}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} -digits 1 >> $reports/${name}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${name}_paths.rpt
+report_clock_skew >> $reports/${name}_paths.rpt

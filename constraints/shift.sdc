@@ -33,7 +33,9 @@ set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # ASYNCHRONOUS RESET
-# rst_n has no phase relation to clk and reaches only the first stage of the reset synchroniser.
-# Its arrival is bounded by the port budget above, against the clock like any input, and it has no
-# hold check, because the synchroniser absorbs an edge that lands in the setup and hold window.
+# rst_n has no phase relation to clk and reaches only the first stage of the reset synchroniser,
+# so it has no hold check. Its arrival is bounded to two periods: the budget's reference pin brings
+# the tree's mean arrival into the path, which a bound of one period would count against the bare
+# period.
+set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

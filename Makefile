@@ -10,6 +10,7 @@ CONFIG = signoff/natore_sic.toml
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include scripts/checks.mk
 -include model/murphi/model.mk
 
 .PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture
@@ -22,7 +23,8 @@ help:
 	@echo "make place       synthesis and layout up to detailed placement"
 	@echo "make early       sign-off --early on the placed design"
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
-	@echo "make signoff     the whole sign-off run"
+	@echo "make own-checks  scan shift, reset from X, design figures and power ratios"
+	@echo "make signoff     the whole sign-off run and the own checks"
 
 # CASES
 # Stimulus and expected outputs come from the reference model; the files say so.
@@ -55,5 +57,7 @@ early: flow-place
 ci: function flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
-signoff:
+# The whole sign-off run, then the project's own checks: scan shift, reset from X, figures, power.
+signoff: flow-gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	$(MAKE) own-checks

@@ -1,0 +1,113 @@
+# The project's own checks, beside sign-off: scan shift, reset from an unknown state, layout figures
+# and the power ratios. Tool commands are in tools/checks.mk.
+
+# The file may be read twice when own-checks calls make on it again, so it is read only once.
+ifndef checks_mk_read
+checks_mk_read := 1
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk
+
+include tools/checks.mk
+
+CHECKS_DIR ?= build/checks
+FLOW_BUILD ?= build/flow
+TCLSH ?= tclsh
+
+# INPUTS
+# By default the last layout stage, with its extraction once it has one. The utilization before the
+# tree is taken on the detailed placement.
+CHECK_DEF ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9][0-9]_*.def)))
+CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECK_DEF:.def=.v))
+CHECK_PLACED_DEF ?= $(FLOW_BUILD)/10_detail_place.def
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/natore_sic.v
+
+export CHECKS_DIR
+
+.PHONY: check-scan check-xprop check-figures check-power own-checks
+
+# NETLIST OF A LAYOUT
+$(CHECKS_DIR)/%.v: $(FLOW_BUILD)/%.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(CHECK_NETLIST_RUN) scripts/write_netlist.tcl > $(CHECKS_DIR)/$*_netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/$*_netlist.log; rm -f $@; exit 2; }
+
+# RESULT LINE
+# A check that ends without its result line could not run, whatever its exit status.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/$(1).out
+	@$(2) > $(CHECKS_DIR)/$(1).out 2>&1; status=$$?; \
+	grep -v "^CHECK " $(CHECKS_DIR)/$(1).out | tail -20; \
+	if ! grep -q "^CHECK $(1) " $(CHECKS_DIR)/$(1).out; then \
+	    echo "CHECK $(1) FAIL cannot run: no result line (status $$status)" >> $(CHECKS_DIR)/$(1).out; status=2; \
+	fi; \
+	grep "^CHECK " $(CHECKS_DIR)/$(1).out; exit $$status
+endef
+
+# CHECKS
+check-scan: $(CHECK_NETLIST)
+	$(call run_check,scan_shift,$(TCLSH) scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHECK_CHAINS))
+
+check-xprop:
+	$(call run_check,xprop_reset,$(TCLSH) scripts/xprop_reset.tcl $(CHECK_SYNTH_NETLIST))
+
+check-figures:
+	$(call run_check,design_figures,FIGURES_PLACED_DEF=$(CHECK_PLACED_DEF) FIGURES_DEF=$(CHECK_DEF) \
+	    FIGURES_SPEF=$(CHECK_SPEF) $(CHECK_STA_RUN) scripts/design_figures.tcl)
+
+check-power: $(CHECK_NETLIST)
+	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
+
+# ALL
+# Every check runs whatever the others give; the summary counts a check that could not run apart.
+OWN_CHECKS = scan:scan_shift xprop:xprop_reset figures:design_figures power:power_ratio
+
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/own_checks.time $(foreach check,$(OWN_CHECKS),$(CHECKS_DIR)/$(word 2,$(subst :, ,$(check))).out)
+	@for check in $(OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    $(CHECKS_MAKE) check-$${check%%:*} > /dev/null 2>&1; \
+	    echo "$${check#*:} $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/own_checks.time; \
+	done; \
+	passed=0; failed=0; broken=0; \
+	echo "OWN CHECKS on $(CHECK_DEF)"; \
+	for check in $(OWN_CHECKS); do \
+	    name=$${check#*:}; \
+	    line=$$(grep -s "^CHECK $$name " $(CHECKS_DIR)/$$name.out | tail -1); \
+	    if [ -z "$$line" ]; then line="CHECK $$name FAIL cannot run: its inputs could not be made"; fi; \
+	    echo "$$line"; \
+	    case "$$line" in \
+	        *" PASS "*) passed=$$((passed + 1)) ;; \
+	        *"cannot run"*) broken=$$((broken + 1)) ;; \
+	        *) failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
+	echo "$$passed passed, $$((failed + broken)) failed ($$broken could not run)"; \
+	[ $$failed -eq 0 ] && [ $$broken -eq 0 ]
+
+# BAD INPUTS
+# Each check must fail on its faulty case of tests/cases/checks_bad, for the reason named here. The
+# runs keep their files in a folder of their own.
+BAD = tests/cases/checks_bad
+BAD_DIR = $(CHECKS_DIR)/bad
+BAD_NETLIST = $(CHECKS_DIR)/10_detail_place.v
+
+.PHONY: checks-bad
+checks-bad: $(BAD_NETLIST)
+	@mkdir -p $(BAD_DIR)
+	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/scan_shift.tcl $(BAD_NETLIST) $(BAD)/short_chains.txt > $(BAD_DIR)/scan.out 2>&1
+	grep -q "^CHECK scan_shift FAIL .*16 of [0-9]* netlist flops in chains, chains failing: 0 (measured" $(BAD_DIR)/scan.out
+	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/scan_shift.tcl $(BAD_NETLIST) $(BAD)/unparsed_chains.txt > $(BAD_DIR)/scan_list.out 2>&1
+	grep -q "^CHECK scan_shift FAIL cannot run: .*line 3 cannot be read" $(BAD_DIR)/scan_list.out
+	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/xprop_reset.tcl $(BAD)/unreset_outputs.v > $(BAD_DIR)/xprop.out 2>&1
+	grep -q "^CHECK xprop_reset FAIL rtl 0 of .*; netlist [1-9][0-9]* of .* unknown output.*first beats wrong" $(BAD_DIR)/xprop.out
+	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/gating_slvt.def FIGURES_DEF=$(BAD)/gating_slvt.def \
+	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures.out 2>&1
+	grep -q "^CHECK design_figures FAIL .*clock gating 33.3% of 3 flops .*SLVT 66.7% of 6 cells" $(BAD_DIR)/figures.out
+	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
+	grep -q "^CHECK power_ratio FAIL cannot run: the idle run on the netlist mismatches" $(BAD_DIR)/power.out
+	@grep -h "^CHECK" $(BAD_DIR)/*.out
+
+endif

@@ -1,0 +1,197 @@
+source flow/settings.tcl
+set check design_figures
+proc cannot_run {message} {
+    puts "CHECK $::check FAIL cannot run: $message"
+    exit 2
+}
+foreach name {FIGURES_PLACED_DEF FIGURES_DEF} {
+    if {![info exists ::env($name)] || ![file isfile $::env($name)]} { cannot_run "$name names no DEF" }
+}
+set placed_def $::env(FIGURES_PLACED_DEF)
+set final_def $::env(FIGURES_DEF)
+set spef [expr {[info exists ::env(FIGURES_SPEF)] ? $::env(FIGURES_SPEF) : ""}]
+if {$spef ne "" && ![file isfile $spef]} { cannot_run "no parasitics $spef" }
+if {$spef ne "" && [file mtime $spef] < [file mtime $final_def]} { cannot_run "$spef is older than $final_def" }
+
+# LIMITS
+set min_gated_pct 90.0
+set max_slvt_pct 28.0
+set planned_utilization_pct 62.0
+
+# LIBRARIES
+# The slow and the fast corner, for the clock tree figures.
+define_corners ss ff
+foreach file $lib_files {
+    set fast [string map {_SS_ _FF_} $file]
+    foreach view [list $file $fast] {
+        if {![file isfile $view]} { cannot_run "no timing view $view" }
+    }
+    read_liberty -corner ss $file
+    read_liberty -corner ff $fast
+}
+foreach file $lef_files {
+    read_lef $file
+}
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+
+# Output of a report command, as text.
+proc capture {args} {
+    set file [file join [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "build/checks"}] figures.rpt]
+    {*}$args > $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc master_area {master} {
+    expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
+}
+proc physical_only {master} {
+    expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+          || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+          || [string match DECAP* [$master getName]]}
+}
+
+# Cells, taps and macros over the core, and whether the layout has signal wires.
+proc utilization {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set area [expr {$area + [master_area $master]}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / ($::dbu * $::dbu)}]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    list [expr {100.0 * $area / $core_area}] $routed
+}
+
+set figures {}
+set ok 1
+
+# UTILIZATION
+if {$placed_def ne $final_def} {
+    read_def $placed_def
+    lassign [utilization [ord::get_db_block]] placed_pct -
+    lappend figures [format "utilization %.1f%% at placement before the tree ([file tail $placed_def])" $placed_pct]
+    odb::dbChip_destroy [$db getChip]
+}
+read_def $final_def
+set block [ord::get_db_block]
+lassign [utilization $block] final_pct routed
+set stage [expr {$routed ? "routed" : "unrouted"}]
+if {$placed_def eq $final_def} {
+    set stage "at placement before the tree"
+}
+lappend figures [format "utilization %.1f%% %s ([file tail $final_def]), planned %.0f%% at the floorplan" \
+    $final_pct $stage $planned_utilization_pct]
+
+# CLOCK GATING
+# A flop counts as gated when its clock, followed back through buffers and inverters, comes from
+# the output of a clock gate.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return port }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver $term }
+        }
+        if {$driver eq ""} { return undriven }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name]} { return gate }
+        if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} $name]} { return $name }
+        set input ""
+        foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} { set input [$term getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { return undriven }
+        set net $input
+    }
+    return loop
+}
+set flops 0
+set gated 0
+set sources [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    incr flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} { cannot_run "flop [$inst getName] has no clock" }
+    set source [clock_source $clock]
+    dict incr sources $source
+    if {$source eq "gate"} { incr gated }
+}
+if {$flops == 0} { cannot_run "no flops in $final_def" }
+set gated_pct [expr {100.0 * $gated / $flops}]
+if {$gated_pct < $min_gated_pct} { set ok 0 }
+set others [lmap {source count} $sources { if {$source eq "gate"} continue; string cat "$count from $source" }]
+lappend figures [format "clock gating %.1f%% of %d flops (limit %.0f%%; %s)" $gated_pct $flops $min_gated_pct \
+    [join $others ", "]]
+
+# THRESHOLD VOLTAGE
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [physical_only $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_pct [expr {100.0 * $slvt / $cells}]
+if {$slvt_pct > $max_slvt_pct} { set ok 0 }
+lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%)" $slvt_pct $cells $max_slvt_pct]
+
+# CLOCK TREE
+# A tree exists when the clock port drives buffers or inverters only.
+set root [[$block findBTerm clk] getNet]
+if {$root eq "NULL"} { cannot_run "no clock net at port clk" }
+set tree 1
+foreach term [$root getITerms] {
+    if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[[$term getInst] getMaster] getName]]} { set tree 0 }
+}
+if {!$tree} {
+    lappend figures "no clock tree in [file tail $final_def], so no skew or insertion delay"
+} else {
+    set clock_tree_built 1
+    source $platform/setRC.tcl
+    if {[info exists clock_wire_layer]} { set_wire_rc -clock -layer $clock_wire_layer }
+    read_sdc $sdc_file
+    if {$spef ne ""} {
+        read_spef -corner ss $spef
+        read_spef -corner ff $spef
+        set parasitics "[file tail $spef]"
+    } else {
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
+    set_propagated_clock [all_clocks]
+    foreach corner {ss ff} {
+        set latency [capture report_clock_latency -clocks clk -scenes $corner -digits 1]
+        # report_clock_skew fails in this OpenROAD when given -clocks; clk is the only clock
+        set skew [capture report_clock_skew -scenes $corner -digits 1]
+        # the first block is rise to rise: latency at the earliest and the latest sink, their spread
+        if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $latency -> earliest latest]
+            || ![regexp -line {^\s*(-?[0-9.]+) skew$} $latency -> spread]
+            || ![regexp -line {^\s*(-?[0-9.]+) setup skew$} $skew -> related]} {
+            cannot_run "the clock reports at $corner cannot be read"
+        }
+        lappend figures [format "%s insertion %.1f to %.1f ps, spread %.1f ps, setup skew %.1f ps" $corner \
+            $earliest $latest $spread $related]
+    }
+    lappend figures "clock figures with $parasitics parasitics, no limit in the specification"
+}
+
+foreach figure $figures {
+    puts "FIGURE $figure"
+}
+puts "CHECK $check [expr {$ok ? "PASS" : "FAIL"}] [join $figures {; }]"
+exit [expr {$ok ? 0 : 1}]

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] checks_common.tcl]
+set check power_ratio
+if {[llength $argv] < 2 || [llength $argv] > 3} { cannot_run "usage: power_ratio.tcl NETLIST DEF \[SPEF\]" }
+lassign $argv netlist def spef
+foreach file [concat $netlist $def $spef] { need_file $file }
+if {$spef ne "" && [file mtime $spef] < [file mtime $def]} { cannot_run "$spef is older than $def" }
+set inputs [lmap file [concat $netlist $def $spef] { file mtime $file }]
+need_file tb/natore_sic_tb.sv
+
+set limits {idle 15.0 partial 40.0}
+set runs {idle partial workload}
+set scope natore_sic_tb/dut
+
+package require json
+set period_ns [dict get [lindex [dict get [::json::json2dict [read_text design.json]] clocks] 0] period_ns]
+
+# Figure of a bench log, as the bench prints it.
+proc figure_of {log name} {
+    foreach line [tagged $log FIGURE] {
+        if {[regexp "^FIGURE $name (\\S+)$" $line -> value] && [string is double -strict $value]} {
+            return $value
+        }
+    }
+    cannot_run "$log prints no FIGURE $name"
+}
+
+foreach run $runs {
+    set plusargs [list +test=$run +period_ns=$period_ns]
+
+    # WINDOW
+    # The RTL run gives the window that the bench prints and shows that the case passes.
+    set log [simulate power_${run}_rtl [concat [cell_models] [sram_models] [rtl_files] tb/natore_sic_tb.sv] \
+        natore_sic_tb {} $plusargs 900]
+    if {[lindex [tagged $log BENCH] end] ne "BENCH PASS"} { cannot_run "the $run run fails on the RTL, see $log" }
+    set from_ns [figure_of $log window_from_ns]
+    set to_ns [figure_of $log window_to_ns]
+    if {$to_ns <= $from_ns} { cannot_run "the $run run has an empty window" }
+
+    # ACTIVITY
+    # The netlist run stops at the window's end, so it shows no verdict: any mismatch up to then fails it.
+    set saif($run) $check_dir/power_$run.saif
+    file delete $saif($run)
+    set options [string map [list \{saif\} $saif($run) \{scope\} [string map {/ .} $scope] \
+        \{from_ps\} [expr {round($from_ns * 1000)}]] [need_command CHECK_SIM_ACTIVITY]]
+    lappend options {*}[need_command CHECK_SIM_POWER_START]
+    set log [simulate power_$run [concat [cell_models] [sram_models] $netlist tb/natore_sic_tb.sv \
+        scripts/power_window.sv] {natore_sic_tb power_window} $options [concat $plusargs +window_to_ns=$to_ns] 5400]
+    if {[llength [tagged $log WINDOW]] != 1 || ![string match "WINDOW END *" [lindex [tagged $log WINDOW] 0]]} {
+        cannot_run "the $run run on the netlist did not reach the window's end, see $log"
+    }
+    if {[llength [tagged $log MISMATCH]] || [llength [tagged $log BENCH]]} {
+        cannot_run "the $run run on the netlist mismatches before the window's end, see $log"
+    }
+    need_file $saif($run)
+    set window($run) [format "%.1f to %.1f ns" $from_ns $to_ns]
+}
+
+# POWER
+# One timer session a run, side by side with one thread each. The layout must still be the one
+# that the netlist was written from.
+if {[lmap file [concat $netlist $def $spef] { file mtime $file }] ne $inputs} {
+    cannot_run "the netlist, DEF or parasitics changed during the run"
+}
+set command [need_command CHECK_POWER_RUN]
+set ::env(POWER_DEF) $def
+set ::env(POWER_SPEF) $spef
+set ::env(POWER_SCOPE) $scope
+foreach run $runs {
+    set ::env(POWER_RUN) $run
+    set ::env(POWER_SAIF) $saif($run)
+    set report($run) $check_dir/power_${run}_report.log
+    set session($run) [open "|timeout 3600 $command scripts/power_report.tcl >& $report($run)" w]
+}
+foreach run $runs {
+    if {[catch {close $session($run)}]} { cannot_run "the power report of $run failed, see $report($run)" }
+    set line [lindex [tagged $report($run) POWER] end]
+    set pattern {^POWER (\S+) cells_mw (\S+) macro_mw (\S+) nets (\d+) matched (\d+) unknown_pct (\S+) window_ns (\S+) parasitics (.+)$}
+    if {![regexp $pattern $line -> - cells($run) - nets matched unknown - parasitics]} {
+        cannot_run "no power line in $report($run)"
+    }
+    if {$matched < 0.95 * $nets} { cannot_run "the $run activity names $matched of $nets nets" }
+    if {$cells($run) <= 0} { cannot_run "the $run run gives no cell power" }
+    set unknown_pct($run) $unknown
+}
+
+# VERDICT
+set ok 1
+set parts {}
+foreach run {idle partial} {
+    set share [expr {100.0 * $cells($run) / $cells(workload)}]
+    set limit [dict get $limits $run]
+    if {$share > $limit} { set ok 0 }
+    lappend parts [format "%s %.1f%% (%.3f mW, limit %.0f%%)" $run $share $cells($run) $limit]
+}
+set figure [format "%s of full load %.3f mW; standard cells at TT, %s parasitics, [file tail $def]" \
+    [join $parts ", "] $cells(workload) $parasitics]
+foreach run $runs {
+    puts [format "%-8s window %s, nets unknown %.2f%% of the time" $run $window($run) $unknown_pct($run)]
+}
+result $ok $figure

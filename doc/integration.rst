@@ -15,11 +15,12 @@ View               Contents
 =================  ============================================================
 GDS                the routed block merged with the kit's cells and the SRAMs
 LEF                abstract with pins on M4 (east and west) and M5 (north and
-                   south), obstructions up to M7, and supply pins on M9
+                   south), supply pins on M9 and obstructions on M1 to M9
 Liberty            timing models at SS and FF, each written in its own session
 Netlist            the final netlist, scan included
 SPEF               the extracted parasitics
-SDC                constraints/func.sdc and constraints/shift.sdc
+SDC                the functional constraints; those of scan shift are
+                   constraints/shift.sdc
 =================  ============================================================
 
 The SRAM views of the kit are typical only. Every figure that rests on them

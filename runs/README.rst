@@ -54,5 +54,44 @@ clocks. Area is the standard-cell area without macros.
      - 98,850
      - 15,991 (synthesis, scan)
 
+   * - `routing`_ R1
+     - ECO after detailed routing
+     - +3.4
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `routing`_ R2, synthesis with equivalence hints
+     - ECO after detailed routing
+     - -38.3
+     - -1,637
+     -
+     - 0
+     - 0
+     -
+     -
+   * - `routing`_ R3, repair spends area
+     - ECO after detailed routing
+     - +1.0 (flow), -4.1 (sign-off)
+     - 0 (flow), -4.1 (sign-off)
+     - +3.3 (FF, sign-off)
+     - 0
+     - 0
+     - 107,999
+     - 26,265 (65%, global route)
+   * - `signoff_first`_ on R3
+     - whole sign-off
+     - -4.1
+     - -4.1
+     - +3.3
+     - 0
+     - 0
+     - 107,999
+     -
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
+.. _routing: routing.rst
+.. _signoff_first: signoff_first.rst

@@ -49,5 +49,18 @@ Causes and what followed:
 - The configuration listed the reset crossing for mode shift, which the
   check does not search. The entry is gone.
 
-drc, mutants, goals, faults and record had not reported when this record
-was written; their lines are below where they ended in time.
+The run ended after 110 minutes with the last checks::
+
+  PASS  drc          3 of 3   (85 of 425 windows; 13 rules that stock blocks break are not judged)
+  PASS  mutants      2 of 2   (survivors 90, 103 and 108 of the control draw)
+  PASS  goals        2 of 2   (stream_msps 84.375, bench_max_switch_cycles 34)
+  ERROR record       runs/signoff.csv has no row for natore_sic
+  SIGNOFF FAIL natore_sic (not signed off): 24 passed; failed: crossings, slack,
+               clocks, constrained, record
+
+  figures: synth_cells=95427 core_area_um2=40210 cell_area_um2=17313
+           wire_length_um=8.6923e+05 power_mw=82.66 setup_slack_ns=-0.004091
+           hold_slack_ns=0.00329
+
+The run was not made with ``--record``, so runs/signoff.csv does not exist
+yet; the next whole run records it. Listed in signoff/pending.

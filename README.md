@@ -11,9 +11,10 @@ macros, clocked at 1,350 MHz at the slow corner.
 
 ![placed layout](runs/layout.png)
 
-The block is **not signed off**: the first whole sign-off run left four
-misses, of which two were mended after it and two are open, and one target
-of the project's own checks is missed. The table gives each target against
+The block is **not signed off**: the first whole sign-off run passed 24
+checks and failed five, of which two were mended in the constraints and the
+configuration after it; two timing misses and the missing record row are
+open, and one target of the project's own checks is missed. The table gives each target against
 the latest measured figure and the run that made it. The figures come from
 the RTL of commit 6348aef and the routed layout R3 (runs/routing.rst).
 
@@ -31,7 +32,8 @@ the RTL of commit 6348aef and the routed layout R3 (runs/routing.rst).
 | Idle power | at most 15% of full load | 4.1% (1.7 of 42.4 mW) | own checks on the routed layout |
 | Partial-load power | at most 40% of full load | 41.4% (17.5 of 42.4 mW), missed | own checks on the routed layout |
 | Equivalence to the RTL | proved | proved (sign-off equiv and rtl, and the equivalence checker) | runs/signoff_first.rst, CI |
-| Router DRC, LVS | none | 0 router violations; LVS passes | runs/signoff_first.rst |
+| DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | runs/signoff_first.rst |
+| Power, full-load workload | reported | 82.66 mW at TT, SRAMs at 3 mW each (estimate) | runs/signoff_first.rst |
 
 The SRAM views are typical only, so every figure that rests on them
 (timing through the macros, power and IR drop) is an estimate. The block is

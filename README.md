@@ -31,7 +31,7 @@ the RTL of commit 6348aef and the routed layout R3 (runs/routing.rst).
 | Flops behind clock gates | at least 90% | 99.7% | own checks on the routed layout |
 | Idle power | at most 15% of full load | 4.1% (1.7 of 42.4 mW) | own checks on the routed layout |
 | Partial-load power | at most 40% of full load | 41.4% (17.5 of 42.4 mW), missed | own checks on the routed layout |
-| Equivalence to the RTL | proved | proved (sign-off equiv and rtl, and the equivalence checker) | runs/signoff_first.rst, CI |
+| Equivalence to the RTL | proved | proved by sign-off's equiv and rtl checks; the equivalence checker in CI gave no answer on a clean build and is out of CI (listed) | runs/signoff_first.rst |
 | DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | runs/signoff_first.rst |
 | Power, full-load workload | reported | 82.66 mW at TT, SRAMs at 3 mW each (estimate) | runs/signoff_first.rst |
 

@@ -61,3 +61,7 @@ Power
   those straps; the SoC's own drop adds to it.
 - The SRAM clocks are gated with their units, so an idle block draws little
   clock power.
+- A pass ends after the last slot of its highest enabled stream, so with
+  part of the streams in use the low stream numbers cost least: two
+  streams on 0 and 1 keep the lanes' clocks on for about two thirds of the
+  time that streams 0 and 3 need (specification, Clocks and gating).

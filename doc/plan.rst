@@ -355,6 +355,15 @@ pipeline stage. Port registers run free or are gated at the leaf by their
 own TVALID. SRAM clocks are gated with their unit, and ``ce`` is held low
 while ``scan_en`` is high.
 
+A pass runs over slots 0 to c_last only, where c_last is the last slot that
+holds a tap of the highest stream enabled in the pass (at L = 6, 4r + 3 for
+stream r; slot 0 when no stream is enabled, since slot 0 moves the transmit
+history). Later slots hold no work, so the lanes' gates close L + c_last + 4
+edges after the pass start instead of L + C + 3. Two streams at a 20 MHz
+subband (the partial load) therefore cost least on streams 0 and 1; on
+streams 0 and 3 the pass is as long as at full load. Nothing of this is seen
+at the ports.
+
 Floorplan
 ---------
 

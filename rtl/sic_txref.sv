@@ -128,7 +128,28 @@ module sic_txref
     end
   end
 
+  // PASS LENGTH
+
+  // A pass ends after the last slot that holds a tap of its highest enabled
+  // stream, since later slots do no work; slot 0 always runs, as it moves
+  // the transmit history. The lanes then sleep for the rest of the pass.
+  logic [4:0] last_slot;
+  logic [4:0] token_last;
+
+  always_comb begin
+    last_slot = 5'd0;
+    for (int r = 0; r < 4; r++) begin
+      if (snap_streams[r])
+        last_slot = 5'((24 * (r + 1) + LANES - 1) / LANES - 1);
+    end
+  end
+
   // TOKEN FOR LANE 0
+
+  always_ff @(posedge gclk) begin
+    if (pass_start)
+      token_last <= last_slot;
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -138,7 +159,7 @@ module sic_txref
       token_valid <= 1'b1;
       token_slot <= 5'd0;
     end else if (token_valid) begin
-      token_valid <= token_slot != 5'(SLOTS - 1);
+      token_valid <= token_slot != token_last;
       token_slot <= token_slot + 5'd1;
     end
   end
@@ -167,7 +188,7 @@ module sic_txref
     if (rst)
       busy_count <= 6'd0;
     else if (pass_start)
-      busy_count <= 6'(LANES + SLOTS + 3);
+      busy_count <= 6'(LANES + 4) + 6'(last_slot);
     else if (pass_busy)
       busy_count <= busy_count - 6'd1;
   end

@@ -53,6 +53,8 @@ $(eval $(call flow_stage,13_global_route,$(FLOW_BUILD)/12_tree_repair.odb))
 $(eval $(call flow_stage,14_detail_route,$(FLOW_BUILD)/13_global_route.odb))
 $(eval $(call flow_stage,15_eco,$(FLOW_BUILD)/14_detail_route.odb $(FLOW_BUILD)/14_detail_route.spef))
 $(FLOW_PLAN): $(FLOW_BUILD)/01_floorplan.odb
+# Each stage writes its DEF beside its database.
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
 # CHECKS AND PICTURE
 # The floorplan and scan check reads the DEFs: utilization is judged before repair, the rest on the

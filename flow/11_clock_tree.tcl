@@ -14,12 +14,80 @@ foreach inst [concat [find_instances $lane_macro] [find_instances $lookup_macro]
     $pin disconnect
 }
 
+# Port registers whose clock lands beyond the window around the mean at some corner are moved along
+# their own branch. A late one takes its clock from the input of the buffer that drives it, or its
+# clock gate does, if the gate drives it directly; an early one gets a buffer in front of its clock
+# pin. No register changes its gate. Parasitics are estimated from the placement.
+proc align_port_clocks {{rounds 3}} {
+    set block [ord::get_db_block]
+    set registers [port_registers]
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set offsets [port_clock_offsets $registers]
+        set moved 0
+        set touched {}
+        dict for {inst side} $registers {
+            set offsets_here [lmap corner $::corners { dict get $offsets $corner $inst }]
+            set late [tcl::mathfunc::max {*}$offsets_here]
+            set early [tcl::mathfunc::min {*}$offsets_here]
+            set room 10.0
+            if {$late > $::port_clock_window && $early > -$::port_clock_window + $room} {
+                set pin [[$block findInst $inst] findITerm CLK]
+                set driver [[driver_of [$pin getNet]] getInst]
+                if {[string match ICG* [[$driver getMaster] getName]]} {
+                    set pin [$driver findITerm CLK]
+                    set driver [[driver_of [$pin getNet]] getInst]
+                }
+                if {![string match BUF* [[$driver getMaster] getName]] || $pin in $touched} continue
+                set upstream [[$driver findITerm A] getNet]
+                # A register hung straight on a gate's output loads a net sized for one buffer: the
+                # routed layout had 147 ps of clock slew there. It stays on its buffer instead.
+                if {[llength [$upstream getBTerms]] == 0 && [$pin getInst] eq [$block findInst $inst]
+                    && [string match ICG* [[[[driver_of $upstream] getInst] getMaster] getName]]} continue
+                lappend touched $pin
+                $pin disconnect
+                $pin connect $upstream
+                incr moved
+            } elseif {$early < -$::port_clock_window && $late < $::port_clock_window - $room} {
+                set pin [[$block findInst $inst] findITerm CLK]
+                lassign [$pin getAvgXY] found x y
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell $::port_clock_buffer -load_pins [get_pins $inst/CLK] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name port_clock -net_name port_clock
+                incr moved
+            }
+        }
+        puts "PORTS round $round: $moved port register clocks moved"
+        if {!$moved} break
+    }
+}
+
 # TREE
 estimate_parasitics -placement
 # Synthesis gives every clock gate the smallest size; the tree may size them up for their loads.
 unset_dont_use $clock_gate_sizes
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_slew -max_sink_slew $clock_sink_slew
+
+# PORT CLOCK GATES
+# A gate whose enable is an input port, through buffers alone, sits above its registers in the tree,
+# so the enable has the port's budget less the gate's own branch. The SLVT gate of the same size
+# takes 48 ps of setup at SS where the RVT one takes 70; the routed layout missed by 9.4 ps on
+# rx_tvalid with the RVT gates.
+set db [ord::get_db]
+foreach inst [find_instances ICG*] {
+    set net [[$inst findITerm ENA] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set cell [[driver_of $net] getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} break
+        set net [[$cell findITerm A] getNet]
+    }
+    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} continue
+    regsub {_R$} [[$inst getMaster] getName] {_SL} faster
+    $inst swapMaster [$db findMaster $faster]
+    puts "PORT GATE [$inst getName] on [[lindex [$net getBTerms] 0] getName]: $faster"
+}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM joins a net of its own gate's branch, followed through the tree's buffers and inverters

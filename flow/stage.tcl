@@ -188,51 +188,6 @@ proc driver_of {net} {
     error "net [$net getName] has no driver"
 }
 
-# Port registers whose clock lands beyond the window around the mean at some corner are moved along
-# their own branch. A late one takes its clock from the input of the buffer that drives it, or its
-# clock gate does, if the gate drives it directly; an early one gets a buffer in front of its clock
-# pin. No register changes its gate. Parasitics are estimated from the placement.
-proc align_port_clocks {{rounds 3}} {
-    set block [ord::get_db_block]
-    set registers [port_registers]
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        set offsets [port_clock_offsets $registers]
-        set moved 0
-        set touched {}
-        dict for {inst side} $registers {
-            set offsets_here [lmap corner $::corners { dict get $offsets $corner $inst }]
-            set late [tcl::mathfunc::max {*}$offsets_here]
-            set early [tcl::mathfunc::min {*}$offsets_here]
-            set room 10.0
-            if {$late > $::port_clock_window && $early > -$::port_clock_window + $room} {
-                set pin [[$block findInst $inst] findITerm CLK]
-                set driver [[driver_of [$pin getNet]] getInst]
-                if {[string match ICG* [[$driver getMaster] getName]]} {
-                    set pin [$driver findITerm CLK]
-                    set driver [[driver_of [$pin getNet]] getInst]
-                }
-                if {![string match BUF* [[$driver getMaster] getName]] || $pin in $touched} continue
-                lappend touched $pin
-                set upstream [[$driver findITerm A] getNet]
-                $pin disconnect
-                $pin connect $upstream
-                incr moved
-            } elseif {$early < -$::port_clock_window && $late < $::port_clock_window - $room} {
-                set pin [[$block findInst $inst] findITerm CLK]
-                lassign [$pin getAvgXY] found x y
-                set dbu [$block getDbUnitsPerMicron]
-                insert_buffer -buffer_cell $::port_clock_buffer -load_pins [get_pins $inst/CLK] \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name port_clock -net_name port_clock
-                incr moved
-            }
-        }
-        puts "PORTS round $round: $moved port register clocks moved"
-        if {!$moved} break
-    }
-}
-
 # A net that nothing reads goes with its driver, if that is a tie cell, buffer or inverter, and so on
 # back through the driver's own inputs.
 proc remove_dead_cone {net} {

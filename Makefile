@@ -53,9 +53,9 @@ early: flow-place
 
 # CI
 # The layout runs through detailed routing and its ECO; flow-judge fails on any finding of the
-# routed layout that signoff/pending does not list. The equivalence proof of the last netlist is
-# left out until it decides on a clean build (row eqcheck_ci of signoff/pending).
-ci: function flow-judge flow-judge-bad check-floorplan early
+# routed layout that signoff/pending does not list. The equivalence proofs take the synthesized
+# netlist and the last routed one.
+ci: function flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks: scan shift, reset from X, figures, power.

@@ -90,6 +90,24 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 107,999
      -
+   * - `routing`_ R4, RTL 26f3004, tree slew 62/66 ps
+     - ECO after detailed routing
+     - -9.4
+     - -66.5
+     - +13.9 (SS)
+     - 0
+     - 0
+     -
+     -
+   * - `routing`_ R5, SLVT gates on port enables
+     - ECO after detailed routing
+     - +6.1
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 109,313
+     -
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst

@@ -1,7 +1,7 @@
 Clock tree, routing and ECO
 ===========================
 
-Three layouts were taken from the placed design through the clock tree,
+Five layouts were taken from the placed design through the clock tree,
 routing and the ECO stage. Slack is in ps at SS in mode func, by the flow's
 own extraction; hold is the worse of SS and FF.
 
@@ -12,6 +12,9 @@ R1    first netlist                                -25.7 / +0.7      -3.3       
 R2    synthesis writes equivalence hints,          -74.3             -50           -68         -38.3 (TNS -1,637)
       dead logic removed
 R3    R2 with the repair settings below            -25.3 / +4.8      -6.8          -16.1       +1.0 / +3.9
+R4    RTL 26f3004 (shorter passes), tree slew      -46.5                                       -9.4 (TNS -66.5)
+      targets 62/66 ps, ECO margin 8 ps
+R5    R4 with SLVT gates on port enables           -11.3 / +5.0      -1.5 / +1.0   -1.6 / -1.3 +6.1 / +3.2
 ====  ===========================================  ================  ============  ==========  =====================
 
 R1 showed the first cause: the inferred clock gates of the rx port
@@ -38,3 +41,22 @@ slew at TT is 63.5 ps on 7 of 19,528 clock pins. The ECO now keeps 8 ps of
 setup margin and the tree's slew targets are the next change; neither was
 run through sign-off. The tree's skew moved between runs with the same
 inputs (129, 174 and 150 ps), which was not explained.
+
+R4 and R5
+---------
+
+R4 took the RTL whose passes end after the last slot of the highest enabled
+stream (commit 26f3004) and lowered the tree's slew targets from 70/75 to
+62/66 ps, for the clock slew at TT. The deeper tree below each gate moved
+the gates of the rx port registers further ahead of their flops, and the
+path from ``rx_tvalid`` to their enables missed by 9.4 ps after the ECO;
+one port register also sat 34.5 ps ahead of the mean arrival, because the
+port alignment had hung it on its gate's output net, where it saw 147 ps of
+clock slew. At TT, no register clock pin but that one was over 55 ps.
+
+R5 swaps every gate whose enable is an input port, through buffers alone,
+to the SLVT gate of the same size (48 ps of setup at SS against 70), and
+the alignment no longer hangs a register on a gate's output. After the ECO
+setup is +6.1 ps at SS and hold +3.2 ps at FF, with 109,313 cells, SLVT at
+24.9%, no router violation and port registers within 26.0 ps (SS) and
+17.2 ps (FF) of the mean arrival. The judge finds nothing.

@@ -279,10 +279,10 @@ def run_idle(case, cycles=4000):
     case.status_read(start + cycles + 10)
 
 
-def run_partial(case, count):
+def run_partial(case, count, streams=0x3):
     words = {0x40: lut_exact(8), 0x41: lut_between(8, 9, 0x5000)}
     edge = setup(case, case.ready, [8, 9], words)
-    edge = case.enable(edge + 2, 0x3, 1, 1)
+    edge = case.enable(edge + 2, streams, 1, 1)
     edge = case.step(edge, 4)
     edge = case.beam(edge, 0x40)
     case.set_channel(edge + 36, words[0x40], 5)
@@ -925,6 +925,8 @@ RUNS = {
     "reset": (run_reset, 19, {}),
     "packet_reset": (run_packet_reset, 20, {}),
     "tx_gaps": (run_tx_gaps, 21, {}),
+    # the partial load on the two highest streams, whose passes run all slots
+    "partial_high": (run_partial, 22, {"count": 600, "streams": 0xC}),
 }
 
 

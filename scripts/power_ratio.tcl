@@ -7,8 +7,9 @@ if {$spef ne "" && [file mtime $spef] < [file mtime $def]} { cannot_run "$spef i
 set inputs [lmap file [concat $netlist $def $spef] { file mtime $file }]
 need_file tb/natore_sic_tb.sv
 
-set limits {idle 15.0 partial 40.0}
-set runs {idle partial workload}
+# The partial load is taken on streams 0 and 1, and on streams 2 and 3, whose passes run every slot.
+set limits {idle 15.0 partial 40.0 partial_high 40.0}
+set runs {idle partial partial_high workload}
 set scope natore_sic_tb/dut
 
 package require json
@@ -86,7 +87,7 @@ foreach run $runs {
 # VERDICT
 set ok 1
 set parts {}
-foreach run {idle partial} {
+foreach run {idle partial partial_high} {
     set share [expr {100.0 * $cells($run) / $cells(workload)}]
     set limit [dict get $limits $run]
     if {$share > $limit} { set ok 0 }

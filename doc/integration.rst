@@ -64,4 +64,7 @@ Power
 - A pass ends after the last slot of its highest enabled stream, so with
   part of the streams in use the low stream numbers cost least: two
   streams on 0 and 1 keep the lanes' clocks on for about two thirds of the
-  time that streams 0 and 3 need (specification, Clocks and gating).
+  time that any pair with stream 3 needs (specification, Clocks and
+  gating). The partial-load target is met on streams 0 and 1 and missed on
+  streams 2 and 3 (see the README's table): at partial load the SoC enables
+  streams 0 and 1.

@@ -30,7 +30,10 @@ Sizing
 ------
 
 The lane count ``LANES`` (L) sets the size. It is 6 in this design; the RTL
-elaborates for 3 to 7. Taps are numbered t = 24r + 6l + d for receive stream
+elaborates for 3 to 7, but only L = 6 passes the bench. At L = 4 stream 3's
+estimate comes too late for L_CX, at L = 5 and 7 the workload, cases and
+spacing runs fail (the 16-edge pass spacing of this specification holds for
+L = 6 only), and at L = 3 the switch engine's step counter is too narrow. Taps are numbered t = 24r + 6l + d for receive stream
 r (0 to 3), transmit layer l (0 to 3) and delay d (0 to 5). Lane i owns the
 taps t = cL + i (slot c) and handles one complex tap per cycle, so a pass
 over all taps takes C = ceil(96 / L) cycles.
@@ -357,8 +360,8 @@ while ``scan_en`` is high.
 
 A pass runs over slots 0 to c_last only, where c_last is the last slot that
 holds a tap of the highest stream enabled in the pass (at L = 6, 4r + 3 for
-stream r; slot 0 when no stream is enabled, since slot 0 moves the transmit
-history). Later slots hold no work, so the lanes' gates close L + c_last + 4
+stream r; slot 0 when no stream is enabled or the pass's set is not valid,
+since slot 0 moves the transmit history). Later slots hold no work, so the lanes' gates close L + c_last + 4
 edges after the pass start instead of L + C + 3. Two streams at a 20 MHz
 subband (the partial load) therefore cost least on streams 0 and 1; on
 streams 0 and 3 the pass is as long as at full load. Nothing of this is seen

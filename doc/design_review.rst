@@ -135,3 +135,39 @@ changes at pass boundaries, stream enables carried by the pass token,
 passes that skip disabled streams, an rx beat closer than 16 cycles passed
 through uncancelled, estimate and gradient scales defined, lookup access
 arbitrated, and SRAM figures marked as estimates.
+
+Shorter passes
+--------------
+
+The change that ends a pass after the last slot of its highest enabled
+stream (specification, Clocks and gating) was reviewed in the same way,
+against the specification and the RTL, with stress runs of random stream
+enables, invalid lookups and spacings of 16 to 44 edges in a scratch copy,
+and the bench at 4, 5 and 7 lanes before and after the change. No
+difference at the ports was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Two streams that include stream 3 at 30.72 Msps: every pass still
+       runs all 16 slots, so the lanes' clocks stay on as long as before
+       the change, while the power check took only streams 0 and 1.
+     - medium
+     - None in the RTL yet: the target is met on streams 0 and 1 only, the
+       integration notes ask the SoC to use them at partial load, and the
+       miss on streams 2 and 3 is listed (signoff/pending). Clocking each
+       lane's datapath only in the slots of enabled streams is the fix.
+     - power check runs ``partial`` and ``partial_high`` (streams 2 and 3)
+   * - P2
+     - A pass whose set is not valid: the text took the last slot from the
+       enabled streams, the RTL from the streams of a valid set.
+     - low
+     - The specification now says that such a pass runs slot 0 only.
+     - bench ``+test=reset`` (the set is not valid after reset)

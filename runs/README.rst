@@ -108,8 +108,18 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 109,313
      -
+   * - `signoff_r5`_ on R5
+     - whole sign-off, SIGNOFF PASS
+     - +8.1
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 109,313
+     - 17,450 (standard cells, sign-off)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _routing: routing.rst
 .. _signoff_first: signoff_first.rst
+.. _signoff_r5: signoff_r5.rst

@@ -16,7 +16,7 @@ include scripts/checks.mk
 .PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture
 
 help:
-	@echo "make ci          what CI runs: bench and sign-off groups, layout to placement, checks"
+	@echo "make ci          what CI runs: sign-off groups, layout through the ECO, checks, equivalence"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off groups lock, design and bench"
 	@echo "make sim         every bench run in the simulator, with the SRAM models of tb/"

@@ -352,20 +352,34 @@ Clocks and gating
 There is one clock, ``clk``. Mode ``func`` runs it at 1,350 MHz; mode
 ``shift`` runs scan shift at 200 MHz with ``scan_en`` high. Every register
 but the port registers and the synchroniser sits behind a clock gate (an ICG
-with its test enable on ``scan_en``): one per unit or lane whose enable is
+with its test enable on ``scan_en``): one per unit whose enable is
 registered in the unit one cycle early, and below it one per bank slot and
 pipeline stage. Port registers run free or are gated at the leaf by their
 own TVALID. SRAM clocks are gated with their unit, and ``ce`` is held low
 while ``scan_en`` is high.
 
+Each lane has two unit gates side by side:
+
+- The token gate clocks the lane's token registers only. Its enable is the
+  pass window (pass start or pass busy), registered one cycle early.
+- The datapath gate clocks the rest of the lane: tap banks, operand
+  registers, multipliers, chain adders, LMS stages, interpolator and row
+  port. Its enable is not registered. It is high in reset, in a beam switch
+  or cache access window (registered one cycle early), when slot 0 of a
+  pass arrives at the lane (history and error), in a slot that holds a tap
+  of the lane in an enabled stream or carries a chain sum of an enabled
+  stream, and while any pipeline stage of the lane holds a valid item.
+
+A slot of disabled streams therefore clocks none of a lane's datapath,
+whichever streams are enabled, and the lane's datapath clock runs for the
+slots of the enabled streams plus the pipeline's drain.
+
 A pass runs over slots 0 to c_last only, where c_last is the last slot that
 holds a tap of the highest stream enabled in the pass (at L = 6, 4r + 3 for
 stream r; slot 0 when no stream is enabled or the pass's set is not valid,
-since slot 0 moves the transmit history). Later slots hold no work, so the lanes' gates close L + c_last + 4
-edges after the pass start instead of L + C + 3. Two streams at a 20 MHz
-subband (the partial load) therefore cost least on streams 0 and 1; on
-streams 0 and 3 the pass is as long as at full load. Nothing of this is seen
-at the ports.
+since slot 0 moves the transmit history). Later slots hold no work, so the
+token gates close L + c_last + 4 edges after the pass start instead of
+L + C + 3. Nothing of this is seen at the ports.
 
 Floorplan
 ---------

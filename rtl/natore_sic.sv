@@ -426,14 +426,14 @@ module natore_sic
   logic [LANES-1:0][4:0]            chain_slot;
   logic [LANES-1:0]                 chain_parity;
   logic [63:0]                      error_bus;
-  logic                             row_wake;
+  logic                             pass_wake;
 
   assign history[0] = HISTORY_BITS'(sample);
   assign sum_a_re[0] = '0;
   assign sum_a_im[0] = '0;
   assign sum_b_re[0] = '0;
   assign sum_b_im[0] = '0;
-  assign row_wake = pass_start | pass_busy | lane_wake;
+  assign pass_wake = pass_start | pass_busy;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     sic_lane #(
@@ -443,7 +443,8 @@ module natore_sic
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
-      .wake              (row_wake),
+      .wake              (pass_wake),
+      .switch_wake       (lane_wake),
       .token_in_valid    (token_valid[i]),
       .token_in_slot     (token_slot[i]),
       .token_in_streams  (token_streams[i]),

@@ -13,6 +13,7 @@ module sic_lane
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     wake,
+  input  logic                     switch_wake,
 
   input  logic                     token_in_valid,
   input  logic [4:0]               token_in_slot,
@@ -63,17 +64,33 @@ module sic_lane
   input  logic [31:0]              reload_odd_b
 );
 
-  // CLOCK GATE
+  // CLOCK GATES
+  // The token gate opens for the whole pass window. The datapath gate opens only in the slots that
+  // carry work for this lane, while a stage still holds work, and for beam switches, so that slots
+  // of disabled streams clock none of the datapath. Its enable is not registered: it is the union
+  // of the loads' own enables, which are timed against the gate.
 
-  logic enable_q;
+  logic token_wake_q;
+  logic switch_wake_q;
+  logic token_clk;
+  logic datapath_on;
   logic gclk;
 
-  always_ff @(posedge clk)
-    enable_q <= wake;
+  always_ff @(posedge clk) begin
+    token_wake_q <= wake;
+    switch_wake_q <= switch_wake;
+  end
 
   sic_clock_gate u_gate (
     .clk       (clk),
-    .enable    (enable_q | rst),
+    .enable    (token_wake_q | rst),
+    .scan_en   (scan_en),
+    .gated_clk (token_clk)
+  );
+
+  sic_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_on),
     .scan_en   (scan_en),
     .gated_clk (gclk)
   );
@@ -91,14 +108,14 @@ module sic_lane
 
   assign pass_arrives = token_in_valid & (token_in_slot == 5'd0);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge token_clk) begin
     if (rst)
       token_valid <= 1'b0;
     else
       token_valid <= token_in_valid;
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge token_clk) begin
     if (token_in_valid) begin
       token_slot <= token_in_slot;
       token_streams <= token_in_streams;
@@ -323,9 +340,16 @@ module sic_lane
     end
   end
 
+  // A pass never reaches a slot past the last, so the index keeps only the bits that address a
+  // slot. With 16 slots at L = 6 every read then stays inside the bank.
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  logic [SLOT_BITS-1:0] fetch_index;
+
+  assign fetch_index = SLOT_BITS'(token_slot);
+
   always_ff @(posedge gclk) begin
     if (fetch_on) begin
-      w_operand <= token_bank ? bank_one[token_slot] : bank_zero[token_slot];
+      w_operand <= token_bank ? bank_one[fetch_index] : bank_zero[fetch_index];
       x_fetched <= x_operand;
       fetch_second <= slot_second;
     end
@@ -775,5 +799,18 @@ module sic_lane
   assign fill_bank = blend_bank;
   assign fill_value_a = {blend_value[1], blend_value[0]};
   assign fill_value_b = {blend_value[3], blend_value[2]};
+
+  // DATAPATH GATE ENABLE
+
+  logic slot_work;
+  logic stages_busy;
+
+  assign slot_work = fetch_on | chain_a_on | chain_b_on;
+  assign stages_busy = fetch_valid | fetch_update | fetch_a_on | fetch_b_on
+                     | product_valid | product_a_on | product_b_on
+                     | complex_valid | complex_a_on | complex_b_on
+                     | chain_valid | chain_b_valid | gradient_valid | delta_valid
+                     | capture_valid | difference_valid | scale_valid | blend_valid;
+  assign datapath_on = rst | switch_wake_q | pass_arrives | slot_work | stages_busy;
 
 endmodule

@@ -11,13 +11,17 @@ macros, clocked at 1,350 MHz at the slow corner.
 
 ![routed layout R5](runs/layout.png)
 
-The block is **signed off**: the whole sign-off run on the routed layout
-R5 ends with SIGNOFF PASS (28 checks passed; runs/signoff_r5.rst). One
-target that the sign-off command does not measure is missed: the
-partial-load power on streams 2 and 3 (listed in signoff/pending). The
-table gives each target against the latest measured figure and the run
-that made it. The figures come from the RTL of commit 26f3004 and the
-routed layout R5 (runs/routing.rst).
+The block is **not signed off**. The sign-off command passes on the routed
+layout R5 of commit 26f3004 (SIGNOFF PASS, 28 checks passed;
+runs/signoff_r5.rst), but that run was made on a copy of the flow's files,
+not by `make signoff` from a clean checkout, and one own check fails on the
+same layout: partial-load power on streams 2 and 3 (41.7% of full load
+against 40%, listed in signoff/pending). Every other own check in the table
+passed on R5. The table gives each target against the latest measured
+figure and the run that made it. The figures come from the RTL of commit
+26f3004 and the routed layout R5 (runs/routing.rst); the RTL on main has
+changed since (the lanes' datapath gating) and has not yet been through a
+whole sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -393,6 +393,22 @@ tx pins and lane 0; the accumulator, rx buffer and subtraction at the east
 edge, next to the rx and cx pins and lane 5. Signals use M1 to M7, and M8
 and M9 carry only power.
 
+The outline is fixed: a core of 246.672 x 164.160 um in a die of
+250.992 x 168.480 um (42,287 um2), with 2.16 um (eight rows) between the
+die edge and the core on every side. It was sized at the floorplan of
+layout R5, whose RTL is the frozen one:
+
+- cells after the scan swap 16,131.5 um2, taps 184.7 um2 and macros
+  8,778.0 um2, together 25,094.2 um2, need 40,474 um2 of core at 62%,
+- at 3:2 that is a height of 164.3 um, rounded down to 76 steps of 2.16 um
+  (eight rows, 45 M4 tracks), and a width of 246.6 um, rounded to 571 steps
+  of 0.432 um (eight sites, nine M5 tracks),
+- the core is then 40,493.7 um2 and the utilization 61.97%.
+
+Later netlists keep this outline. The floorplan check holds the
+utilization of the placed design, before the clock tree and repair, to 61
+to 63%.
+
 Verification
 ------------
 

@@ -73,38 +73,28 @@ foreach unit [array names cell_area] {
 }
 
 # CORE SIZE
-# Core = (cells after scan swap + taps + macros) / utilization, at 3:2. Taps depend on the core, so
-# the estimate is repeated. tapcell sets a tap every two tap pitches along each row, staggered by
-# one pitch between rows, and one at each end of a row piece; in the bands of the top and bottom
-# macros each row is cut into one piece per lane and one more.
+# The core is the fixed outline. The utilization that it gives this netlist is estimated from the
+# cells after the scan swap, the taps and the macros. tapcell sets a tap every two tap pitches along
+# each row, staggered by one pitch between rows, and one at each end of a row piece; in the bands
+# of the top and bottom macros each row is cut into one piece per lane and one more.
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
 }
+set width $core_width
+set height $core_height
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set tap_area [master_area [$db findMaster $tap_cell]]
 set lane_master [$db findMaster $lane_macro]
 set lookup_master [$db findMaster $lookup_macro]
 set macro_height [expr {[$lane_master getHeight] / double($dbu)}]
 set band_rows [expr {ceil(($macro_height + $macro_halo_y) / $row_height)}]
-set taps 0
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($std_area + $taps * $tap_area + $macro_area) / $utilization}]
-    set best ""
-    foreach step {0 1} {
-        set try_height [expr {(floor(sqrt($core_area / $aspect) / $height_step) + $step) * $height_step}]
-        set try_width [expr {round($core_area / $try_height / $width_step) * $width_step}]
-        set miss [expr {abs($try_width / $try_height - $aspect)}]
-        if {$best eq "" || $miss < $best} {
-            lassign [list $miss $try_width $try_height] best width height
-        }
-    }
-    set rows [expr {round($height / $row_height)}]
-    set taps [expr {round(($rows - 2 * $band_rows) * ($width / (2 * $tap_pitch) + 1.5) + 2 * $band_rows * 2 * ($lanes + 1))}]
-}
+set rows [expr {round($height / $row_height)}]
+set taps [expr {round(($rows - 2 * $band_rows) * ($width / (2 * $tap_pitch) + 1.5) + 2 * $band_rows * 2 * ($lanes + 1))}]
 puts [format "FLOORPLAN cells %.1f um2 (scan growth %.1f um2 over %d flops), macros %.1f um2, taps %d (%.1f um2)" \
     $std_area $scan_growth $flops $macro_area $taps [expr {$taps * $tap_area}]]
-puts [format "FLOORPLAN core %.3f x %.3f um = %.1f um2, utilization %.2f%%" $width $height \
-    [expr {$width * $height}] [expr {100 * ($std_area + $taps * $tap_area + $macro_area) / ($width * $height)}]]
+puts [format "FLOORPLAN core %.3f x %.3f um = %.1f um2, utilization %.2f%% (planned %.0f%%)" $width $height \
+    [expr {$width * $height}] [expr {100 * ($std_area + $taps * $tap_area + $macro_area) / ($width * $height)}] \
+    [expr {100 * $utilization}]]
 
 # COLUMNS
 # Free area is shared out in proportion to the cells of each column; lane columns also hold their

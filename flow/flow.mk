@@ -58,7 +58,7 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
 # CHECKS AND PICTURE
 # The floorplan and scan check reads the DEFs: utilization is judged before repair, the rest on the
-# legal placement. flow-check-bad runs it on a faulty case, which it must fail on both faults.
+# legal placement. flow-check-bad runs it on faulty cases, which it must fail on every fault.
 FLOORPLAN_CHECK = $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 .PHONY: flow-check-bad flow-picture-routed
@@ -70,11 +70,18 @@ flow-check: $(FLOW_BUILD)/10_detail_place.odb
 
 flow-check-bad:
 	@mkdir -p $(FLOW_BUILD)
-	! CHECK_ONLY="pin_sides macros" CHECK_DEF=tests/cases/floorplan_bad/turned_macro.def \
+	! CHECK_ONLY="outline pin_sides macros" CHECK_DEF=tests/cases/floorplan_bad/turned_macro.def \
 	    $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/check_bad.log 2>&1
 	@grep -E "^CHECK" $(FLOW_BUILD)/check_bad.log
+	@grep -q "^CHECK outline .*FAIL.*die 238.896 x 159.840 um" $(FLOW_BUILD)/check_bad.log
 	@grep -q "^CHECK pin_sides .*FAIL.*rx_tvalid on west" $(FLOW_BUILD)/check_bad.log
 	@grep -q "^CHECK macros .*FAIL.*g_bank.3..u_bank_odd.u_ram is R0, not MX" $(FLOW_BUILD)/check_bad.log
+	@for case in low:60.90 high:63.14; do \
+	    ! CHECK_ONLY=utilization CHECK_DEF=tests/cases/floorplan_bad/utilization_$${case%%:*}.def \
+	        $(FLOORPLAN_CHECK) > $(FLOW_BUILD)/check_bad_$${case%%:*}.log 2>&1 || exit 1; \
+	    grep -E "^CHECK" $(FLOW_BUILD)/check_bad_$${case%%:*}.log; \
+	    grep -q "^CHECK utilization .*FAIL  $${case##*:}% " $(FLOW_BUILD)/check_bad_$${case%%:*}.log || exit 1; \
+	done
 
 flow-congestion: $(FLOW_BUILD)/10_detail_place.odb
 	$(LAYOUT_RUN) -log $(FLOW_BUILD)/congestion.log flow/congestion.tcl > /dev/null

@@ -33,11 +33,12 @@ set sdc_file constraints/func.sdc
 
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.62             ;# placed cells, taps and macros over the core, before the tree and repair
-set aspect 1.5                   ;# width over height
+# The outline is fixed, 3:2 at 62% of the frozen RTL (derived in the specification, Floorplan), in
+# steps of 8 sites and 9 M5 tracks across and 8 rows and 45 M4 tracks up.
+set core_width 246.672           ;# 571 steps of 0.432 um
+set core_height 164.160          ;# 76 steps of 2.16 um
 set core_margin 2.16             ;# die edge to core, 8 rows
-set width_step 0.432             ;# 8 sites and 9 M5 tracks
-set height_step 2.16             ;# 8 rows and 45 M4 tracks
+set utilization 0.62             ;# placed cells, taps and macros over the core, before the tree and repair
 set tap_pitch 25.0               ;# tap distance of tapcell
 set tap_cell TAPCELL_ASAP7_75t_R
 

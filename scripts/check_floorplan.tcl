@@ -8,9 +8,8 @@ source flow/settings.tcl
 
 # TARGETS
 set target_utilization 0.62
-set utilization_margin 0.005
-set target_aspect 1.5
-set aspect_margin 0.01
+set utilization_margin 0.01
+set outline_margin 0.001         ;# um, a database unit
 set column_share 0.6             ;# least share of a lane's cells within its own column
 set target_chains 16
 set chain_balance 0.01           ;# longest over shortest chain, less one
@@ -79,11 +78,20 @@ set die [$block getDieArea]
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 
 # OUTLINE
+# The core is the fixed outline of the settings, and the die adds the margin on every side.
 if {[wanted outline]} {
-    set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-    judge outline [expr {abs($aspect / $target_aspect - 1) <= $aspect_margin}] \
-        [format "core %.3f x %.3f um, width over height %.4f, target %.2f" \
-            [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect $target_aspect]
+    set want [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    set ok 1
+    foreach value [list $core_x0 $core_y0 $core_x1 $core_y1] wanted $want {
+        if {abs($value - $wanted) > $outline_margin} { set ok 0 }
+    }
+    foreach value [list $die_x0 $die_y0 $die_x1 $die_y1] wanted [list 0 0 [expr {$core_width + 2 * $core_margin}] \
+        [expr {$core_height + 2 * $core_margin}]] {
+        if {abs($value - $wanted) > $outline_margin} { set ok 0 }
+    }
+    judge outline $ok [format "core %.3f x %.3f um at (%.3f, %.3f), die %.3f x %.3f um, fixed core %.3f x %.3f um" \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_x0 $core_y0 \
+        [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $core_width $core_height]
 }
 
 # PINS

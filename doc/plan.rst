@@ -415,5 +415,16 @@ Verification
 - The reference model ``model/sic_model.py`` implements this document at
   edge level and writes stimulus and expected outputs to tests/cases/.
 - The testbench replays them and checks every cx and sts beat.
+- Built for the simulator alone (``make sim``, define ``OPERAND_HOLD``), the
+  testbench also checks that every lane's multiplier operand registers (the
+  complex multiply, the LMS gradient and the interpolator's scale stage)
+  change only at edges at which the lane has work. It rebuilds that work from
+  the ports by the rules above: the passes, their stream set and set valid,
+  the LMS update conditions and the reloads of every switch with a good
+  lookup word. For slot c in lane i of the pass of rx edge t the operand
+  registers load at edge t + 4 + c + i, two edges after the earliest fetch
+  that Beam switch allows, and the interpolator's between the first reload
+  read and the last row write. These checks reach inside the design, so the
+  sign-off bench and the netlist runs are built without them.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.

@@ -927,6 +927,8 @@ RUNS = {
     "tx_gaps": (run_tx_gaps, 21, {}),
     # the partial load on the two highest streams, whose passes run all slots
     "partial_high": (run_partial, 22, {"count": 600, "streams": 0xC}),
+    # streams 1 and 3, which leave the slots of streams 0 and 2 idle within every pass
+    "partial_odd": (run_partial, 23, {"count": 600, "streams": 0xA}),
 }
 
 

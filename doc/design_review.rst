@@ -171,3 +171,378 @@ difference at the ports was found.
      - low
      - The specification now says that such a pass runs slot 0 only.
      - bench ``+test=reset`` (the set is not valid after reset)
+
+Lane clock gating
+-----------------
+
+The two gates of each lane (specification, Clocks and gating) were reviewed
+against the requirements and the specification only. The RTL, the
+testbench, the model and the runs were not read, and nothing was simulated.
+We worked each case edge by edge at L = 6 for an rx beat taken at edge t
+that starts a pass. Slot c is fetched in lane i at edge t + 2 + c + i
+(specification, Beam switch), and a lane drains for p edges after its last
+fetch. The text gives no drain depth. p is at least 3, because an update
+lands three cycles after its read. The passes worked were these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 40 20
+
+   * - Streams
+     - c_last
+     - Token gates close
+     - Fetch edges of lane i that clock its datapath
+     - Datapath edges per pass
+   * - none, or set not valid
+     - 0
+     - t + 10
+     - t + 2 + i (slot 0)
+     - 1
+   * - 0
+     - 3
+     - t + 13
+     - t + 2 + i to t + 5 + i
+     - 4 + p
+   * - 3
+     - 15
+     - t + 25
+     - t + 2 + i, t + 14 + i to t + 17 + i
+     - 5 + p
+   * - 0 and 1
+     - 7
+     - t + 17
+     - t + 2 + i to t + 9 + i
+     - 8 + p
+   * - 2 and 3
+     - 15
+     - t + 25
+     - t + 2 + i, t + 10 + i to t + 17 + i
+     - 9 + p
+   * - 1 and 3
+     - 15
+     - t + 25
+     - t + 2 + i, t + 6 + i to t + 9 + i, t + 14 + i to t + 17 + i
+     - 9 + p + min(p, 4)
+   * - all four
+     - 15
+     - t + 25
+     - t + 2 + i to t + 17 + i
+     - 16 + p
+
+For the beam switch we followed the full switch of the specification's
+table in an idle block and at the 16-edge pass spacing, a reload-only
+switch queued 11 edges after it, and cache accesses that run after the last
+reload read or during a pass. For reset we took ``rst_n`` low at exactly
+eight edges s to s + 7, so that r = s + 8. The synchronised reset is then
+seen at edges s + 2 to r + 1, the datapath gates pass edges s + 2 to r + 1
+and the gates with registered enables pass edges s + 3 to r + 2. The first
+beat accepted is at r + 3. For scan shift every ICG is open through its test
+enable and ``ce`` is low, and we followed the return to mode ``func`` from
+the state left by the shift.
+
+The faults found are listed below. The Fix column proposes a change to the
+specification, and none of them is made yet. The Test column says what a
+bench run must check to catch the fault. None of these runs exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - G1
+     - Every register but the port registers and the synchroniser sits
+       behind a clock gate, and a unit gate's enable is registered in its
+       unit. The enable register then sits behind the gate it controls and
+       cannot open it again. After the release the token gates are closed
+       from edge r + 3, so the rx beat at r + 3 that starts pass 0 never
+       reaches lane 0 and the history never shifts. The registered switch
+       window of an idle lane fails in the same way after a BEAM command.
+     - high
+     - Clock the enable registers of the unit gates from the ungated clock
+       and list them with the port registers and the synchroniser.
+     - Reset, 100 idle edges, BEAM to a good beam, then traffic. Every cx
+       beat from the first pass matches the model.
+   * - G2
+     - The first paragraph of Clocks and gating registers every unit gate's
+       enable one cycle early, but the datapath gate is a unit gate whose
+       enable is not registered. That enable is an OR of token decodes and
+       of the valid bits of every stage in a full-height lane column. It is
+       launched at leaf flops and checked at the root ICG, so the
+       clock-gating check at SS loses the insertion delay of the lane's
+       tree. Requirement 5 lists gating enables as a known risk.
+     - medium
+     - State the exception and its timing budget, or register the enable
+       from the next state of the token and the valid bits.
+     - No bench check. Placed timing at SS with propagated clocks reports
+       the clock-gating setup check of each lane's datapath ICG.
+   * - G3
+     - Leaf gates exist per bank slot and pipeline stage. The history, e8
+       and x8 registers are neither, and the slot 0 term ("history and
+       error") implies that the unit gate alone loads them. That gate is
+       open in every slot of an enabled stream and in the drain, so with
+       all streams enabled the history would shift on about 16 + p edges of
+       a pass. At the 16-edge spacing e8 would also reload the e8 of pass
+       m - 1, published about its cx edge t + 20, while lanes 3 to 5 still
+       update slots 12 to 15 of pass m.
+     - high
+     - Give the history, e8 and x8 registers leaf gates of their own, open
+       only in the edge at which slot 0 of a pass reaches the lane.
+     - Minimum spacing, LMS on, each enable pattern of the table above.
+       Every cx beat, and every tap read by WORK_READ after 50 passes,
+       matches the model.
+   * - G4
+     - "A slot of disabled streams therefore clocks none of a lane's
+       datapath" is false. Slot 0 opens the gate when stream 0 is disabled
+       (stream 3 alone, 2 and 3, 1 and 3), and with streams 1 and 3 the
+       drain of slot 7 clocks the lane in slots 8 to 7 + p of disabled
+       stream 2.
+     - low
+     - Say which loads a disabled slot may clock (history, e8 and x8 at
+       slot 0, the later stages in the drain) and that no multiplier
+       operand moves in it.
+     - Stream 3 alone. The estimate operand registers of each lane do not
+       toggle from t + 2 + i to t + 13 + i.
+   * - G5
+     - The unit gate opens on the union of its loads, and the leaf enables
+       below it are not given, so nothing in the text keeps an operand
+       register from loading without work. With streams 1 and 3 the drain
+       of slot 7 lets the tap operand take the taps of disabled stream 2.
+       In an idle switch the swap flips the active bank and the operand
+       takes a tap of the new set with no pass. After a COEF_READ during a
+       pass, the interpolator's input stage takes the read word at the next
+       open edge.
+     - medium-high
+     - Each operand register (tap, transmit sample, interpolator inputs)
+       loads only with an item of its own multiplier and holds in drain,
+       window and reset-release edges. The unit gate's enable is the OR of
+       the leaf enables, not a substitute for them.
+     - Streams 1 and 3, an idle switch and a COEF_READ during a pass. Each
+       multiplier operand register toggles only in edges of its own work.
+   * - G6
+     - "A slot that holds a tap of the lane in an enabled stream" does not
+       say whose enables, while a pass keeps the values it started with
+       (specification, Configuration timing). An ENABLE that clears stream
+       3 with its last beat at t + 3, during a pass taken at t with all
+       streams, applies from t + 5. If the term decodes the ENABLE
+       register, lane i gets no edges at t + 14 + i to t + 17 + i and cx_3
+       of that pass is wrong. The reverse order clocks stream 3 in a pass
+       that has it disabled.
+     - high
+     - The slot term and the update flags decode the enables carried by
+       the pass token.
+     - ENABLE packets ending at each edge from t - 2 to t + 20 of a pass,
+       clearing and setting streams. Every cx beat matches the model.
+   * - G7
+     - The token gates close L + c_last + 4 edges after the pass start, but
+       the text says neither whether that edge is the last one passed or
+       the first one blocked, nor that the token registers are empty by
+       then. The datapath enable is decoded from the token, so a token
+       stage left marking a slot of an enabled stream holds the datapath
+       gate open in idle. Case: one pass with stream 0 alone (close at
+       t + 13, lane 5 fetches slot 3 at t + 10 and writes its update at
+       t + 13), then idle.
+     - low
+     - Give the closing edge per lane and state that every token register
+       is empty at the last edge its gate passes.
+     - One pass of each c_last, then 200 idle edges. No lane's token or
+       datapath clock pulses after t + L + c_last + 4 + p.
+   * - G8
+     - The switch window has no stated extent. A switch is in progress
+       until its swap edge and owns the bank macros from S + 1 to S + 30,
+       but row j enters the pending bank at S + 22 + 2j, so rows 6 and 7
+       land at S + 34 and S + 36. A reload-only switch reads from
+       R = T_B - 7 at the same cadence and, with the full switch's six
+       edges from read to row write, lands row j at T_B - 1 + 2j, up to
+       T_B + 13. With a window that ends at the swap, those rows get no
+       edge in an idle block, unless the interpolator and row port carry
+       valid bits for the drain term, which the text does not say. Case:
+       BEAM at S and at S + 11 with rx stopped until S + 100, then a pass
+       with all streams: slots 2 to 15 hold stale taps.
+     - high
+     - Define the window in each lane from its first edge of the switch to
+       its last row write (S + 36, or T_B + 13), including the swap edge
+       of the active-bank select, or give the interpolator and row port
+       stages valid bits.
+     - Full and queued switches with rx stopped, then WORK_READ of every
+       tap and a pass with stream 3 alone. All match the model.
+   * - G9
+     - The cache access window is not said to cover the edge after the
+       access, at which the macro's read data is captured, nor which lanes
+       it opens. WORK_READ is not a term of the datapath gate at all. In an
+       idle block a COEF_READ or WORK_READ whose data passes a register in
+       the lane (the row port) returns that register's previous content.
+     - medium
+     - The access window includes the capture edge and opens the lane of
+       macro m. WORK_READ gets a term, or its capture register sits outside
+       the lanes.
+     - With rx stopped, COEF_READ of each macro and WORK_READ of taps in
+       each lane, each after a write of a new value. Replies match the
+       model.
+   * - G10
+     - The update has the conditions of the specification's LMS update
+       section, but the only terms that clock the LMS stages are the slot
+       term and the drain. With LMS off and all streams enabled the gate
+       opens in every slot, and LMS stages that load under it form
+       e8 * conj(x8) with no update to make. e8 and x8 also load at slot 0
+       of every pass, LMS on or off. The same holds in frozen passes, in
+       passes 0 and 1 and in the two passes after each swap.
+     - medium
+     - The LMS stages load only with an item whose update flag is set, and
+       e8 and x8 load only in a pass that updates some stream.
+     - LMS off, then LMS on across a BEAM command and the two passes after
+       its swap. Taps read by WORK_READ are unchanged and the LMS
+       multiplier operands do not toggle.
+   * - G11
+     - The slot term does not exclude a pass whose set is not valid, and
+       such a pass runs slot 0, which holds a tap of stream 0 in every lane.
+       The first pass after reset has the set not valid and all streams
+       enabled, so slot 0 opens the gate for the estimate and stream 0's
+       multipliers load taps that are not reset (unknown in four-state
+       simulation), against "no multiplier of that stream switches". A
+       swap to a lookup word that is not good does the same.
+     - medium
+     - The slot term counts only streams enabled in a pass whose set is
+       valid. Slot 0 of any other pass clocks the history, e8 and x8 only.
+     - The first two passes after reset and after a swap to an invalid
+       lookup word. cx equals rx and no multiplier operand toggles.
+   * - G12
+     - Found with the LMS cases, not a gating fault. The set number has no
+       stated width. Passes m - 2 and m can be far apart, because passes
+       follow rx beats and BEAM commands go on while rx stops. With w bits,
+       2^w swaps between them give equal set numbers, and pass m updates
+       the new set with e8 and x8 of a pass on another set.
+     - low
+     - Carry in the pass token a flag that no swap came between passes
+       m - 2 and m, instead of comparing a wrapping number.
+     - LMS on, rx stopped across 2^w swaps (16 for a 4-bit number), then
+       two passes. Taps read by WORK_READ are unchanged.
+   * - G13
+     - The datapath pipelines are not reset, yet their valid bits drive the
+       datapath enable. In a reset of eight edges the datapath gate passes
+       edges s + 2 to r + 1, and the valid bits clear only if no pipeline
+       is deeper than that. The text gives no depth, so its claim that the
+       minimum length covers the reset of every pipeline cannot be checked.
+       An unknown valid bit leaves the lane's gate enable unknown after the
+       release. Case: reset mid-pass and mid-switch, with items in the LMS
+       and interpolator stages.
+     - medium
+     - Reset the valid bits with the control state, or give each
+       pipeline's depth against the eight edges.
+     - Four-state simulation from all-X with an eight-edge reset, alone
+       and mid-pass. Each lane's gate enables are known and low from r + 3
+       until the first pass.
+   * - G14
+     - SRAM clocks are gated with their unit and every gate is open during
+       reset, so each macro sees at least eight clock edges in a minimum
+       reset. The text holds ``ce`` low only while ``scan_en`` is high. The
+       cache is not reset and must survive a reset, except a beam under
+       write-back, so a ``ce`` or write enable driven from a stage that is
+       not reset can write a cached word during reset. Case: reset in the
+       edge at which a COEF_WRITE runs, and in each row of a write-back.
+     - medium
+     - Hold ``ce`` of every macro low while the synchronised reset is
+       asserted, from control state that is reset.
+     - Reset at each edge of a write-back and of a COEF_WRITE. After the
+       release COEF_READ of every word of two other beams returns its
+       value from before the reset.
+   * - G15
+     - When ``scan_en`` falls, every flop holds shifted data, the enable
+       registers, tokens, valid bits, switch sequencer and set valid bit
+       included. The text neither requires a reset after a shift nor says
+       how a reset during the shift counts. Without one, the first
+       functional edges can write a tap or a cache word, and a set valid
+       bit of 1 puts taps that were never loaded into cx.
+     - medium
+     - State that a reset of at least eight edges with ``scan_en`` low
+       follows every shift, and that the cache keeps its contents through
+       a shift because ``ce`` is low.
+     - Load a beam, shift random data through the 16 chains, lower
+       ``scan_en`` and reset for eight edges. COEF_READ of the beam and the
+       first passes match the model.
+   * - G16
+     - A port register gated at the leaf by its own TVALID keeps the last
+       beat's data in the edges after it, but ``cx_tdata``, ``sts_tdata``
+       and ``sts_tlast`` must be zero whenever their TVALID is low
+       (interface specification, Ports). Case: one rx beat at t. cx_tdata
+       at edge t + 37 must be zero.
+     - low
+     - The leaf enable of an output port register includes the edge after
+       its last beat, or its data is cleared there.
+     - Single and back-to-back beats on cx and sts. Data and TLAST are zero
+       at every edge with TVALID low.
+   * - G17
+     - The integration notes (Power) and row P1 above say that streams 0
+       and 1 keep the lanes' clocks on about two thirds as long as a pair
+       with stream 3, which misses the partial-load target. With the
+       datapath gate the datapath edges per pass are 8 + p for streams 0
+       and 1 and 9 + p for streams 2 and 3. Only the token gates keep the
+       17 to 25 edge ratio. The statement and the advice to the SoC rest on
+       figures from before the change.
+     - low
+     - Rerun the partial-load power checks on the routed netlist and
+       restate the notes and P1 from that run.
+     - Power check runs on the routed netlist for streams 0 and 1, 2 and 3,
+       and 1 and 3 at 30.72 Msps.
+
+Requirement 6 and partial-load power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requirement 6 does not follow from the text. The specification states the
+result for the estimate (no multiplier of a disabled stream, or of a set
+that is not valid, switches), but the gating gives only the unit gate's
+union and no leaf enables, and G3, G5, G10 and G11 show edges in which an
+operand register would load without work. At L = 6 each slot holds a tap in
+every lane, so a lane is never idle in a slot of an enabled stream and the
+requirement reduces to idle cycles. It follows once the fixes of G3, G5,
+G10 and G11 are in the text.
+
+The partial-load target does not follow either, because the text gives no
+split of power between the lanes and the rest of the block. Counting edges
+from the table above with p from 3 to 5:
+
+- Full load (all streams, an rx beat every 21.97 edges): a lane's datapath
+  clock runs 19 to 21 edges per pass, 86 to 96% of the time. Its token
+  clock runs all the time, since the 25-edge window is longer than the
+  spacing.
+- Partial load (two streams at 30.72 Msps, an rx beat every 43.95 edges):
+  the datapath clock runs 11 to 14 edges per pass for any pair, 25 to 32%
+  of the time. The token clock runs 17 edges (39%) for streams 0 and 1 and
+  25 edges (57%) for a pair with stream 3.
+- Multiplies scale as 8 slots at 30.72 Msps against 16 at 61.44 Msps, a
+  quarter.
+
+The lanes thus draw about 0.29 to 0.33 of their full-load power. The 40%
+target then holds only if the parts that do not scale with load
+(free-running port registers, the clock tree above the gates, the SRAM
+clocks and leakage) stay below roughly 10 to 15% of full-load power, which
+is about the idle target. The idle target in turn needs every lane gate to
+close after its drain (G1, G7, G13).
+
+Left unstated
+~~~~~~~~~~~~~
+
+An implementer also needs the following, which the text does not give:
+
+- The leaf enable of each register below the datapath gate, and what holds
+  during a drain. We expect the fetch stage, the operand registers, the
+  history, e8 and x8 to hold, the chain and LMS stages to move only with
+  their own items, and the bank slots to change only by an update or a row
+  write.
+- The drain depth of each lane pipeline (estimate, LMS, interpolator, row
+  port), on which the drain term, the minimum reset and the power figures
+  depend.
+- The extent of the switch and cache access windows in each lane, and which
+  lanes an access opens.
+- Where the active-bank select sits and which gate passes its swap edge.
+- The clock of the enable registers (G1) and each lane's closing edge of
+  the token gate (G7).
+- That an enabled stream is one enabled in the copy carried by the pass
+  token (G6).
+- The state of ``ce`` on every macro in reset and after a shift (G14, G15).
+- The slot term at L other than 6. At L = 5 slot 4 holds taps 20 to 24, so
+  lanes 0 to 3 work for stream 0 and lane 4 for stream 1, and the c_last of
+  the Clocks and gating section does not apply.

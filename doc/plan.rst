@@ -73,8 +73,7 @@ full counts ``rx_lost`` only, not ``rx_overrun``.
 Passes are numbered n = 0, 1, 2 ... from reset. Pass n carries:
 
 - the configuration in force at its rx edge t (see Configuration timing),
-- the coefficient set in force at t (see Beam switch), with its set number
-  and its valid bit,
+- the coefficient set in force at t (see Beam switch) and its valid bit,
 - the transmit history X_n[l][d], complex 12-bit, for l = 0..3 and d = 0..5.
 
 Transmit queue and history
@@ -134,8 +133,7 @@ of stream r is updated, after the estimate has read it, when all of these
 hold:
 
 - LMS is enabled in pass m, and stream r is enabled in passes m and m-2,
-- the set of pass m is valid and is the same set (same set number) as that
-  of pass m-2,
+- the set of pass m is valid and no swap came between passes m-2 and m,
 - pass m is not frozen by a beam switch (see Beam switch).
 
 The update is
@@ -209,8 +207,9 @@ Beam switch
 A BEAM command names a beam ID. A *switch* writes back the outgoing set when
 that is due, reloads and interpolates the new set into the pending bank of
 every lane, and *swaps* at a fixed edge T: passes of rx beats taken at edge
-T or later use the new set, earlier ones the old set. Each swap gives the
-new set the next set number.
+T or later use the new set, earlier ones the old set. The hardware keeps
+no set number: each pass carries a flag that no swap came since the pass
+before it, and the update needs that flag in both passes m-1 and m.
 
 Freeze. Passes of rx beats taken from edge c + 2 of a BEAM command (edge c)
 until the swap that serves it take no LMS update. The pass in flight when
@@ -334,12 +333,16 @@ clock-gate enable, so every gate is open during reset.
   every output is low.
 - Reset state: every queue and counter empty, tx queue in Fill, history,
   e8 and x8 registers zero, no switch in progress, set not valid, active
-  beam ID 0, set number 0, streams all enabled, LMS and write-back disabled,
+  beam ID 0, streams all enabled, LMS and write-back disabled,
   step k = 0.
 - Not reset: coefficient banks, the SRAMs and the datapath pipelines. The
   valid bit of the set keeps them out of every output.
 - Beats taken at edges s and s + 1, where s is the first edge that samples
   ``rst_n`` low, are ignored.
+- After a scan shift every register holds shifted data, so a reset of at
+  least eight edges with ``scan_en`` low must follow before mode ``func``.
+  The SRAMs keep their contents through the shift, since ``ce`` is low
+  while ``scan_en`` is high.
 - A reset during a write-back leaves that beam partly written. A reset cuts
   a configuration packet: the first beat after the release starts a new
   packet. A remainder of the old one fails its check or its beat count
@@ -351,35 +354,78 @@ Clocks and gating
 
 There is one clock, ``clk``. Mode ``func`` runs it at 1,350 MHz; mode
 ``shift`` runs scan shift at 200 MHz with ``scan_en`` high. Every register
-but the port registers and the synchroniser sits behind a clock gate (an ICG
-with its test enable on ``scan_en``): one per unit whose enable is
-registered in the unit one cycle early, and below it one per bank slot and
-pipeline stage. Port registers run free or are gated at the leaf by their
-own TVALID. SRAM clocks are gated with their unit, and ``ce`` is held low
-while ``scan_en`` is high.
+sits behind a clock gate (an ICG with its test enable on ``scan_en``) except
+the port registers, the synchroniser and the enable registers of the unit
+gates, which run on the free clock. Each unit has a gate whose enable is
+registered one cycle early, and below it a leaf gate per bank slot and
+pipeline stage whose enable is that group's own load condition. Input port
+registers are gated at the leaf by their own TVALID. Output port registers
+load zero in every edge without a beat, so their data is zero while TVALID
+is low. SRAM clocks are gated with their unit. ``ce`` decodes the switch
+sequencer and the host access state, which the synchronised reset clears,
+and is held low while ``scan_en`` is high.
 
 Each lane has two unit gates side by side:
 
 - The token gate clocks the lane's token registers only. Its enable is the
   pass window (pass start or pass busy), registered one cycle early.
-- The datapath gate clocks the rest of the lane: tap banks, operand
-  registers, multipliers, chain adders, LMS stages, interpolator and row
-  port. Its enable is not registered. It is high in reset, in a beam switch
-  or cache access window (registered one cycle early), when slot 0 of a
-  pass arrives at the lane (history and error), in a slot that holds a tap
-  of the lane in an enabled stream or carries a chain sum of an enabled
-  stream, and while any pipeline stage of the lane holds a valid item.
+- The datapath gate clocks the rest of the lane. Its enable is high in
+  reset, in a switch or cache access window (registered one cycle early),
+  when slot 0 of a pass arrives at the lane, in a slot with work for the
+  lane, and while any stage of the lane's pipelines holds a valid item.
 
-A slot of disabled streams therefore clocks none of a lane's datapath,
-whichever streams are enabled, and the lane's datapath clock runs for the
-slots of the enabled streams plus the pipeline's drain.
+The datapath gate's enable is the one unit enable that is not registered.
+It is decoded from the lane's token registers and valid bits in the cycle
+before the edge it passes, and it is timed as a clock-gating setup check at
+the gate, whose clock arrives earlier than that of the registers that
+launch the enable.
+
+A slot has work for a lane when it holds a tap of the lane, or carries a
+chain sum, of a stream that is enabled in the pass. Enabled always means
+enabled in the copy of the stream enables that the pass token carries,
+which is taken at the pass start and is empty when the pass's set is not
+valid. The loads below the datapath gate are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Registers
+     - Load in an edge when
+   * - history and error
+     - slot 0 of a pass arrives at the lane
+   * - tap and sample operands of the estimate multiplier
+     - the slot holds a tap of the lane in an enabled stream
+   * - error and sample operands of the LMS multiplier (e8, x8)
+     - as above, and the pass updates that stream
+   * - partial products, complex sum, gradient, step
+     - the stage before holds a valid item
+   * - chain sums
+     - the slot carries a chain sum of an enabled stream
+   * - bank slot
+     - an update or a row write reaches that slot
+   * - interpolator input
+     - the cache sends a reload row to the lane
+   * - row port
+     - a write-back or WORK_READ reads a row of the lane
+
+Every valid bit is reset with the control state, and every other stage
+register holds while its stage has no item, so no multiplier operand moves
+in a cycle without work, in reset or in an idle lane. In a slot without
+work the datapath gate is open only when slot 0 arrives (history and
+error) or while earlier items drain. The switch window runs from the BEAM
+command's acceptance to seven edges after the sequencer's last step, and
+the access window while a WORK_READ waits or is served. The interpolator's
+stages carry valid bits, so its last row writes after the window are
+clocked by the drain term.
 
 A pass runs over slots 0 to c_last only, where c_last is the last slot that
 holds a tap of the highest stream enabled in the pass (at L = 6, 4r + 3 for
 stream r; slot 0 when no stream is enabled or the pass's set is not valid,
 since slot 0 moves the transmit history). Later slots hold no work, so the
 token gates close L + c_last + 4 edges after the pass start instead of
-L + C + 3. Nothing of this is seen at the ports.
+L + C + 3. By then the token of the pass has left every lane. Nothing of
+this is seen at the ports.
 
 Floorplan
 ---------

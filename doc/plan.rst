@@ -472,5 +472,8 @@ Verification
   that Beam switch allows, and the interpolator's between the first reload
   read and the last row write. These checks reach inside the design, so the
   sign-off bench and the netlist runs are built without them.
+- The power check also counts the toggles of the operand registers' output
+  nets in the idle window of the routed netlist, and takes the partial load
+  on streams 1 and 3 as well as on 0 and 1 and on 2 and 3.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.

@@ -7,13 +7,78 @@ if {$spef ne "" && [file mtime $spef] < [file mtime $def]} { cannot_run "$spef i
 set inputs [lmap file [concat $netlist $def $spef] { file mtime $file }]
 need_file tb/natore_sic_tb.sv
 
-# The partial load is taken on streams 0 and 1, and on streams 2 and 3, whose passes run every slot.
-set limits {idle 15.0 partial 40.0 partial_high 40.0}
-set runs {idle partial partial_high workload}
+# The partial load is taken on streams 0 and 1, on streams 2 and 3, whose passes run every slot, and
+# on streams 1 and 3, whose passes leave the slots of streams 0 and 2 idle.
+set limits {idle 15.0 partial 40.0 partial_high 40.0 partial_odd 40.0}
+set runs {idle partial partial_high partial_odd workload}
 set scope natore_sic_tb/dut
 
 package require json
 set period_ns [dict get [lindex [dict get [::json::json2dict [read_text design.json]] clocks] 0] period_ns]
+
+# OPERAND NETS
+# The output nets of the lanes' multiplier operand registers, found by their instance names, which
+# synthesis keeps as register[bit]$_DFF*. Every lane must show every register.
+set operand_registers {w_operand x_fetched e8_fetched x8_fetched difference_weight difference}
+
+proc operand_nets {netlist} {
+    set pattern {^\s*\S+\s+\\g_lane\[(\d+)\]\.u_lane\.([a-z0-9_]+)\[}
+    set nets {}
+    set groups [dict create]
+    set register ""
+    foreach line [split [read_text $netlist] \n] {
+        if {[regexp $pattern $line -> lane name] && $name in $::operand_registers} {
+            set register $lane/$name
+            dict incr groups $register
+        } elseif {$register ne "" && [regexp {^\s*\.QN?\((\S+)\s*\)} $line -> net]} {
+            lappend nets [string map {\\ {}} $net]
+        }
+        if {[string match "*);*" $line]} { set register "" }
+    }
+    set lanes [lsort -unique [lmap key [dict keys $groups] { lindex [split $key /] 0 }]]
+    if {[llength $lanes] == 0} { cannot_run "no operand register in $netlist" }
+    foreach lane $lanes {
+        foreach name $::operand_registers {
+            if {![dict exists $groups $lane/$name]} { cannot_run "lane $lane has no $name register in $netlist" }
+        }
+    }
+    if {[llength $nets] != [tcl::mathop::+ {*}[dict values $groups]]} {
+        cannot_run "[llength $nets] output nets for [tcl::mathop::+ {*}[dict values $groups]] operand flops in $netlist"
+    }
+    return [lsort -unique $nets]
+}
+
+# Toggles and unknown time of the given nets in the scope's NET section of a SAIF file.
+proc net_toggles {saif scope nets} {
+    need_file $saif
+    set wanted [dict create]
+    foreach net $nets { dict set wanted $net 1 }
+    set path {}
+    set found 0
+    set toggles 0
+    set unknown 0
+    foreach line [split [read_text $saif] \n] {
+        if {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
+            lappend path $name
+        } elseif {$line eq "(NET"} {
+            lappend path NET
+        } elseif {$line eq ")"} {
+            set path [lrange $path 0 end-1]
+        } elseif {[regexp {^\((\S+) \(T0 \d+\) \(T1 \d+\) \(TX (\d+)\) \(TC (\d+)\)} $line -> net tx tc]} {
+            set net [string map {\\ {}} $net]
+            if {[lrange $path 0 end-1] eq $scope && [lindex $path end] eq "NET" && [dict exists $wanted $net]} {
+                dict unset wanted $net
+                incr found
+                incr toggles $tc
+                if {$tx > 0} { incr unknown }
+            }
+        }
+    }
+    if {$found != [llength $nets]} {
+        cannot_run "$saif names $found of [llength $nets] operand nets, not [lindex [dict keys $wanted] 0]"
+    }
+    return [list $toggles $unknown]
+}
 
 # Figure of a bench log, as the bench prints it.
 proc figure_of {log name} {
@@ -56,9 +121,18 @@ foreach run $runs {
     set window($run) [format "%.1f to %.1f ns" $from_ns $to_ns]
 }
 
+# IDLE OPERANDS
+# Multiplier operands must hold still in idle cycles, so the idle window should show no toggle on
+# them. The count is reported, and a net that the activity does not name fails the check.
+set operand_list [operand_nets $netlist]
+lassign [net_toggles $saif(idle) [split $scope /] $operand_list] operand_toggles operand_unknown
+set operand_figure [format "idle operand nets %d, %d toggles (%s)" [llength $operand_list] $operand_toggles \
+    [expr {$operand_toggles == 0 ? "zero" : "not zero"}]]
+if {$operand_unknown > 0} { append operand_figure ", $operand_unknown unknown for part of the window" }
+
 # POWER
-# One timer session a run, side by side with one thread each. The layout must still be the one
-# that the netlist was written from.
+# One timer session a run with one thread each, at most four side by side. The layout must still
+# be the one that the netlist was written from.
 if {[lmap file [concat $netlist $def $spef] { file mtime $file }] ne $inputs} {
     cannot_run "the netlist, DEF or parasitics changed during the run"
 }
@@ -66,14 +140,19 @@ set command [need_command CHECK_POWER_RUN]
 set ::env(POWER_DEF) $def
 set ::env(POWER_SPEF) $spef
 set ::env(POWER_SCOPE) $scope
-foreach run $runs {
-    set ::env(POWER_RUN) $run
-    set ::env(POWER_SAIF) $saif($run)
-    set report($run) $check_dir/power_${run}_report.log
-    set session($run) [open "|timeout 3600 $command scripts/power_report.tcl >& $report($run)" w]
+for {set first 0} {$first < [llength $runs]} {incr first 4} {
+    set batch [lrange $runs $first [expr {$first + 3}]]
+    foreach run $batch {
+        set ::env(POWER_RUN) $run
+        set ::env(POWER_SAIF) $saif($run)
+        set report($run) $check_dir/power_${run}_report.log
+        set session($run) [open "|timeout 3600 $command scripts/power_report.tcl >& $report($run)" w]
+    }
+    foreach run $batch {
+        if {[catch {close $session($run)}]} { cannot_run "the power report of $run failed, see $report($run)" }
+    }
 }
 foreach run $runs {
-    if {[catch {close $session($run)}]} { cannot_run "the power report of $run failed, see $report($run)" }
     set line [lindex [tagged $report($run) POWER] end]
     set pattern {^POWER (\S+) cells_mw (\S+) macro_mw (\S+) nets (\d+) matched (\d+) unknown_pct (\S+) window_ns (\S+) parasitics (.+)$}
     if {![regexp $pattern $line -> - cells($run) - nets matched unknown - parasitics]} {
@@ -87,15 +166,15 @@ foreach run $runs {
 # VERDICT
 set ok 1
 set parts {}
-foreach run {idle partial partial_high} {
+foreach run {idle partial partial_high partial_odd} {
     set share [expr {100.0 * $cells($run) / $cells(workload)}]
     set limit [dict get $limits $run]
     if {$share > $limit} { set ok 0 }
     lappend parts [format "%s %.1f%% (%.3f mW, limit %.0f%%)" $run $share $cells($run) $limit]
 }
-set figure [format "%s of full load %.3f mW; standard cells at TT, %s parasitics, [file tail $def]" \
-    [join $parts ", "] $cells(workload) $parasitics]
+set figure [format "%s of full load %.3f mW; %s; standard cells at TT, %s parasitics, [file tail $def]" \
+    [join $parts ", "] $cells(workload) $operand_figure $parasitics]
 foreach run $runs {
-    puts [format "%-8s window %s, nets unknown %.2f%% of the time" $run $window($run) $unknown_pct($run)]
+    puts [format "%-12s window %s, nets unknown %.2f%% of the time" $run $window($run) $unknown_pct($run)]
 }
 result $ok $figure

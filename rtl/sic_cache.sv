@@ -176,9 +176,17 @@ module sic_cache
     );
   end
 
+  // Codes 6 and 7 read zeros, which keeps the index inside the array. The configuration port
+  // refuses macros 6 and 7, so no request carries them.
+  logic [7:0][63:0] even_words;
+  logic [7:0][63:0] odd_words;
+
+  assign even_words = {128'd0, even_read};
+  assign odd_words = {128'd0, odd_read};
+
   always_ff @(posedge gclk) begin
     if (read_pending)
-      coef_rdata <= read_parity ? odd_read[read_macro] : even_read[read_macro];
+      coef_rdata <= read_parity ? odd_words[read_macro] : even_words[read_macro];
   end
 
   // WORK READS, TWO WAITING
@@ -252,10 +260,16 @@ module sic_cache
     end
   end
 
+  // capture_lane is a remainder of LANES, so the bound changes no read and only keeps the
+  // index inside row_data
+  logic [2:0] read_lane;
+
+  assign read_lane = (capture_lane < 3'(LANES)) ? capture_lane : 3'(LANES - 1);
+
   // a set that is not valid reads as zero
   always_ff @(posedge gclk) begin
     if (work_capture)
-      work_rdata <= capture_valid ? row_data[capture_lane][32*capture_half +: 32] : 32'd0;
+      work_rdata <= capture_valid ? row_data[read_lane][32*capture_half +: 32] : 32'd0;
   end
 
   // ROW REQUESTS TO THE LANES

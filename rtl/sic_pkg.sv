@@ -93,7 +93,7 @@ package sic_pkg;
     logic sticky;
     quotient = signed'(value) >>> step;
     below = value & ((17'd1 << step) - 17'd1);
-    half = (step != 4'd0) & value[{1'b0, step} - 5'd1];
+    half = (step != 4'd0) & value[step - 4'd1];
     sticky = |(below & ((17'd1 << (step - 4'd1)) - 17'd1));
     if (step == 4'd0)
       return value;

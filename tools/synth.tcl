@@ -39,6 +39,10 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 # in every cell name for the floorplan and the cell count.
 set_keep_hierarchy -in_place {sic_cfg sic_beam_lut sic_switch sic_cache sic_txref sic_lane sic_accum sic_rxpath sic_sync}
 
+# A unit's ports stay as written, so a constant output that its parent never reads would keep a
+# buffer behind the unit's tie cell. Such outputs share the tie cell's net instead.
+set_port_buffer -none
+
 # CONSTRAINTS
 # The functional constraints, with scan_en held low.
 read_sdc -read_dir /opt/signoff constraints/func.sdc

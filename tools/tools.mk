@@ -50,8 +50,8 @@ $(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
 	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
 	    --findings $(EQ_DIR)/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
-# eqcheck-NAME proves a netlist against the RTL. The RTL reads a few arrays past their end, which it
-# leaves undefined (the reference's findings list them), so an x of the reference may take any value.
+# eqcheck-NAME proves a netlist against the RTL. Every array index of the RTL stays inside its array,
+# so the netlist has to agree whatever value an x of the reference holds.
 .PHONY: eqcheck equivalence
 eqcheck equivalence: eqcheck-synth eqcheck-routed
 
@@ -67,7 +67,6 @@ eqcheck-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
 	  echo "verilog_design2_top: '$(RTL_TOP)'"; \
 	  echo "liberty_files: [$$$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \

@@ -16,7 +16,7 @@ include scripts/checks.mk
 .PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture
 
 help:
-	@echo "make ci          what CI runs: sign-off groups, layout through the ECO, checks, equivalence"
+	@echo "make ci          what CI runs: sign-off groups, bench checks, layout through the ECO, checks, equivalence"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off groups lock, design and bench"
 	@echo "make sim         every bench run in the simulator, with the SRAM models of tb/"
@@ -52,10 +52,11 @@ early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
 
 # CI
-# The layout runs through detailed routing and its ECO; flow-judge fails on any finding of the
-# routed layout that signoff/pending does not list. The equivalence proofs take the synthesized
-# netlist and the last routed one.
-ci: function flow-judge flow-judge-bad check-floorplan early equivalence
+# make sim builds the bench with its operand-hold checks, which reach inside the design and so stay
+# out of the sign-off bench. The layout runs through detailed routing and its ECO; flow-judge fails
+# on any finding of the routed layout that signoff/pending does not list. The equivalence proofs
+# take the synthesized netlist and the last routed one.
+ci: function sim flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks: scan shift, reset from X, figures, power.

@@ -50,7 +50,8 @@
       "+test=spacing",
       "+test=reset",
       "+test=packet_reset",
-      "+test=tx_gaps"
+      "+test=tx_gaps",
+      "+test=partial_odd"
     ]
   },
   "spec": "doc/plan.rst",

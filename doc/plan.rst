@@ -225,7 +225,7 @@ Cycle          Step
 =============  ==============================================================
 1 to 6         decode, lookup read, lookup word registered and checked
 up to 26       the pass in flight (rx beat at S + 1 at the latest) makes its
-               last updates; row j is final by S + 2j + 12
+               last updates; row j is final by S + 2j + 14
 15 + 2j        write-back of row j (slots 2j, 2j + 1 of every lane) to
                parity P, address 8 s_P + j, if due
 16 + 2j        reload read of row j from both parities (addresses 8 se + j
@@ -236,11 +236,11 @@ up to 26       the pass in flight (rx beat at S + 1 at the latest) makes its
 
 The write-back of row j goes first and the read of the same row follows, so
 a reload that names the beam just written back reads the refined data. Row
-j is final before its write, since the last updating pass fetches slot
-2j + 1 in lane 5 at S + 2j + 9 at the latest and writes it three cycles
-later. Rows 6 and 7 land in the pending bank after the swap edge but ahead of
-the first fetch of slots 12 to 15 by the new set (fetch of slot c in lane i
-at t + 2 + c + i or later for an rx beat at t), which the bench checks through the
+j is final before its write, since the last updating pass loads the
+operands of slot 2j + 1 in lane 5 at S + 2j + 11 at the latest and writes
+its update three edges later, one edge ahead of the write-back. Rows 6 and 7 land in the pending bank after the swap edge but ahead of
+the first fetch of slots 12 to 15 by the new set (the operands of slot c
+load in lane i at edge t + 4 + c + i for an rx beat at t), which the bench checks through the
 cancellation of the first new pass. The switch owns the bank macros from
 S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
 seen at the ports; the cycles inside a switch are the implementation's, and

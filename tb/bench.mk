@@ -9,7 +9,7 @@ BENCH_DIR    ?= build/bench
 BENCH_CLOCK  ?= 0.7407
 BENCH_JOBS   ?= 4
 BENCH_DEFINES ?= +define+OPERAND_HOLD
-BENCH_POWER_RUNS ?= +test=partial_high +test=partial_odd
+BENCH_POWER_RUNS ?= +test=partial_high
 BENCH_MODELS := tb/fakeram_256x64_sim.v tb/fakeram7_256x32_sim.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

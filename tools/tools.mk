@@ -78,3 +78,37 @@ eqcheck-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
 	cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$$$?; tail -5 $(1).out; \
 	    if [ $$$$status -ne 0 ]; then echo "eqcheck $(1): exit $$$$status, not proved"; exit 1; fi
 endef
+
+# MUTANT SURVIVORS
+# eqcheck-mutant-N proves survivor N of the sign-off's mutant draw equal to the RTL at the ports, from
+# the reset. The mutated RTL that scripts/mutant_rtl.py writes is the golden, and the synthesised
+# netlist of the unmutated RTL, which eqcheck-synth proves, is the candidate.
+MUTANT_WALL ?= 1800
+
+eqcheck-mutant-%: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)/in $(EQ_DIR)/mutant/$*
+	$(PYTHON) scripts/mutant_rtl.py $* . $(EQ_DIR)/mutant/$*/rtl > $(EQ_DIR)/mutant/$*/files.txt
+	cd $(EQ_DIR)/mutant/$*/rtl && $(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	    -o $(EQ_DIR)/in/mutant_$*.v --findings $(EQ_DIR)/mutant/$*/ref.findings $(RTL_FILES) \
+	    > $(EQ_DIR)/mutant/$*/ref.log 2>&1 || { tail -20 $(EQ_DIR)/mutant/$*/ref.log; exit 1; }
+	rm -rf $(EQ_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	$(PYTHON) tools/eq_netlist.py $(SYNTH_NETLIST) $(EQ_DIR)/in/synth.v $(RTL_TOP) scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/mutant_$*.v', 'in/mutant_$*.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/mutant_$*.v.boxes']"; \
+	  echo "verilog_design1_top: '$(RTL_TOP)'"; \
+	  echo "verilog_design2_top: '$(RTL_TOP)'"; \
+	  echo "liberty_files: [$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(MUTANT_WALL)"; \
+	  echo "report_json: mutant_$*.json"; \
+	  echo "log_file: mutant_$*.log"; } > $(EQ_DIR)/mutant_$*.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config mutant_$*.yaml > mutant_$*.out 2>&1; status=$$?; tail -5 mutant_$*.out; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck mutant $*: exit $$status, not proved"; exit 1; fi

@@ -24,7 +24,7 @@ help:
 	@echo "make early       sign-off --early on the placed design"
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
 	@echo "make own-checks  scan shift, reset from X, design figures and power ratios"
-	@echo "make signoff     the whole sign-off run and the own checks"
+	@echo "make signoff     the whole sign-off run, recorded, and the own checks beside it"
 
 # CASES
 # Stimulus and expected outputs come from the reference model; the files say so.
@@ -59,7 +59,13 @@ early: flow-place
 ci: function sim flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks: scan shift, reset from X, figures, power.
-signoff: flow-gds
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
-	$(MAKE) own-checks
+# The whole sign-off run, recorded in runs/signoff.csv, and beside it the project's own checks on the
+# same routed layout: scan shift, reset from X, figures, power. Each runs to its end whatever the
+# other gives. Four sign-off cores and the own checks fit the machine's memory together.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff-run
+signoff: flow-gds flow-results
+	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full

@@ -1,0 +1,88 @@
+import json
+import shutil
+import sys
+from pathlib import Path
+
+# Survivors of the sign-off's mutant draw, written back into the RTL's own text. A mutant of the draw
+# acts on one cell of the flattened design, so an edit in a module that has several instances is
+# guarded by the instance's parameter or generate index. Each edit names the line of the draw and
+# the exact text that it replaces there, so an edit that no longer fits the RTL stops the script.
+MUTANTS = {
+    25: {
+        "change": "g_lane[0].u_lane.chain_b_valid stuck at 1",
+        "edits": [
+            ("rtl/sic_lane.sv", 536, "assign sum_out_b_valid = chain_b_valid;",
+             "assign sum_out_b_valid = (INDEX == 0) || chain_b_valid;"),
+            ("rtl/sic_lane.sv", 812, "| chain_valid | chain_b_valid |",
+             "| chain_valid | ((INDEX == 0) || chain_b_valid) |"),
+        ],
+    },
+    90: {
+        "change": "u_cfg.coef_fill[1]: 'slot_opcode[s] == OP_COEF_READ' stuck at 1",
+        "edits": [
+            ("rtl/sic_cfg.sv", 588, "&& (slot_opcode[s] == OP_COEF_READ);",
+             "&& ((s == 1) || (slot_opcode[s] == OP_COEF_READ));"),
+        ],
+    },
+    103: {
+        "change": "g_lane[5].u_lane.g_slot[7].hit_lms_zero: '~lms_bank' stuck at 1",
+        "edits": [
+            ("rtl/sic_lane.sv", 263, "& ~lms_bank;",
+             "& ((INDEX == 5 && s == 7) || ~lms_bank);"),
+        ],
+    },
+    108: {
+        "change": "u_switch.entry_out_slot[0] loads when g_entry[0].created_here is low instead of high",
+        "edits": [
+            ("rtl/sic_switch.sv", 232, "entry_out_slot[k] <= active_wb_parity",
+             "if (k != 0) entry_out_slot[k] <= active_wb_parity"),
+            ("rtl/sic_switch.sv", 237, "if (created_here | replaced_here)",
+             "if (k == 0 && !created_here)\n"
+             "        entry_out_slot[k] <= active_wb_parity ? active_odd_slot : active_even_slot;\n"
+             "      if (created_here | replaced_here)"),
+        ],
+    },
+    # An edit that the ports show, on which every proof must fail.
+    "observable": {
+        "change": "u_switch.ev_swap held low",
+        "edits": [
+            ("rtl/sic_switch.sv", 271, "ev_swap <= head_swaps;", "ev_swap <= 1'b0;"),
+        ],
+    },
+}
+
+
+def key(word):
+    return int(word) if word.isdigit() else word
+
+
+def apply(number, root, out):
+    mutant = MUTANTS[number]
+    design = json.loads((root / "design.json").read_text())
+    files = {}
+    for name in design["files"]:
+        files[name] = (root / name).read_text().split("\n")
+
+    # EDITS
+    for name, line, old, new in mutant["edits"]:
+        text = files[name][line - 1]
+        if text.count(old) != 1:
+            sys.exit(f"mutant {number}: {name}:{line} does not hold '{old}' exactly once: {text.strip()}")
+        files[name][line - 1] = text.replace(old, new)
+
+    # COPY
+    if out.exists():
+        shutil.rmtree(out)
+    for name, lines in files.items():
+        target = out / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text("\n".join(lines))
+    print(f"mutant {number}: {mutant['change']}")
+    for name in design["files"]:
+        print(out / name)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or key(sys.argv[1]) not in MUTANTS:
+        sys.exit(f"usage: mutant_rtl.py NUMBER ROOT OUT, NUMBER one of {', '.join(map(str, MUTANTS))}")
+    apply(key(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]))

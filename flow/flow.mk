@@ -158,20 +158,36 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/$(FLOW_FINAL).def flow/picture_routed.tc
 	    || { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 
 # HAND-OFF
-# GDS, abstract LEF, netlist, parasitics and constraints of the final layout, and a timing model at
-# each corner, each written in a session with that corner alone.
-HANDOFF_VIEWS = $(HANDOFF)/natore_sic.gds $(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic_ff.lib
+# GDS, abstract LEF, netlist with scan, parasitics and the constraints of both modes of the final
+# layout, and a timing model at each corner. Each model and each mode's constraints are written in
+# a session of their own; the slow model's session also writes the abstract and the netlist.
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/natore_sic,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+HANDOFF_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/handoff.tcl $(FLOW_COMMON)
 handoff: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/natore_sic.gds: $(GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/natore_sic_%.lib: $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/handoff.tcl constraints/func.sdc constraints/shift.sdc
+$(HANDOFF)/natore_sic.spef: $(FLOW_BUILD)/$(FLOW_FINAL).spef
 	@mkdir -p $(@D)
-	HANDOFF_STAGE=$(FLOW_FINAL) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) \
-	    $(LAYOUT_RUN) -log $(FLOW_BUILD)/handoff_$*.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(FLOW_BUILD)/handoff_$*.log; exit 1; }
+	cp $< $@
+
+define handoff_session
+	@mkdir -p $(@D)
+	HANDOFF_STAGE=$(FLOW_FINAL) HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF) \
+	    $(LAYOUT_RUN) -log $(FLOW_BUILD)/handoff_$(1)_$(2).log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(FLOW_BUILD)/handoff_$(1)_$(2).log; exit 1; }
+endef
+
+$(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic.lef $(HANDOFF)/natore_sic.v &: $(HANDOFF_INPUTS)
+	$(call handoff_session,model,ss)
+
+$(HANDOFF)/natore_sic_ff.lib: $(HANDOFF_INPUTS)
+	$(call handoff_session,model,ff)
+
+$(HANDOFF)/natore_sic_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
+	$(call handoff_session,$*,ss)
 
 # EQUIVALENCE OF THE NETLISTS
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))

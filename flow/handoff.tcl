@@ -1,16 +1,29 @@
 source flow/stage.tcl
 set stage $::env(HANDOFF_STAGE)
-set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_VIEW)
 
 # DESIGN
-# One corner a session, on the extracted layout. The timing model is written from the functional
-# constraints without their port drivers, which would otherwise enter every arc of the model.
+# One session for each view that timing shapes, on the extracted layout: the timing model of one
+# corner, or the constraints of one mode. The constraints are written at SS, so their reference
+# pins are those of the slow corner.
+set corner [expr {$view eq "model" ? $::env(HANDOFF_CORNER) : "ss"}]
 set clock_tree_built 1
 read_libraries $corner
 read_db $build_dir/$stage.odb
 source $platform/setRC.tcl
 read_spef $build_dir/$stage.spef
+
+# CONSTRAINTS OF A MODE
+if {$view ne "model"} {
+    read_sdc constraints/$view.sdc
+    write_sdc $handoff/natore_sic_$view.sdc
+    exit
+}
+
+# TIMING MODEL
+# Written from the functional constraints without their port drivers, which would otherwise enter
+# every arc of the model.
 set model_sdc $handoff/model_$corner.sdc
 set source [open constraints/func.sdc]
 set target [open $model_sdc w]
@@ -21,8 +34,6 @@ close $source
 close $target
 read_sdc $model_sdc
 file delete $model_sdc
-
-# TIMING MODEL
 write_timing_model -library_name natore_sic_$corner -cell_name natore_sic $handoff/natore_sic_$corner.lib
 
 # PHYSICAL AND LOGICAL VIEWS
@@ -30,6 +41,4 @@ write_timing_model -library_name natore_sic_$corner -cell_name natore_sic $hando
 if {$corner eq "ss"} {
     write_abstract_lef $handoff/natore_sic.lef
     write_verilog -remove_cells [concat $fill_cells $tap_cell] $handoff/natore_sic.v
-    write_sdc $handoff/natore_sic_func.sdc
-    file copy -force $build_dir/$stage.spef $handoff/natore_sic.spef
 }

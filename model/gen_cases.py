@@ -913,6 +913,149 @@ def run_tx_gaps(case):
     case.status_read(start + 20)
 
 
+def run_gating(case):
+    words = {0xC0: lut_exact(4, wb_en=0), 0xC1: lut_exact(5, wb_en=0), 0xC2: lut_between(4, 5, 0x4000),
+             0xC3: lut_exact(6, wb_en=0)}
+    edge = setup(case, case.ready, [4, 5, 6, 7], words)
+
+    # unit gates closed for 100 edges after a reset, then a switch and traffic from the first pass
+    ready = case.reset(edge + 20)
+    command = ready + 100
+    case.beam(command, 0xC0)
+    case.set_channel(command + 36, words[0xC0], 1)
+    start = case.traffic(command + 1, 30) + 22
+
+    # every enable pattern at the 16-edge spacing with LMS on, then every tap read back
+    for number, streams in enumerate((0x0, 0x1, 0x8, 0x3, 0xC, 0xA, 0xF)):
+        case.enable(start - 10, streams, 1, 0)
+        case.step(start - 8, 4)
+        start = case.traffic(start, 50, rate=16 * 256, tx_lag=96) + 40
+        edge = start
+        for tap in range(sm.TAPS):
+            edge = case.work_read(edge, tap) + 9
+        start = edge + 40
+
+    # ENABLE packets that end at each edge from t - 2 to t + 20 of a pass, clearing and setting stream 3
+    streams = 0xF
+    case.enable(start - 10, streams, 1, 0)
+    start += 22
+    for offset in range(-2, 21):
+        for target in (0x7, 0xF):
+            case.enable(start + offset, target, 1, 0)
+            start = case.traffic(start, 3) + 22
+    start += 40
+
+    # one pass of each last slot, each followed by 200 idle edges
+    for streams in (0x0, 0x1, 0x2, 0x4, 0x8):
+        case.enable(start - 10, streams, 1, 0)
+        start = case.traffic(start, 1) + 200
+
+    # full and queued switches with rx stopped, every tap read back, then stream 3 alone
+    case.enable(start, 0xF, 0, 0)
+    command = start + 10
+    case.beam(command, 0xC2)
+    case.beam(command + 11, 0xC1)
+    edge = command + 100
+    for tap in range(sm.TAPS):
+        edge = case.work_read(edge, tap) + 9
+    case.set_channel(command + 36, words[0xC1], 2)
+    case.enable(edge + 10, 0x8, 0, 0)
+    start = case.traffic(edge + 20, 8) + 22
+    command = start + 10
+    case.enable(command - 6, 0xF, 0, 0)
+    case.beam(command, 0xC3)
+    case.set_channel(command + 36, words[0xC3], 3)
+    edge = command + 60
+    for tap in range(sm.TAPS):
+        edge = case.work_read(edge, tap) + 9
+    start = case.traffic(edge + 20, 8) + 22
+
+    # cache accesses with rx stopped, each after a write of a new value
+    edge = start + 20
+    for macro in range(6):
+        edge = case.coef_write(edge, 7, macro, macro, 0x0C0E0000 | macro, 0x0D0F0000 | macro)
+        edge = case.coef_read(edge + 2, 7, macro, macro) + 10
+        edge = case.coef_write(edge, 7, macro, 7 - macro, 0x1C1E0000 | macro, 0x1D1F0000 | macro)
+        edge = case.coef_read(edge, 7, macro, 7 - macro) + 10
+    for beam_id in (0xC0, 0xC1):
+        edge = case.beam(edge, beam_id) + 60
+        case.set_channel(edge, words[beam_id], 4)
+        for tap in (0, 1, 2, 3, 4, 5, 90, 91, 92, 93, 94, 95):
+            edge = case.work_read(edge, tap) + 9
+    start = edge + 20
+
+    # LMS off through a switch, then LMS on across a switch and the two passes after its swap
+    case.enable(start - 10, 0xF, 0, 0)
+    start = case.traffic(start, 10) + 22
+    case.beam(start - 20, 0xC3)
+    case.set_channel(start - 20 + 36, words[0xC3], 5)
+    start = case.traffic(start, 6) + 22
+    edge = start
+    for tap in (0, 17, 50, 95):
+        edge = case.work_read(edge, tap) + 9
+    start = edge + 30
+    case.enable(start - 10, 0xF, 1, 0)
+    start = case.traffic(start, 4) + 22
+    case.beam(start - 4, 0xC0)
+    case.set_channel(start - 4 + 36, words[0xC0], 6)
+    start = case.traffic(start, 6) + 22
+    edge = start
+    for tap in (0, 17, 50, 95):
+        edge = case.work_read(edge, tap) + 9
+    start = edge + 30
+
+    # LMS on, 16 swaps with rx stopped, then two passes: no update
+    start = case.traffic(start, 6) + 22
+    edge = start
+    for number in range(16):
+        beam_id = (0xC1, 0xC0)[number % 2]
+        case.beam(edge, beam_id)
+        edge += 40
+    case.set_channel(edge, words[0xC0], 7)
+    start = case.traffic(edge + 10, 2) + 40
+    edge = start
+    for tap in range(sm.TAPS):
+        edge = case.work_read(edge, tap) + 9
+    case.status_read(edge + 20)
+
+
+def run_gating_reset(case):
+    words = {0xD0: lut_exact(8), 0xD1: lut_exact(9, wb_en=0), 0xD2: lut_exact(10)}
+    edge = setup(case, case.ready, [8, 9, 10, 11, 12], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0xD1)
+    start = case.traffic(edge + 40, 6, rate=22 * 256) + 40
+
+    # a reset in each edge of a switch that writes beam 8 back
+    for phase in range(-2, 38):
+        edge = case.enable(start, 0xF, 1, 1)
+        edge = case.beam(edge, 0xD0)
+        start = case.traffic(edge + 10, 6, rate=22 * 256) + 40
+        command = start
+        case.beam(command, 0xD2)
+        case.traffic(command + (2 if phase < 36 else 6), 3, rate=22 * 256)
+        ready = case.reset(command + phase)
+        if phase <= 2 or phase >= 32:
+            ready = case.status_read(ready) + 1
+        edge = case.write_beam(ready, 8)
+        edge = case.enable(edge, 0xF, 1, 1)
+        edge = case.beam(edge, 0xD1)
+        start = case.traffic(max(ready + 40, command + 70), 6, rate=22 * 256) + 40
+
+    # a reset in each edge of a COEF_WRITE to beam 10, from its first beat to four edges after the last
+    for phase in range(0, 7):
+        edge = case.coef_write(start, 10, 3, 4, 0x0ABC0000 | phase, 0x0DEF0000 | phase)
+        ready = case.reset(start + phase)
+        start = ready + 30
+
+    # the beams that no write touched keep every word
+    edge = start
+    for beam in (11, 12):
+        edge = case.read_beam(edge, beam, spacing=9)
+    case.status_read(edge + 20)
+
+
 RUNS = {
     "workload": (run_workload, 11, {"symbol": SYMBOL}),
     "idle": (run_idle, 12, {}),
@@ -929,6 +1072,9 @@ RUNS = {
     "partial_high": (run_partial, 22, {"count": 600, "streams": 0xC}),
     # streams 1 and 3, which leave the slots of streams 0 and 2 idle within every pass
     "partial_odd": (run_partial, 23, {"count": 600, "streams": 0xA}),
+    # cases of the lanes' two clock gates, which only the simulator bench runs
+    "gating": (run_gating, 24, {}),
+    "gating_reset": (run_gating_reset, 25, {}),
 }
 
 

@@ -57,6 +57,19 @@ module xprop_reset_tb;
     .scan_out   (scan_out)
   );
 
+  // GATE ENABLES
+  // The lanes' token and datapath gate enables, from a probe module that the check writes for
+  // each view, since the netlist flattens the names.
+  localparam int LANES        = 6;
+  localparam int IDLE_FROM    = RELEASE + 3 + CX_LATENCY + 10;   // the first pass has drained
+
+  logic [2*LANES-1:0] gate_enable;
+  int                 gate_unknown;
+  int                 gate_open;
+  int                 gate_busy;      // edges of the first pass with a gate enable high
+
+  xprop_gate_probe gate_probe (.enable(gate_enable));
+
   int unknown_edges;
   bit unknown_start;
   int first_unknown;
@@ -121,6 +134,17 @@ module xprop_reset_tb;
       bad = {bad, " cx_tdata"};
     if (sts_tvalid !== 1'b1 && unknown(sts_tdata))
       bad = {bad, " sts_tdata"};
+    if (e >= RELEASE + 3 && $isunknown(gate_enable)) begin
+      gate_unknown++;
+      if (gate_unknown <= MAX_REPORTS)
+        $display("GATES after edge %0d unknown: %b", e, gate_enable);
+    end else if (e >= RELEASE + 3 && e < IDLE_FROM && gate_enable != '0)
+      gate_busy++;
+    else if (e >= IDLE_FROM && gate_enable != '0) begin
+      gate_open++;
+      if (gate_open <= MAX_REPORTS)
+        $display("GATES after edge %0d open in an idle block: %b", e, gate_enable);
+    end
     if (bad != "") begin
       unknown_edges++;
       if (first_unknown < 0)
@@ -159,6 +183,9 @@ module xprop_reset_tb;
 
   initial begin
     unknown_edges  = 0;
+    gate_unknown   = 0;
+    gate_open      = 0;
+    gate_busy      = 0;
     first_unknown  = -1;
     traffic_errors = 0;
     cx_beats       = 0;
@@ -188,6 +215,8 @@ module xprop_reset_tb;
       flag(LAST_EDGE, $sformatf("%0d status replies, expected the one of r+3", replies));
     $display("XPROP DONE start %s, edges %0d to %0d, %0d with an unknown output, first after edge %0d",
              unknown_start ? "unknown" : "known", FIRST_JUDGED, LAST_EDGE, unknown_edges, first_unknown);
+    $display("GATES DONE %0d edges with an unknown lane gate enable from edge %0d, %0d with one open from edge %0d, %0d open before",
+             gate_unknown, RELEASE + 3, gate_open, IDLE_FROM, gate_busy);
     $display("TRAFFIC DONE release at edge %0d, %0d cx beats, %0d replies, %0d errors", RELEASE, cx_beats,
              replies, traffic_errors);
     $finish(0);

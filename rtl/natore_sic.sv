@@ -173,7 +173,7 @@ module natore_sic
   // BEAM LOOKUP
 
   logic        lookup_valid;
-  logic [31:0] lookup_word;
+  logic [27:0] lookup_word;
   logic        lookup_good;
 
   sic_beam_lut u_lut (

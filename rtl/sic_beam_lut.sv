@@ -14,7 +14,7 @@ module sic_beam_lut (
   output logic [31:0] lut_rdata,
 
   output logic        lookup_valid,
-  output logic [31:0] lookup_word,
+  output logic [27:0] lookup_word,    // bits 31:28 are only checked here
   output logic        lookup_good
 );
 
@@ -87,7 +87,7 @@ module sic_beam_lut (
 
   always_ff @(posedge gclk) begin
     if (word_for_switch) begin
-      lookup_word <= raw_word;
+      lookup_word <= raw_word[27:0];
       lookup_good <= good;
     end
   end

@@ -126,13 +126,24 @@ module sic_lane
     end
   end
 
-  assign token_out_valid = token_valid;
-  assign token_out_slot = token_slot;
-  assign token_out_streams = token_streams;
-  assign token_out_bank = token_bank;
-  assign token_out_update = token_update;
-  assign token_out_step = token_step;
-  assign token_out_parity = token_parity;
+  // nothing follows the last lane
+  if (INDEX < LANES - 1) begin : g_token_on
+    assign token_out_valid = token_valid;
+    assign token_out_slot = token_slot;
+    assign token_out_streams = token_streams;
+    assign token_out_bank = token_bank;
+    assign token_out_update = token_update;
+    assign token_out_step = token_step;
+    assign token_out_parity = token_parity;
+  end else begin : g_token_end
+    assign token_out_valid = 1'b0;
+    assign token_out_slot = '0;
+    assign token_out_streams = '0;
+    assign token_out_bank = 1'b0;
+    assign token_out_update = '0;
+    assign token_out_step = '0;
+    assign token_out_parity = 1'b0;
+  end
 
   // SLOT TABLE
 
@@ -208,7 +219,7 @@ module sic_lane
       end
     end
 
-    assign history_out = x_forward;
+    assign history_out = (INDEX < LANES - 1) ? x_forward : '0;
     assign x_operand = x_current[24*slot_layer +: 24];
     assign x8_operand = x_rounded[16*slot_layer +: 16];
   end else begin : g_history_full
@@ -229,7 +240,7 @@ module sic_lane
     logic [2:0]  old_delay;    // X(m-2)[l][d] is X(m)[l][d+2]
 
     assign old_delay = slot_delay + 3'd2;
-    assign history_out = history;
+    assign history_out = (INDEX < LANES - 1) ? history : '0;
     assign x_operand = history[96*slot_delay + 24*slot_layer +: 24];
     assign x_old = history[96*old_delay + 24*slot_layer +: 24];
     assign x8_operand = {round_sample(x_old[23:12]), round_sample(x_old[11:0])};
@@ -331,21 +342,24 @@ module sic_lane
       fetch_valid <= 1'b0;
       fetch_update <= 1'b0;
       fetch_a_on <= 1'b0;
-      fetch_b_on <= 1'b0;
     end else begin
       fetch_valid <= fetch_on;
       fetch_update <= update_on;
       fetch_a_on <= chain_a_on;
-      fetch_b_on <= chain_b_on;
     end
   end
 
   // A pass never reaches a slot past the last, so the index keeps only the bits that address a
-  // slot. With 16 slots at L = 6 every read then stays inside the bank.
+  // slot. With 16 slots at L = 6 every read then stays inside the bank. Where the slot count is
+  // not a power of two, the index is held at the last slot so that no read passes the end.
   localparam int SLOT_BITS = $clog2(SLOTS);
   logic [SLOT_BITS-1:0] fetch_index;
 
-  assign fetch_index = SLOT_BITS'(token_slot);
+  if (SLOTS == 2 ** SLOT_BITS) begin : g_index_full
+    assign fetch_index = SLOT_BITS'(token_slot);
+  end else begin : g_index_held
+    assign fetch_index = (token_slot < 5'(SLOTS)) ? SLOT_BITS'(token_slot) : SLOT_BITS'(SLOTS - 1);
+  end
 
   always_ff @(posedge gclk) begin
     if (fetch_on) begin
@@ -398,11 +412,9 @@ module sic_lane
     if (rst) begin
       product_valid <= 1'b0;
       product_a_on <= 1'b0;
-      product_b_on <= 1'b0;
     end else begin
       product_valid <= fetch_valid;
       product_a_on <= fetch_a_on;
-      product_b_on <= fetch_b_on;
     end
   end
 
@@ -433,12 +445,30 @@ module sic_lane
     if (rst) begin
       complex_valid <= 1'b0;
       complex_a_on <= 1'b0;
-      complex_b_on <= 1'b0;
     end else begin
       complex_valid <= product_valid;
       complex_a_on <= product_a_on;
-      complex_b_on <= product_b_on;
     end
+  end
+
+  // SECOND SUM FLAGS
+
+  if (TWO_SUMS) begin : g_second_flags
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        fetch_b_on <= 1'b0;
+        product_b_on <= 1'b0;
+        complex_b_on <= 1'b0;
+      end else begin
+        fetch_b_on <= chain_b_on;
+        product_b_on <= fetch_b_on;
+        complex_b_on <= product_b_on;
+      end
+    end
+  end else begin : g_single_flags
+    assign fetch_b_on = 1'b0;
+    assign product_b_on = 1'b0;
+    assign complex_b_on = 1'b0;
   end
 
   always_ff @(posedge gclk) begin
@@ -457,12 +487,6 @@ module sic_lane
   logic        own_to_b;
   logic [33:0] chain_a_re;
   logic [33:0] chain_a_im;
-  logic [4:0]  chain_slot_one;
-  logic [4:0]  chain_slot_two;
-  logic [4:0]  chain_slot_three;
-  logic        chain_parity_one;
-  logic        chain_parity_two;
-  logic        chain_parity_three;
   logic        chain_valid;
   logic        chain_b_valid;
 
@@ -499,37 +523,63 @@ module sic_lane
     assign sum_out_b_im = '0;
   end
 
-  // slot and pass of the chain output, for the accumulator after the last lane
-  always_ff @(posedge gclk) begin
-    if (token_valid) begin
-      chain_slot_one <= token_slot;
-      chain_parity_one <= token_parity;
-    end
-    if (fetch_a_on | fetch_b_on) begin
-      chain_slot_two <= chain_slot_one;
-      chain_parity_two <= chain_parity_one;
-    end
-    if (product_a_on | product_b_on) begin
-      chain_slot_three <= chain_slot_two;
-      chain_parity_three <= chain_parity_two;
-    end
-  end
+  // CHAIN OUTPUT TAG
+  // Only the accumulator after the last lane reads the valid flags, slot and parity of the chain, so
+  // the other lanes build none of them. Their gate enable then has no chain_valid term. That is safe
+  // because a chain sum needs no edge after its last load, and the next lane takes it at the next edge.
 
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      chain_valid <= 1'b0;
-      chain_b_valid <= 1'b0;
-    end else begin
-      chain_valid <= complex_a_on;
-      chain_b_valid <= complex_b_on;
-    end
-  end
+  if (INDEX == LANES - 1) begin : g_chain_tag
+    logic [4:0] chain_slot_one;
+    logic [4:0] chain_slot_two;
+    logic [4:0] chain_slot_three;
+    logic       chain_parity_one;
+    logic       chain_parity_two;
+    logic       chain_parity_three;
 
-  always_ff @(posedge gclk) begin
-    if (complex_a_on | complex_b_on) begin
-      sum_out_slot <= chain_slot_three;
-      sum_out_parity <= chain_parity_three;
+    always_ff @(posedge gclk) begin
+      if (token_valid) begin
+        chain_slot_one <= token_slot;
+        chain_parity_one <= token_parity;
+      end
+      if (fetch_a_on | fetch_b_on) begin
+        chain_slot_two <= chain_slot_one;
+        chain_parity_two <= chain_parity_one;
+      end
+      if (product_a_on | product_b_on) begin
+        chain_slot_three <= chain_slot_two;
+        chain_parity_three <= chain_parity_two;
+      end
     end
+
+    always_ff @(posedge gclk) begin
+      if (rst)
+        chain_valid <= 1'b0;
+      else
+        chain_valid <= complex_a_on;
+    end
+
+    always_ff @(posedge gclk) begin
+      if (complex_a_on | complex_b_on) begin
+        sum_out_slot <= chain_slot_three;
+        sum_out_parity <= chain_parity_three;
+      end
+    end
+
+    if (TWO_SUMS) begin : g_second_valid
+      always_ff @(posedge gclk) begin
+        if (rst)
+          chain_b_valid <= 1'b0;
+        else
+          chain_b_valid <= complex_b_on;
+      end
+    end else begin : g_single_valid
+      assign chain_b_valid = 1'b0;
+    end
+  end else begin : g_chain_inner
+    assign chain_valid = 1'b0;
+    assign chain_b_valid = 1'b0;
+    assign sum_out_slot = '0;
+    assign sum_out_parity = 1'b0;
   end
 
   assign sum_out_valid = chain_valid;
@@ -621,13 +671,18 @@ module sic_lane
         row_data <= row_bank ? pairs_one[row_base[3:1]] : pairs_zero[row_base[3:1]];
     end
   end else begin : g_row_window
+    // A window that runs past the last slot reads zeros there.
     always_ff @(posedge gclk) begin
       if (row_req) begin
         for (int w = 0; w < WINDOW; w++) begin
-          if (row_bank)
-            row_data[32*w +: 32] <= bank_one[row_base + 5'(w)];
+          logic [4:0] slot;
+          slot = row_base + 5'(w);
+          if (slot >= 5'(SLOTS))
+            row_data[32*w +: 32] <= '0;
+          else if (row_bank)
+            row_data[32*w +: 32] <= bank_one[slot];
           else
-            row_data[32*w +: 32] <= bank_zero[row_base + 5'(w)];
+            row_data[32*w +: 32] <= bank_zero[slot];
         end
       end
     end

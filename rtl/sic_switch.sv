@@ -13,7 +13,7 @@ module sic_switch
   input  logic        beam_cmd,
   input  logic [7:0]  beam_id,
   input  logic        lookup_valid,
-  input  logic [31:0] lookup_word,
+  input  logic [27:0] lookup_word,
   input  logic        lookup_good,
   input  logic        wb_en_delayed,
 
@@ -393,7 +393,8 @@ module sic_switch
           wb_row_bank = engine_out_bank[g];
         end
         if (engine_active[g] && engine_wb_due[g] && engine_step[g] == 5'(PERIOD * j + 2)) begin
-          write_row = 3'(j);
+          if (LANES != 6)
+            write_row = 3'(j);    // read only by the write-back select of other lane counts
           if (engine_out_parity[g]) begin
             odd_enable = 1'b1;
             odd_write = 1'b1;

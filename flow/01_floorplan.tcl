@@ -9,26 +9,6 @@ read_verilog $netlist
 link_design $top
 read_constraints
 
-# DEAD LOGIC
-# Units that synthesis builds in place keep tie cells and buffers on outputs that their parent never
-# reads; they serve no function and go before the core is sized.
-set block [ord::get_db_block]
-set unread {}
-foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} continue
-    set loads 0
-    foreach pin [$net getITerms] {
-        if {![$pin isOutputSignal]} { incr loads }
-    }
-    if {!$loads && [llength [$net getITerms]]} { lappend unread [$net getName] }
-}
-set removed 0
-foreach name $unread {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { incr removed [remove_dead_cone $net] }
-}
-puts "DEAD [llength $unread] unread nets, $removed cells removed"
-
 # AREAS
 # Cell area is taken from the LEF outlines, as placement counts it. Each DFFHQN is counted at the
 # size of its SDFH twin, which replaces it after the floorplan.

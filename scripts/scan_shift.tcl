@@ -48,10 +48,20 @@ foreach line [tagged $log SCAN] {
     }
 }
 if {![info exists done] || $seen != $chains} { cannot_run "$log reports $seen of $chains chains" }
+
+# RESET AFTER A SHIFT
+# A random shift, then scan_en low and a reset of eight edges: the outputs, a first pass and a
+# cache word written before the shift.
+set func [tagged $log FUNC]
+if {![regexp {^FUNC DONE (\d+) errors, (\d+) cx beats, (\d+) replies$} [lindex $func end] -> func_errors]} {
+    cannot_run "$log has no FUNC summary"
+}
 if {$failures != [llength $failed]} { cannot_run "$log counts $failures failures but lists [llength $failed]" }
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set figure "$chains chains of $shortest to $longest flops at 200 MHz, $listed of $flops netlist flops in chains"
 if {[llength $failed]} { append figure ", chains failing: [join $failed {, }]" }
-result [expr {[llength $failed] == 0 && $listed == $flops}] $figure
+append figure "; after a random shift and reset $func_errors errors"
+if {$func_errors} { append figure " ([string range [lindex $func 0] 5 end])" }
+result [expr {[llength $failed] == 0 && $listed == $flops && $func_errors == 0}] $figure

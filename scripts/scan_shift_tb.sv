@@ -10,6 +10,19 @@ module scan_shift_tb;
   localparam int MAX_LENGTH   = 4096;
   localparam int MAX_EDGES    = MAX_LENGTH + STREAM_BITS;
   localparam real PERIOD_NS   = 5.0;             // shift clock, 200 MHz
+  localparam real FUNC_NS     = 0.7407;          // mode func, 1,350 MHz
+  localparam int  RESET_EDGES = 8;
+  localparam int  CX_LATENCY  = 36;
+  localparam int  FUNC_EDGES  = 120;
+  localparam int  MAX_REPORTS = 20;
+
+  // a cache word written before the shift and read after it
+  localparam logic [31:0] COEF_WRITE  = 32'h6700_3205;   // beam 5, macro 2, row 3
+  localparam logic [31:0] COEF_READ   = 32'h7600_3205;
+  localparam logic [31:0] COEF_HEAD   = 32'h7A00_3205;
+  localparam logic [63:0] COEF_WORD   = 64'h1357_9BDF_2468_ACE0;
+  localparam logic [31:0] STATUS_READ = 32'h9C00_0000;
+  localparam logic [31:0] STATUS_HEAD = 32'h9A00_0000;
 
   logic         clk;
   logic         rst_n;
@@ -52,6 +65,43 @@ module scan_shift_tb;
   logic [31:0] length [CHAINS];                  // flops per chain, from the chain list
   logic        seen   [CHAINS][MAX_EDGES + 1];   // scan_out after each edge
   int          edges;
+
+  int          func_errors;
+  int          func_cx;
+  int          func_replies;
+  logic [31:0] reply_words [$];
+
+  task automatic func_flag(input string text);
+    func_errors++;
+    if (func_errors <= MAX_REPORTS)
+      $display("FUNC %s", text);
+  endtask
+
+  // One edge in mode func. Inputs are set before the rising edge, outputs are read after it.
+  task automatic func_edge(input logic reset_low, input bit rx, input logic [127:0] rx_data,
+                           input bit cfg, input bit last, input logic [31:0] cfg_data);
+    rst_n      = !reset_low;
+    rx_tvalid  = rx;
+    rx_tdata   = rx ? rx_data : '0;
+    cfg_tvalid = cfg;
+    cfg_tlast  = cfg && last;
+    cfg_tdata  = cfg ? cfg_data : '0;
+    #(FUNC_NS / 2.0);
+    clk = 1'b1;
+    #(FUNC_NS / 2.0);
+    clk = 1'b0;
+  endtask
+
+  task automatic func_idle(input int count);
+    for (int n = 0; n < count; n++)
+      func_edge(1'b0, 1'b0, '0, 1'b0, 1'b0, '0);
+  endtask
+
+  task automatic cache_write();
+    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, COEF_WRITE);
+    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, COEF_WORD[31:0]);
+    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, COEF_WORD[63:32]);
+  endtask
 
   // STREAM
   // A marker that names the chain, then 0011 repeated, so every flop holds both values and a chain
@@ -98,11 +148,23 @@ module scan_shift_tb;
     end
     edges = longest + STREAM_BITS;
 
+    // WORD BEFORE THE SHIFT
+    clk          = 1'b0;
+    tx_tvalid    = 1'b0;
+    tx_tdata     = '0;
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    func_errors  = 0;
+    func_cx      = 0;
+    func_replies = 0;
+    for (int edge_no = 1; edge_no <= RESET_EDGES; edge_no++)
+      func_edge(1'b1, 1'b0, '0, 1'b0, 1'b0, '0);
+    func_idle(4);
+    cache_write();
+    func_idle(20);
+
     // SHIFT MODE
-    clk        = 1'b0;
     rst_n      = 1'b1;
-    tx_tvalid  = 1'b0;
-    tx_tdata   = '0;
     rx_tvalid  = 1'b0;
     rx_tdata   = '0;
     cfg_tvalid = 1'b0;
@@ -157,6 +219,71 @@ module scan_shift_tb;
                  measured_invert);
     end
     $display("SCAN DONE %0d edges %0d failures", edges, failures);
+
+    // RANDOM SHIFT
+    // Every flop takes a random bit, then scan_en falls and a reset of eight edges follows.
+    for (int edge_no = 1; edge_no <= longest + 1; edge_no++) begin
+      scan_in = 16'($urandom());
+      #(PERIOD_NS / 2.0);
+      clk = 1'b1;
+      #(PERIOD_NS / 2.0);
+      clk = 1'b0;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(PERIOD_NS);
+
+    // RESET AFTER THE SHIFT
+    // Outputs are low from the third edge of the reset, and the cache keeps its word.
+    for (int edge_no = 1; edge_no <= RESET_EDGES; edge_no++) begin
+      func_edge(1'b1, 1'b0, '0, 1'b0, 1'b0, '0);
+      if (edge_no >= 3 && (cx_tvalid !== 1'b0 || cx_tdata !== '0 || sts_tvalid !== 1'b0 || sts_tlast !== 1'b0
+                           || sts_tdata !== '0))
+        func_flag($sformatf("reset edge %0d: outputs not low, cx_tvalid %b sts_tvalid %b", edge_no, cx_tvalid,
+                            sts_tvalid));
+    end
+
+    // FIRST BEATS
+    // An rx beat at r + 3, the first edge that takes one, passes through while the set is not
+    // valid. A STATUS_READ and a COEF_READ of the word follow.
+    func_idle(3);
+    for (int n = 0; n < FUNC_EDGES; n++) begin
+      logic [127:0] rx_data;
+      rx_data = {4{16'(n), 16'h5AC3}};
+      case (n)
+        0: func_edge(1'b0, 1'b1, rx_data, 1'b0, 1'b0, '0);
+        4: func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, STATUS_READ);
+        20: func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, COEF_READ);
+        default: func_edge(1'b0, 1'b0, '0, 1'b0, 1'b0, '0);
+      endcase
+      if ($isunknown({cx_tvalid, sts_tvalid}))
+        func_flag($sformatf("edge r + %0d: TVALID unknown", n + 3));
+      if (cx_tvalid === 1'b1) begin
+        func_cx++;
+        if (n + 1 != CX_LATENCY)
+          func_flag($sformatf("cx beat %0d edges after the rx beat", n + 1));
+        else if (cx_tdata !== {4{16'(0), 16'h5AC3}})
+          func_flag($sformatf("cx data %h, not the rx data", cx_tdata));
+      end else if (cx_tdata !== '0)
+        func_flag("cx_tdata not zero without a beat");
+      if (sts_tvalid === 1'b1) begin
+        reply_words.push_back(sts_tdata);
+        if (sts_tlast === 1'b1)
+          func_replies++;
+      end
+    end
+    if (func_cx != 1)
+      func_flag($sformatf("%0d cx beats, expected one", func_cx));
+    if (reply_words.size() != 8 || func_replies != 2)
+      func_flag($sformatf("%0d reply beats in %0d replies, expected 5 and 3", reply_words.size(), func_replies));
+    else begin
+      if (reply_words[0] !== STATUS_HEAD)
+        func_flag($sformatf("status reply header %h", reply_words[0]));
+      if (reply_words[5] !== COEF_HEAD || reply_words[6] !== COEF_WORD[31:0] || reply_words[7] !== COEF_WORD[63:32])
+        func_flag($sformatf("COEF_READ reply %h %h %h, expected %h %h", reply_words[5], reply_words[6],
+                            reply_words[7], COEF_WORD[31:0], COEF_WORD[63:32]));
+    end
+    $display("FUNC DONE %0d errors, %0d cx beats, %0d replies", func_errors, func_cx, func_replies);
     $finish(0);
   end
 

@@ -427,6 +427,41 @@ token gates close L + c_last + 4 edges after the pass start instead of
 L + C + 3. By then the token of the pass has left every lane. Nothing of
 this is seen at the ports.
 
+Clock tree
+~~~~~~~~~~
+
+The clock pin is on the north edge. A trunk of root buffers takes the clock
+to the unit gates, each of which stands in its own unit. A unit gate drives
+the leaf gates of its unit through two or three levels of buffers, and each
+leaf gate drives its registers directly. The SRAM clock pins hang on the
+branch of their unit's gate through a chain of repeaters. Port registers are
+gated at the leaf or not at all.
+
+The timer derates every cell and wire of the tree by 5%, late on the launch
+side and early on the capture side, and gives back only the part of the
+tree that launch and capture share. That sets the targets:
+
+- A port budget counts from the mean clock arrival through a reference
+  register that shares no credited clock path with the port register, so a
+  port path loses 10% of the insertion delay. We allow it 5% of the period
+  (37 ps), so the insertion delay at every register stays within half the
+  period, 370 ps, at SS and at FF.
+- A register pair loses its skew and 10% of the latency below the point
+  where its branches part. Pairs in different units part at the end of the
+  trunk, about 130 ps at SS and 80 ps at FF. We give the clock a tenth of
+  the period (74 ps) for both, so the skew stays within
+  74 - 0.1 x (370 - 130) = 50 ps at SS and 74 - 0.1 x (370 - 80) = 45 ps
+  at FF.
+- Port registers stay within 30 ps of the mean arrival at every corner, the
+  band that the port budgets assume.
+
+An arrival is taken midway between its early and its late value, as the
+port budgets take it, so that the derates add no spread of their own. The
+design figures (``make check-figures``) report the insertion delay (least,
+greatest and mean), the skew over the flops and the port registers' band at
+SS and FF, with the SRAMs' offsets from the mean beside them, and fail when
+a target is missed.
+
 Floorplan
 ---------
 

@@ -106,8 +106,39 @@ checks-bad: $(BAD_NETLIST)
 	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/gating_slvt.def FIGURES_DEF=$(BAD)/gating_slvt.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures.out 2>&1
 	grep -q "^CHECK design_figures FAIL .*clock gating 33.3% of 3 flops .*SLVT 66.7% of 6 cells" $(BAD_DIR)/figures.out
+	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/clock_spread.def FIGURES_DEF=$(BAD)/clock_spread.def \
+	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_tree.out 2>&1
+	grep -q "^CHECK design_figures FAIL .*; ss insertion .*, MISSED: skew, port band; ff insertion .*, MISSED: skew, port band;" $(BAD_DIR)/figures_tree.out
 	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
 	grep -q "^CHECK power_ratio FAIL cannot run: the idle run on the netlist mismatches" $(BAD_DIR)/power.out
 	@grep -h "^CHECK" $(BAD_DIR)/*.out
+
+# HAND-OFF VIEWS
+# The views of make handoff against each other and against the flat block at SS and FF. The faulty
+# cases of tests/cases/handoff_bad are made from the views, and each must fail for its own reason.
+HANDOFF ?= build/handoff
+HANDOFF_BAD = tests/cases/handoff_bad
+HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff_bad
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF) $(TCLSH) scripts/check_handoff.tcl
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff:
+	$(call run_check,handoff,$(HANDOFF_CHECK))
+
+check-handoff-bad:
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f $(HANDOFF_BAD)/renamed_pin.sed $(HANDOFF)/natore_sic.lef > $(HANDOFF_BAD_DIR)/renamed_pin.lef
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_LEF=$(HANDOFF_BAD_DIR)/renamed_pin.lef $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/renamed_pin.out 2>&1
+	grep -q "^CHECK handoff FAIL [0-9]* faults (rx_tvalid missing from the LEF; rx_valid of the LEF is no netlist port" \
+	    $(HANDOFF_BAD_DIR)/renamed_pin.out
+	$(TCLSH) $(HANDOFF_BAD)/edited_model.tcl $(HANDOFF)/natore_sic_ss.lib $(HANDOFF_BAD_DIR)/edited_model_ss.lib
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_SS=$(HANDOFF_BAD_DIR)/edited_model_ss.lib $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/edited_model.out 2>&1
+	grep -q "^CHECK handoff FAIL 96 faults (ss tx_tdata\[[0-9]*\] setup .* in the model" $(HANDOFF_BAD_DIR)/edited_model.out
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_FF=$(HANDOFF_BAD_DIR)/missing_ff.lib $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/missing_view.out 2>&1
+	grep -q "^CHECK handoff FAIL cannot run: no file $(HANDOFF_BAD_DIR)/missing_ff.lib" $(HANDOFF_BAD_DIR)/missing_view.out
+	@grep -h "^CHECK" $(HANDOFF_BAD_DIR)/*.out
 
 endif

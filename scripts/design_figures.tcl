@@ -17,6 +17,11 @@ if {$spef ne "" && [file mtime $spef] < [file mtime $final_def]} { cannot_run "$
 set min_gated_pct 90.0
 set max_slvt_pct 28.0
 set planned_utilization_pct 62.0
+# Clock tree targets in ps at each corner (specification, Clock tree); the port registers keep the
+# band of the port budgets around the mean arrival.
+set insertion_max {ss 370 ff 370}
+set skew_max {ss 50 ff 45}
+set port_band $port_clock_limit
 
 # LIBRARIES
 # The slow and the fast corner, for the clock tree figures.
@@ -158,6 +163,26 @@ set tree 1
 foreach term [$root getITerms] {
     if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[[$term getInst] getMaster] getName]]} { set tree 0 }
 }
+
+# Rising-edge clock arrival at a pin at one corner, in ps, midway between its early and its late
+# value as the port budgets take it, so that the derates add no spread of their own.
+proc clock_arrival {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
+                lappend times [expr {[$path arrival] * 1e12}]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] < 2} { cannot_run "no clock arrival at [get_full_name $pin] at $corner" }
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
+}
+
 if {!$tree} {
     lappend figures "no clock tree in [file tail $final_def], so no skew or insertion delay"
 } else {
@@ -174,20 +199,61 @@ if {!$tree} {
         set parasitics "placement estimate"
     }
     set_propagated_clock [all_clocks]
-    foreach corner {ss ff} {
-        set latency [capture report_clock_latency -clocks clk -scenes $corner -digits 1]
-        # report_clock_skew fails in this OpenROAD when given -clocks; clk is the only clock
-        set skew [capture report_clock_skew -scenes $corner -digits 1]
-        # the first block is rise to rise: latency at the earliest and the latest sink, their spread
-        if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $latency -> earliest latest]
-            || ![regexp -line {^\s*(-?[0-9.]+) skew$} $latency -> spread]
-            || ![regexp -line {^\s*(-?[0-9.]+) setup skew$} $skew -> related]} {
-            cannot_run "the clock reports at $corner cannot be read"
+
+    # Flops and SRAMs by their clock pins; port registers are those that an input reaches through
+    # logic alone, or that drive an output so. scan_en is held low here, so scan paths do not count.
+    set flop_pins {}
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend flop_pins [$inst getName]/CLK
+        } elseif {[string match fakeram* $master]} {
+            lappend sram_pins [$inst getName]/clk
         }
-        lappend figures [format "%s insertion %.1f to %.1f ps, spread %.1f ps, setup skew %.1f ps" $corner \
-            $earliest $latest $spread $related]
     }
-    lappend figures "clock figures with $parasitics parasitics, no limit in the specification"
+    set port_flops {}
+    foreach {side ports key} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
+        set text [capture report_checks $side $ports -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -format json]
+        foreach {match name} [regexp -all -inline "\"$key\": \"(\[^\"\]+)/\[A-Z\]+\"" $text] {
+            set cell [get_cells -quiet $name]
+            if {[llength $cell] == 1 && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                dict set port_flops [string map {\\ {}} $name] 1
+            }
+        }
+    }
+    if {![dict size $port_flops]} { cannot_run "no port registers found" }
+
+    foreach corner {ss ff} {
+        set arrival {}
+        foreach name $flop_pins {
+            dict set arrival [string map {\\ {}} [file dirname $name]] [clock_arrival [get_pins $name] $corner]
+        }
+        set times [dict values $arrival]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set skew [expr {$latest - $earliest}]
+        set band 0.0
+        foreach name [dict keys $port_flops] {
+            set offset [expr {[dict get $arrival $name] - $mean}]
+            if {abs($offset) > abs($band)} { set band $offset }
+        }
+        set sram_offsets [lmap name $sram_pins { expr {[clock_arrival [get_pins $name] $corner] - $mean} }]
+        set missed {}
+        if {$latest > [dict get $insertion_max $corner]} { lappend missed insertion }
+        if {$skew > [dict get $skew_max $corner]} { lappend missed skew }
+        if {abs($band) > $port_band} { lappend missed "port band" }
+        if {[llength $missed]} { set ok 0 }
+        set srams [expr {[llength $sram_offsets] ? [format "SRAMs %+.1f to %+.1f ps from the mean" \
+            [tcl::mathfunc::min {*}$sram_offsets] [tcl::mathfunc::max {*}$sram_offsets]] : "no SRAMs"}]
+        lappend figures [format "%s insertion %.1f to %.1f ps, mean %.1f (at most %.0f), skew %.1f ps (at most %.0f),\
+            %d port registers, worst %+.1f ps from the mean (at most %.0f), %s%s" $corner $earliest $latest $mean \
+            [dict get $insertion_max $corner] $skew [dict get $skew_max $corner] [dict size $port_flops] $band \
+            $port_band $srams [expr {[llength $missed] ? ", MISSED: [join $missed {, }]" : ""}]]
+    }
+    lappend figures "clock figures over [llength $flop_pins] flops with $parasitics parasitics"
 }
 
 foreach figure $figures {

@@ -601,8 +601,10 @@ case was run on the RTL and passes.
      - Run ``gating_reset``: a reset at each edge from two before the BEAM
        command of a write-back switch to three after its swap, and at each
        edge of a COEF_WRITE and the four after it, then COEF_READ of all 48
-       words of two beams that no write touched. All match the model. No
-       faulty RTL was run against it.
+       words of the switch's source and target beams and of two beams that
+       nothing wrote. All match the model. An RTL copy whose SRAMs are
+       enabled and written while the reset is asserted fails it, where
+       ``reset`` and ``packet_reset`` pass.
    * - G15
      - A reset of at least eight edges with ``scan_en`` low follows every
        shift, and the SRAMs keep their contents through it.

@@ -1049,9 +1049,9 @@ def run_gating_reset(case):
         ready = case.reset(start + phase)
         start = ready + 30
 
-    # the beams that no write touched keep every word
+    # every word of the switch's source and target, and of two beams that nothing touched, is kept
     edge = start
-    for beam in (11, 12):
+    for beam in (9, 10, 11, 12):
         edge = case.read_beam(edge, beam, spacing=9)
     case.status_read(edge + 20)
 

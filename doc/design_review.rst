@@ -591,10 +591,12 @@ case was run on the RTL and passes.
      - Every valid bit is reset with the control state.
      - Reset check, RTL and netlist: after an eight-edge reset from all-X,
        both gate enables of every lane are known from r + 3 and low once
-       the first pass has drained. A lane whose fetch valid bit holds
-       itself without reset fails it. Resets during passes and switches
-       run in ``reset`` and ``gating_reset``, where the idle-clock check
-       finds no lane clock without work after the release.
+       the first pass has drained, and known and low from r + 3 after a
+       second eight-edge reset in the middle of a pass. A lane whose fetch
+       valid bit holds itself without reset fails it. Resets in each edge
+       of a pass and of a switch run in ``reset`` and ``gating_reset``,
+       where the idle-clock check finds no lane clock without work after
+       the release.
    * - G14
      - ``ce`` decodes the switch sequencer and the host access state, which
        the synchronised reset clears.

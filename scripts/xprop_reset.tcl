@@ -45,13 +45,15 @@ proc reset_run {view design} {
     if {![regexp $pattern [lindex $xprop end] -> start first last unknown first_unknown]} {
         cannot_run "$log has no XPROP summary"
     }
-    set pattern {^GATES DONE (\d+) edges with an unknown lane gate enable from edge \d+, (\d+) with one open from edge \d+, (\d+) open before$}
-    if {![regexp $pattern [lindex $gates end] -> gate_unknown gate_open gate_busy]} {
+    set pattern {^GATES DONE (\d+) edges with an unknown lane gate enable from edge \d+, (\d+) with one open from edge \d+, (\d+) open before; reset in mid-pass (\d+) unknown, (\d+) open, (\d+) open before$}
+    if {![regexp $pattern [lindex $gates end] -> gate_unknown gate_open gate_busy mid_unknown mid_open mid_busy]} {
         cannot_run "$log has no GATES summary"
     }
 
     # The first pass must open the gates, or the probe does not reach them.
-    if {$gate_busy == 0 && $missing == 0} { cannot_run "$view lane gate enables never rose in the first pass" }
+    if {$missing == 0 && ($gate_busy == 0 || $mid_busy == 0)} {
+        cannot_run "$view lane gate enables never rose in a pass ($gate_busy and $mid_busy edges)"
+    }
     set pattern {^TRAFFIC DONE release at edge (\d+), (\d+) cx beats, (\d+) replies, (\d+) errors$}
     if {![regexp $pattern [lindex $traffic end] -> release beats replies errors]} {
         cannot_run "$log has no TRAFFIC summary"
@@ -64,13 +66,15 @@ proc reset_run {view design} {
     set figure "$view $unknown of $edges edges with an unknown output"
     if {$unknown} { append figure " (first after edge $first_unknown, reset low from edge [expr {$first - 2}])" }
     append figure ", lane gate enables unknown at $gate_unknown and open in idle at $gate_open edges"
+    append figure " (after a reset in mid-pass $mid_unknown and $mid_open)"
     if {$missing} { append figure " ($missing of 12 lane gates not found)" }
     if {$errors} {
         append figure ", first beats wrong: [string range [lindex $traffic 0] 8 end]"
     } else {
         append figure ", first beats taken at r+3"
     }
-    return [list [expr {$unknown == 0 && $errors == 0 && $gate_unknown == 0 && $gate_open == 0}] $figure]
+    set gates_ok [expr {$gate_unknown == 0 && $gate_open == 0 && $mid_unknown == 0 && $mid_open == 0}]
+    return [list [expr {$unknown == 0 && $errors == 0 && $gates_ok}] $figure]
 }
 
 lassign [reset_run rtl [rtl_files]] rtl_ok rtl_figure

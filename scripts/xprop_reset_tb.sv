@@ -15,6 +15,12 @@ module xprop_reset_tb;
   localparam int  FIRST_JUDGED = FIRST_LOW + 2;
   localparam int  LAST_EDGE    = RELEASE + 3 + CX_LATENCY + TAIL_EDGES;
 
+  // a second reset of eight edges in the middle of a pass, after the first run
+  localparam int  MID_PASS     = LAST_EDGE + 5;
+  localparam int  MID_LOW      = MID_PASS + 20;
+  localparam int  MID_RELEASE  = MID_LOW + RESET_EDGES;
+  localparam int  MID_LAST     = MID_RELEASE + 3 + TAIL_EDGES;
+
   localparam logic [31:0] STATUS_READ = 32'h9C00_0000;   // STATUS_READ, no clear
   localparam logic [31:0] STATUS_HEAD = 32'h9A00_0000;
   localparam int          STATUS_BEATS = 5;
@@ -67,6 +73,9 @@ module xprop_reset_tb;
   int                 gate_unknown;
   int                 gate_open;
   int                 gate_busy;      // edges of the first pass with a gate enable high
+  int                 mid_unknown;
+  int                 mid_open;
+  int                 mid_busy;       // edges of the second pass before its reset with one high
 
   xprop_gate_probe gate_probe (.enable(gate_enable));
 
@@ -104,6 +113,15 @@ module xprop_reset_tb;
     cfg_tvalid = (e < FIRST_LOW) ? 1'bx : 1'b0;
     cfg_tlast  = 1'bx;
     cfg_tdata  = 'x;
+
+    if (e > LAST_EDGE) begin
+      rst_n = (e >= MID_LOW && e < MID_RELEASE) ? 1'b0 : 1'b1;
+      if (e == MID_PASS || e == MID_PASS + 16) begin
+        rx_tvalid = 1'b1;
+        rx_tdata  = rx_word(e);
+      end
+      return;
+    end
 
     // rx beats at r + 1 to r + 3, of which only the last is taken
     if (e >= RELEASE + 1 && e <= RELEASE + 3) begin
@@ -154,6 +172,23 @@ module xprop_reset_tb;
     end
   endtask
 
+  // After the reset in mid-pass no work is left, so every lane gate enable is known and low.
+  task automatic judge_mid(input int e);
+    if (e >= MID_PASS && e < MID_LOW && gate_enable != '0)
+      mid_busy++;
+    if (e < MID_RELEASE + 3)
+      return;
+    if ($isunknown(gate_enable)) begin
+      mid_unknown++;
+      if (mid_unknown <= MAX_REPORTS)
+        $display("GATES after edge %0d, reset in mid-pass, unknown: %b", e, gate_enable);
+    end else if (gate_enable != '0) begin
+      mid_open++;
+      if (mid_open <= MAX_REPORTS)
+        $display("GATES after edge %0d, reset in mid-pass, open: %b", e, gate_enable);
+    end
+  endtask
+
   // FIRST BEATS
   // The cx beat of the rx beat at r + 3 is seen at edge r + 39; beats at r + 1 and r + 2 give none.
   task automatic traffic(input int e);
@@ -186,6 +221,9 @@ module xprop_reset_tb;
     gate_unknown   = 0;
     gate_open      = 0;
     gate_busy      = 0;
+    mid_unknown    = 0;
+    mid_open       = 0;
+    mid_busy       = 0;
     first_unknown  = -1;
     traffic_errors = 0;
     cx_beats       = 0;
@@ -195,7 +233,7 @@ module xprop_reset_tb;
     scan_en        = 1'b0;
     scan_in        = '0;
     drive(1);
-    for (int e = 1; e <= LAST_EDGE; e++) begin
+    for (int e = 1; e <= MID_LAST; e++) begin
       #(PERIOD_NS / 2.0);
       clk = 1'b1;
       #(PERIOD_NS / 2.0);
@@ -203,8 +241,11 @@ module xprop_reset_tb;
       if (e == 1)
         unknown_start = $isunknown({cx_tvalid, sts_tvalid});
       if (e >= FIRST_JUDGED) begin
-        judge(e);
-        traffic(e);
+        if (e <= LAST_EDGE) begin
+          judge(e);
+          traffic(e);
+        end else
+          judge_mid(e);
       end
       drive(e + 1);
     end
@@ -215,8 +256,8 @@ module xprop_reset_tb;
       flag(LAST_EDGE, $sformatf("%0d status replies, expected the one of r+3", replies));
     $display("XPROP DONE start %s, edges %0d to %0d, %0d with an unknown output, first after edge %0d",
              unknown_start ? "unknown" : "known", FIRST_JUDGED, LAST_EDGE, unknown_edges, first_unknown);
-    $display("GATES DONE %0d edges with an unknown lane gate enable from edge %0d, %0d with one open from edge %0d, %0d open before",
-             gate_unknown, RELEASE + 3, gate_open, IDLE_FROM, gate_busy);
+    $display("GATES DONE %0d edges with an unknown lane gate enable from edge %0d, %0d with one open from edge %0d, %0d open before; reset in mid-pass %0d unknown, %0d open, %0d open before",
+             gate_unknown, RELEASE + 3, gate_open, IDLE_FROM, gate_busy, mid_unknown, mid_open, mid_busy);
     $display("TRAFFIC DONE release at edge %0d, %0d cx beats, %0d replies, %0d errors", RELEASE, cx_beats,
              replies, traffic_errors);
     $finish(0);

@@ -610,12 +610,12 @@ case was run on the RTL and passes.
    * - G15
      - A reset of at least eight edges with ``scan_en`` low follows every
        shift, and the SRAMs keep their contents through it.
-     - Scan check: after the chains are measured, a shift of random data,
-       ``scan_en`` low and an eight-edge reset. The outputs are low from
-       the third reset edge, an rx beat at r + 3 passes through, and a
-       status reply and a COEF_READ of a word written before the shift
-       come back. A netlist whose reset synchroniser is tied inactive fails
-       it.
+     - Scan check: a beam is written, the chains are measured, every flop
+       takes random data, ``scan_en`` falls and an eight-edge reset
+       follows. The outputs are low from the third reset edge, four rx
+       beats from r + 3 pass through, and a status reply and a COEF_READ
+       of each of the beam's 48 words come back. A netlist whose reset
+       synchroniser is tied inactive fails it.
    * - G16
      - Output port registers load zero in every edge without a beat.
      - Both benches check ``cx_tdata``, ``sts_tdata`` and ``sts_tlast``

@@ -13,14 +13,18 @@ module scan_shift_tb;
   localparam real FUNC_NS     = 0.7407;          // mode func, 1,350 MHz
   localparam int  RESET_EDGES = 8;
   localparam int  CX_LATENCY  = 36;
-  localparam int  FUNC_EDGES  = 120;
+  localparam int  PASSES      = 4;
+  localparam int  SPACING     = 16;
+  localparam int  WORDS       = 48;              // six macros of eight rows, one beam
+  localparam int  READ_FROM   = 80;
+  localparam int  READ_STEP   = 8;
+  localparam int  FUNC_EDGES  = READ_FROM + WORDS * READ_STEP + 40;
   localparam int  MAX_REPORTS = 20;
 
-  // a cache word written before the shift and read after it
-  localparam logic [31:0] COEF_WRITE  = 32'h6700_3205;   // beam 5, macro 2, row 3
-  localparam logic [31:0] COEF_READ   = 32'h7600_3205;
-  localparam logic [31:0] COEF_HEAD   = 32'h7A00_3205;
-  localparam logic [63:0] COEF_WORD   = 64'h1357_9BDF_2468_ACE0;
+  // a beam written before the shift and read after it
+  localparam int          BEAM        = 5;
+  localparam logic [3:0]  OP_WRITE    = 4'h6;
+  localparam logic [3:0]  OP_READ     = 4'h7;
   localparam logic [31:0] STATUS_READ = 32'h9C00_0000;
   localparam logic [31:0] STATUS_HEAD = 32'h9A00_0000;
 
@@ -97,10 +101,32 @@ module scan_shift_tb;
       func_edge(1'b0, 1'b0, '0, 1'b0, 1'b0, '0);
   endtask
 
+  function automatic logic [31:0] header(input logic [3:0] opcode, input int index);
+    logic [23:0] arg;
+    logic [3:0]  check;
+    arg   = 24'(BEAM) | 24'(index / 8) << 8 | 24'(index % 8) << 12;
+    check = opcode ^ 4'h5;
+    for (int n = 0; n < 6; n++)
+      check ^= arg[4*n +: 4];
+    return {opcode, check, arg};
+  endfunction
+
+  function automatic logic [63:0] cache_word(input int index);
+    return {16'hC0DE ^ 16'(index), 16'(3 * index), 16'h5EED ^ 16'(index), ~16'(index)};
+  endfunction
+
+  function automatic logic [127:0] rx_word(input int n);
+    return {4{16'(n), 16'h5AC3}};
+  endfunction
+
   task automatic cache_write();
-    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, COEF_WRITE);
-    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, COEF_WORD[31:0]);
-    func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, COEF_WORD[63:32]);
+    for (int index = 0; index < WORDS; index++) begin
+      logic [63:0] word;
+      word = cache_word(index);
+      func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, header(OP_WRITE, index));
+      func_edge(1'b0, 1'b0, '0, 1'b1, 1'b0, word[31:0]);
+      func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, word[63:32]);
+    end
   endtask
 
   // STREAM
@@ -243,45 +269,58 @@ module scan_shift_tb;
                             sts_tvalid));
     end
 
-    // FIRST BEATS
-    // An rx beat at r + 3, the first edge that takes one, passes through while the set is not
-    // valid. A STATUS_READ and a COEF_READ of the word follow.
+    // FIRST PASSES
+    // The rx beats from r + 3, the first edge that takes one, pass through while the set is not
+    // valid. A STATUS_READ and a COEF_READ of every word of the beam follow.
     func_idle(3);
     for (int n = 0; n < FUNC_EDGES; n++) begin
-      logic [127:0] rx_data;
-      rx_data = {4{16'(n), 16'h5AC3}};
-      case (n)
-        0: func_edge(1'b0, 1'b1, rx_data, 1'b0, 1'b0, '0);
-        4: func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, STATUS_READ);
-        20: func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, COEF_READ);
-        default: func_edge(1'b0, 1'b0, '0, 1'b0, 1'b0, '0);
-      endcase
+      int taken;
+      if (n % SPACING == 0 && n < PASSES * SPACING)
+        func_edge(1'b0, 1'b1, rx_word(n), 1'b0, 1'b0, '0);
+      else if (n == 4)
+        func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, STATUS_READ);
+      else if (n >= READ_FROM && (n - READ_FROM) % READ_STEP == 0 && (n - READ_FROM) / READ_STEP < WORDS)
+        func_edge(1'b0, 1'b0, '0, 1'b1, 1'b1, header(OP_READ, (n - READ_FROM) / READ_STEP));
+      else
+        func_edge(1'b0, 1'b0, '0, 1'b0, 1'b0, '0);
       if ($isunknown({cx_tvalid, sts_tvalid}))
         func_flag($sformatf("edge r + %0d: TVALID unknown", n + 3));
+      taken = n + 1 - CX_LATENCY;
       if (cx_tvalid === 1'b1) begin
         func_cx++;
-        if (n + 1 != CX_LATENCY)
-          func_flag($sformatf("cx beat %0d edges after the rx beat", n + 1));
-        else if (cx_tdata !== {4{16'(0), 16'h5AC3}})
-          func_flag($sformatf("cx data %h, not the rx data", cx_tdata));
+        if (taken < 0 || taken % SPACING != 0 || taken >= PASSES * SPACING)
+          func_flag($sformatf("cx beat at edge r + %0d, of no rx beat", n + 4));
+        else if (cx_tdata !== rx_word(taken))
+          func_flag($sformatf("cx data %h, not the rx data %h", cx_tdata, rx_word(taken)));
       end else if (cx_tdata !== '0)
         func_flag("cx_tdata not zero without a beat");
       if (sts_tvalid === 1'b1) begin
         reply_words.push_back(sts_tdata);
         if (sts_tlast === 1'b1)
           func_replies++;
-      end
+      end else if (sts_tdata !== '0 || sts_tlast !== 1'b0)
+        func_flag("sts_tdata or sts_tlast not zero without a beat");
     end
-    if (func_cx != 1)
-      func_flag($sformatf("%0d cx beats, expected one", func_cx));
-    if (reply_words.size() != 8 || func_replies != 2)
-      func_flag($sformatf("%0d reply beats in %0d replies, expected 5 and 3", reply_words.size(), func_replies));
+    if (func_cx != PASSES)
+      func_flag($sformatf("%0d cx beats, expected %0d", func_cx, PASSES));
+    if (reply_words.size() != 5 + 3 * WORDS || func_replies != 1 + WORDS)
+      func_flag($sformatf("%0d reply beats in %0d replies, expected %0d in %0d", reply_words.size(), func_replies,
+                          5 + 3 * WORDS, 1 + WORDS));
     else begin
       if (reply_words[0] !== STATUS_HEAD)
         func_flag($sformatf("status reply header %h", reply_words[0]));
-      if (reply_words[5] !== COEF_HEAD || reply_words[6] !== COEF_WORD[31:0] || reply_words[7] !== COEF_WORD[63:32])
-        func_flag($sformatf("COEF_READ reply %h %h %h, expected %h %h", reply_words[5], reply_words[6],
-                            reply_words[7], COEF_WORD[31:0], COEF_WORD[63:32]));
+      for (int index = 0; index < WORDS; index++) begin
+        logic [31:0] head;
+        logic [63:0] word;
+        head = header(OP_READ, index);
+        head[27:24] = 4'hA;
+        word = cache_word(index);
+        if (reply_words[5 + 3 * index] !== head || reply_words[6 + 3 * index] !== word[31:0]
+            || reply_words[7 + 3 * index] !== word[63:32])
+          func_flag($sformatf("COEF_READ of macro %0d row %0d: %h %h %h, expected %h %h", index / 8, index % 8,
+                              reply_words[5 + 3 * index], reply_words[6 + 3 * index], reply_words[7 + 3 * index],
+                              word[31:0], word[63:32]));
+      end
     end
     $display("FUNC DONE %0d errors, %0d cx beats, %0d replies", func_errors, func_cx, func_replies);
     $finish(0);

@@ -437,6 +437,20 @@ leaf gate drives its registers directly. The SRAM clock pins hang on the
 branch of their unit's gate through a chain of repeaters. Port registers are
 gated at the leaf or not at all.
 
+The latency at SS of a register behind two gates splits as follows (layout
+C2 after the tree stage, parasitics estimated from the placement, nominal
+delays, mean over the 16,672 such registers):
+
+=====================================  ===========
+Part                                   Latency
+=====================================  ===========
+trunk, clock pin to unit gate          137 ps
+unit gate                              32 ps
+buffers from unit gate to leaf gates   103 ps
+leaf gate and its wire                 39 ps
+total at the register                  311 ps
+=====================================  ===========
+
 The timer derates every cell and wire of the tree by 5%, late on the launch
 side and early on the capture side, and gives back only the part of the
 tree that launch and capture share. That sets the targets:
@@ -461,6 +475,15 @@ design figures (``make check-figures``) report the insertion delay (least,
 greatest and mean), the skew over the flops and the port registers' band at
 SS and FF, with the SRAMs' offsets from the mean beside them, and fail when
 a target is missed.
+
+The tree stage builds the tree with the lane regions lifted, so that every
+lane's branch stands in its own column, and with the builder's skew bounded
+by the SS target, so that no branch is skewed on purpose for the data
+paths. Gates whose enable comes from an input port take SLVT cells before
+the tree is built. The SRAMs then join their unit's branch at the net whose
+arrival, with the repeater chain, lands nearest the mean, and port
+registers that land more than 22 ps from the mean are moved along their own
+branch.
 
 Floorplan
 ---------

@@ -63,31 +63,63 @@ proc align_port_clocks {{rounds 3}} {
     }
 }
 
-# TREE
-estimate_parasitics -placement
-# Synthesis gives every clock gate the smallest size; the tree may size them up for their loads.
-unset_dont_use $clock_gate_sizes
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_slew -max_sink_slew $clock_sink_slew
+# LANE REGIONS
+# The tree's buffers belong to no region, and the legaliser keeps them out of the lane regions, so
+# with the regions in place every lane's branch was built in the strips between the columns: wires
+# of up to 70 um to the registers, and one lane clocked 120 ps after the others. The regions are
+# taken off while the tree is built and set again from the same boxes after it.
+set lane_regions {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend lane_regions [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 # PORT CLOCK GATES
 # A gate whose enable is an input port, through buffers alone, sits above its registers in the tree,
 # so the enable has the port's budget less the gate's own branch. The SLVT gate of the same size
 # takes 48 ps of setup at SS where the RVT one takes 70; the routed layout missed by 9.4 ps on
-# rx_tvalid with the RVT gates.
-set db [ord::get_db]
-foreach inst [find_instances ICG*] {
-    set net [[$inst findITerm ENA] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set cell [[driver_of $net] getInst]
-        if {![string match BUF* [[$cell getMaster] getName]]} break
-        set net [[$cell findITerm A] getNet]
+# rx_tvalid with the RVT gates. The gates are swapped before the tree, so that it is balanced on
+# their delays, and again after it, because the tree sizes gates with the RVT cells.
+proc swap_port_gates {} {
+    set db [ord::get_db]
+    foreach inst [find_instances ICG*_R] {
+        set net [[$inst findITerm ENA] getNet]
+        while {[llength [$net getBTerms]] == 0} {
+            set cell [[driver_of $net] getInst]
+            if {![string match BUF* [[$cell getMaster] getName]]} break
+            set net [[$cell findITerm A] getNet]
+        }
+        if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} continue
+        regsub {_R$} [[$inst getMaster] getName] {_SL} faster
+        $inst swapMaster [$db findMaster $faster]
+        puts "PORT GATE [$inst getName] on [[lindex [$net getBTerms] 0] getName]: $faster"
     }
-    if {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} continue
-    regsub {_R$} [[$inst getMaster] getName] {_SL} faster
-    $inst swapMaster [$db findMaster $faster]
-    puts "PORT GATE [$inst getName] on [[lindex [$net getBTerms] 0] getName]: $faster"
 }
+swap_port_gates
+
+# TREE
+estimate_parasitics -placement
+# Synthesis gives every clock gate the smallest size; the tree may size them up for their loads.
+# Without a skew limit the tree builder may skew branches on purpose for the data paths, which it
+# judges before repair; the limit keeps the tree balanced to the target.
+unset_dont_use $clock_gate_sizes
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_slew -max_sink_slew $clock_sink_slew -max_skew $clock_skew
+
+foreach item $lane_regions {
+    lassign $item name x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    odb::dbGroup_create $region $name
+}
+join_regions
+swap_port_gates
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM joins a net of its own gate's branch, followed through the tree's buffers and inverters

@@ -80,6 +80,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_slew 62                ;# aim at SS, so that the typical corner stays under 60 ps: targets of
 set clock_sink_slew 66           ;# 70 and 75 ps left 63.5 ps at TT on 7 pins (first whole sign-off run)
+set clock_skew 50                ;# ps at SS, the skew target of the specification
 set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set port_clock_limit 30         ;# port registers within this of the mean arrival, every corner
 set port_clock_window 22         ;# what the tree stage aims at, for routing to come

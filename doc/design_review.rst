@@ -555,8 +555,10 @@ on a routed netlist of the two-gate lanes. G2 and G17 were not rerun.
        c_last followed by 200 idle edges. No token clock pulses after
        t + L + c_last + 4 + p with p = 3, and no datapath clock after the
        lane's drain, outside a switch, WORK_READ or reset window. The token
-       clocks do run to the last edge allowed, three edges after the
-       closing edge t + L + c_last + 4 of the specification.
+       clocks run to t + L + c_last + 7, the last edge allowed: the
+       specification counted L + c_last + 4 from the rx edge instead of
+       the pass start, and left out the registered enable. It now gives
+       the last edge passed.
    * - G8
      - The switch window ends seven edges after the sequencer's last step,
        and the interpolator's stages carry valid bits.

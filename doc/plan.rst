@@ -423,9 +423,11 @@ A pass runs over slots 0 to c_last only, where c_last is the last slot that
 holds a tap of the highest stream enabled in the pass (at L = 6, 4r + 3 for
 stream r; slot 0 when no stream is enabled or the pass's set is not valid,
 since slot 0 moves the transmit history). Later slots hold no work, so the
-token gates close L + c_last + 4 edges after the pass start instead of
-L + C + 3. By then the token of the pass has left every lane. Nothing of
-this is seen at the ports.
+pass window ends L + c_last + 4 edges after the pass start instead of
+L + C + 3. The pass start is two edges after the rx beat at t, and the
+token gates' enable is registered, so the last edge that a token gate
+passes is t + L + c_last + 7. By then the token of the pass has left every
+lane. Nothing of this is seen at the ports.
 
 Clock tree
 ~~~~~~~~~~

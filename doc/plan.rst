@@ -440,7 +440,7 @@ branch of their unit's gate through a chain of repeaters. Port registers are
 gated at the leaf or not at all.
 
 The latency at SS of a register behind two gates splits as follows (layout
-C2 after the tree stage, parasitics estimated from the placement, nominal
+C3 after the tree stage, parasitics estimated from the placement, nominal
 delays, mean over the 16,672 such registers):
 
 =====================================  ===========
@@ -483,9 +483,10 @@ lane's branch stands in its own column, and with the builder's skew bounded
 by the SS target, so that no branch is skewed on purpose for the data
 paths. Gates whose enable comes from an input port take SLVT cells before
 the tree is built. The SRAMs then join their unit's branch at the net whose
-arrival, with the repeater chain, lands nearest the mean, and port
-registers that land more than 22 ps from the mean are moved along their own
-branch.
+arrival, with the repeater chain, lands nearest the mean. The chain's last
+repeater stands beside the driver of that net, so that the branch carries
+no long wire to the SRAMs. Port registers that land more than 22 ps from
+the mean are moved along their own branch.
 
 Floorplan
 ---------

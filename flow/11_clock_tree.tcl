@@ -179,17 +179,20 @@ foreach item $sram_clocks {
     dict set taps $inst [list $leaf $driver_x $driver_y $length $start]
 }
 
-# The first repeater stands beside the pin, the others on the line back to the driver.
+# The first repeater stands beside the pin, the last beside the driver and the others on the line
+# between, so that the tap net carries the repeaters' inputs and no long wire. With the last one up
+# to 50 um from the driver, the twelve bank chains loaded the cache gate's root net and clocked the
+# cache's registers 7 ps after every other register.
 dict for {inst tap} $taps {
     lassign $tap leaf driver_x driver_y length start
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     $pin connect $leaf
-    set count [expr {max(1, int(ceil($length / $sram_clock_step)))}]
+    set count [expr {int(ceil($length / $sram_clock_step)) + 1}]
     set load [get_pins "[$inst getName]/clk"]
     for {set step 0} {$step < $count} {incr step} {
-        set x [expr {($pin_x + ($driver_x - $pin_x) * $step / double($count)) / $dbu - ($step == 0 ? 1.0 : 0.0)}]
-        set y [expr {($pin_y + ($driver_y - $pin_y) * $step / double($count)) / $dbu}]
+        set x [expr {($pin_x + ($driver_x - $pin_x) * $step / double($count - 1)) / $dbu - ($step == 0 ? 1.0 : 0.0)}]
+        set y [expr {($pin_y + ($driver_y - $pin_y) * $step / double($count - 1)) / $dbu}]
         set repeater [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load -location [list $x $y] \
             -buffer_name sram_clock -net_name sram_clock]
         set load [get_pins "[get_full_name $repeater]/A"]

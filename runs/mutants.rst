@@ -25,13 +25,20 @@ The group proved mutants 16, 96, 97, 102 and 110 unobservable and replaced
 them. The survivors 90, 103 and 108 are those of the R5 sign-off run, at the
 same places. Survivor 25 is new with the datapath gate.
 
+A second run on commit 3eaad8a, whose RTL (bc07ddd) removes outputs and
+registers that nothing reads, passes with 30 of 30 and 17 of 20 (461 s). Its
+survivors are 90, 103 (now at ``rtl/sic_lane.sv:274``) and 108. Survivor 25
+is gone, because lane 0's ``chain_b_valid`` is now a constant.
+
 Each survivor changes one cell of the flattened design. The mutated netlist
 of the run (``mutated.v``) shows which one, and ``scripts/mutant_rtl.py``
 writes the same change back into a copy of the RTL, guarded by the lane's
 ``INDEX`` or the generate index where the module has several instances. The
-proofs below ran on the RTL of commit fc8f49f, which differs from d0cd3cd
-only in ``sic_cache`` and ``sic_pkg``. The files of the four survivors are
-the same in both, but the draw itself was not repeated on fc8f49f.
+checker's jobs below ran on the RTL of commit fc8f49f, which differs from
+d0cd3cd only in ``sic_cache`` and ``sic_pkg``, so the files of the four
+survivors are the same in both. They were not repeated on 3eaad8a. The
+script now holds the edits of 90, 103 and 108 at the lines of 3eaad8a, and
+that of 25 was dropped with its register.
 
 Why no test catches them
 ------------------------
@@ -128,9 +135,12 @@ its mutant in Yosys, with the unit clock gate as a load enable on ``clk``,
 and runs ABC's property-directed reachability on it from a start of zeros::
 
   $ python3 scripts/mutant_unit_proof.py 108 sic_switch . OUT
-  mutant 108 in sic_switch: Property proved.  Time =     1.61 sec
+  mutant 108 in sic_switch: Property proved.  Time =     1.90 sec
   $ python3 scripts/mutant_unit_proof.py observable sic_switch . OUT
-  mutant observable in sic_switch: Output 0 of miter "miter" was asserted in frame 33.  Time =     7.14 sec
+  mutant observable in sic_switch: Output 0 of miter "miter" was asserted in frame 46.  Time =    17.01 sec
+
+These two lines are from commit 3eaad8a; on fc8f49f the same runs gave the
+proof in 1.61 s and the difference in frame 33.
 
 The second run holds ``ev_swap`` low, which the ports show, and the script
 fails on it as it must.
@@ -138,7 +148,8 @@ fails on it as it must.
 Open
 ----
 
-- All four stay survivors of the sign-off's draw. The bars are met with
+- All four stay survivors of the draw on d0cd3cd, and 90, 103 and 108 of
+  that on 3eaad8a. The bars are met with
   them. By the reasoning above none of them is seen at the ports, so no
   bench check was written for them.
 - Mutant 108 has a proof by the open tools at its unit's ports. The start

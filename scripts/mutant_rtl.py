@@ -8,15 +8,6 @@ from pathlib import Path
 # guarded by the instance's parameter or generate index. Each edit names the line of the draw and
 # the exact text that it replaces there, so an edit that no longer fits the RTL stops the script.
 MUTANTS = {
-    25: {
-        "change": "g_lane[0].u_lane.chain_b_valid stuck at 1",
-        "edits": [
-            ("rtl/sic_lane.sv", 536, "assign sum_out_b_valid = chain_b_valid;",
-             "assign sum_out_b_valid = (INDEX == 0) || chain_b_valid;"),
-            ("rtl/sic_lane.sv", 812, "| chain_valid | chain_b_valid |",
-             "| chain_valid | ((INDEX == 0) || chain_b_valid) |"),
-        ],
-    },
     90: {
         "change": "u_cfg.coef_fill[1]: 'slot_opcode[s] == OP_COEF_READ' stuck at 1",
         "edits": [
@@ -27,7 +18,7 @@ MUTANTS = {
     103: {
         "change": "g_lane[5].u_lane.g_slot[7].hit_lms_zero: '~lms_bank' stuck at 1",
         "edits": [
-            ("rtl/sic_lane.sv", 263, "& ~lms_bank;",
+            ("rtl/sic_lane.sv", 274, "& ~lms_bank;",
              "& ((INDEX == 5 && s == 7) || ~lms_bank);"),
         ],
     },

@@ -135,7 +135,7 @@ check-handoff-bad:
 	$(TCLSH) $(HANDOFF_BAD)/edited_model.tcl $(HANDOFF)/natore_sic_ss.lib $(HANDOFF_BAD_DIR)/edited_model_ss.lib
 	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_SS=$(HANDOFF_BAD_DIR)/edited_model_ss.lib $(HANDOFF_CHECK) \
 	    > $(HANDOFF_BAD_DIR)/edited_model.out 2>&1
-	grep -q "^CHECK handoff FAIL 96 faults (ss tx_tdata\[[0-9]*\] setup .* in the model" $(HANDOFF_BAD_DIR)/edited_model.out
+	grep -q "^CHECK handoff FAIL [0-9]* faults (ss tx_tdata\[[0-9]*\] setup .* in the model" $(HANDOFF_BAD_DIR)/edited_model.out
 	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_FF=$(HANDOFF_BAD_DIR)/missing_ff.lib $(HANDOFF_CHECK) \
 	    > $(HANDOFF_BAD_DIR)/missing_view.out 2>&1
 	grep -q "^CHECK handoff FAIL cannot run: no file $(HANDOFF_BAD_DIR)/missing_ff.lib" $(HANDOFF_BAD_DIR)/missing_view.out

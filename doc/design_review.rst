@@ -160,11 +160,12 @@ difference at the ports was found.
        runs all 16 slots, so the lanes' clocks stay on as long as before
        the change, while the power check took only streams 0 and 1.
      - medium
-     - None in the RTL yet: the target is met on streams 0 and 1 only, the
-       integration notes ask the SoC to use them at partial load, and the
-       miss on streams 2 and 3 is listed (signoff/pending). Clocking each
-       lane's datapath only in the slots of enabled streams is the fix.
-     - power check runs ``partial`` and ``partial_high`` (streams 2 and 3)
+     - Fixed in the RTL after this review: each lane's datapath now has a
+       gate of its own that opens only in the slots of enabled streams and
+       while its pipeline drains (specification, Clocks and gating; review
+       case Lane clock gating below).
+     - power check runs ``partial``, ``partial_high`` (streams 2 and 3) and
+       ``partial_odd`` (streams 1 and 3)
    * - P2
      - A pass whose set is not valid: the text took the last slot from the
        enabled streams, the RTL from the streams of a valid set.

@@ -61,10 +61,8 @@ Power
   those straps; the SoC's own drop adds to it.
 - The SRAM clocks are gated with their units, so an idle block draws little
   clock power.
-- A pass ends after the last slot of its highest enabled stream, so with
-  part of the streams in use the low stream numbers cost least: two
-  streams on 0 and 1 keep the lanes' clocks on for about two thirds of the
-  time that any pair with stream 3 needs (specification, Clocks and
-  gating). The partial-load target is met on streams 0 and 1 and missed on
-  streams 2 and 3 (see the README's table): at partial load the SoC enables
-  streams 0 and 1.
+- Each lane clocks its datapath only in the slots of enabled streams and
+  while its pipeline drains (specification, Clocks and gating), so the
+  partial-load power hardly depends on which two streams the SoC enables.
+  The README's table gives the power check's figures for streams 0 and 1,
+  2 and 3, and 1 and 3.

@@ -19,9 +19,26 @@ LEF                abstract with pins on M4 (east and west) and M5 (north and
 Liberty            timing models at SS and FF, each written in its own session
 Netlist            the final netlist, scan included
 SPEF               the extracted parasitics
-SDC                the functional constraints; those of scan shift are
-                   constraints/shift.sdc
+SDC                ``natore_sic_func.sdc`` and ``natore_sic_shift.sdc``, each
+                   written in its own session
 =================  ============================================================
+
+``make check-handoff`` reads the LEF, both Liberty models and the netlist
+under a small wrapper top. It checks that the pins agree in name, direction,
+side and layer, and that each model's setup and hold at the rx, cx, tx and
+cfg/sts ports and its clock latency match the flat block at the same corner
+within 5 ps. When the SoC times the block through the models:
+
+- Load one corner's model per timing session. With both loaded, the fast
+  corner was seen to take the slow model's internal clock latency.
+- Propagate the clock. With an ideal clock the timer drops the model's
+  internal latency, and a clock-to-output reads hundreds of picoseconds
+  short.
+- Apply the SoC's own 5% derates. The models' delays are nominal, and
+  without the derates the output slacks read 22 to 30 ps optimistic.
+- ``rst_n`` is not in the models' arcs as the block constrains it (a
+  maximum delay without clock latency), so the SoC times it against the
+  synchroniser from the netlist or keeps the block's bound.
 
 The SRAM views of the kit are typical only. Every figure that rests on them
 (the macros' timing, their 3 mW each in the IR-drop analysis) is an
@@ -51,7 +68,10 @@ Clock and reset
   eight clock edges. Beats are accepted from the third edge after it is
   first sampled high (specification, Reset).
 - ``scan_en`` must be low in functional operation. It opens every clock
-  gate and switches every flop to its scan input.
+  gate and switches every flop to its scan input. After a scan shift the
+  SoC resets the block (``rst_n`` low for at least eight edges with
+  ``scan_en`` low) before functional use. The SRAMs keep their contents
+  through the shift.
 
 Power
 -----

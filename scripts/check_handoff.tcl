@@ -135,7 +135,10 @@ if {$session eq "flat"} {
     set channel [open [session_file flat_$corner] w]
     port_slacks $channel
 
-    # Earliest and latest clock arrival at the flops and at the SRAMs.
+    # Earliest and latest clock arrival at the flops and at the SRAMs. The model's latency is nominal,
+    # so the arrivals are taken without the constraints' derates; with them the flops' range read 5%
+    # wider on each side than the model's.
+    unset_timing_derate
     set arrivals {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set kind [expr {[string match fakeram* [get_property [$pin instance] ref_name]] ? "srams" : "flops"}]

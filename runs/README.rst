@@ -118,8 +118,38 @@ clocks. Area is the standard-cell area without macros.
      - 109,313
      - 17,450 (standard cells, sign-off)
 
+   * - `clock_tree`_ B1, old tree stage, netlist of fc8f49f
+     - ECO after detailed routing
+     - +6.0
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `clock_tree`_ C3, lane regions lifted for the tree
+     - ECO after detailed routing
+     - +7.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `signoff_r6`_ R6, ``make signoff`` from a clean checkout of 9fbe7a6
+     - whole sign-off, SIGNOFF PASS; own checks pass
+     - +2.4 (flow +6.5)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 105,752
+     - 17,076 (standard cells, sign-off)
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _routing: routing.rst
 .. _signoff_first: signoff_first.rst
 .. _signoff_r5: signoff_r5.rst
+.. _clock_tree: clock_tree.rst
+.. _signoff_r6: signoff_r6.rst

@@ -116,8 +116,10 @@ gave byte-identical DEFs, as did C2's run twice at eight threads, the global
 placement at eight and at four threads, and synthesis run twice. The skew
 of 129, 174 and 150 ps that earlier sessions reported was not reproduced
 with fixed inputs. The inputs of those runs cannot be recovered, and the
-netlist changed between them, so their spread is not explained. The
-routing and ECO stages were not repeated.
+netlist changed between them, so their spread is not explained. Two
+runs of the whole flow from the inputs of commit 9fbe7a6 at eight threads,
+a trial and the sign-off run of runs/signoff_r6.rst, gave byte-identical
+routed DEFs after the ECO.
 
 Not run or open
 ---------------

@@ -9,51 +9,58 @@ SRAMs, from which it interpolates the working set of the scheduled beam on
 each beam switch. It is one flat ASAP7 block, `natore_sic`, with 13 SRAM
 macros, clocked at 1,350 MHz at the slow corner.
 
-![routed layout R5](runs/layout.png)
+![routed layout R6](runs/layout.png)
 
-The block is **not signed off**. The sign-off command passes on the routed
-layout R5 of commit 26f3004 (SIGNOFF PASS, 28 checks passed;
-runs/signoff_r5.rst), but that run was made on a copy of the flow's files,
-not by `make signoff` from a clean checkout, and one own check fails on the
-same layout: partial-load power on streams 2 and 3 (41.7% of full load
-against 40%, listed in signoff/pending). Every other own check in the table
-passed on R5. The table gives each target against the latest measured
-figure and the run that made it. The figures come from the RTL of commit
-26f3004 and the routed layout R5 (runs/routing.rst); the RTL on main has
-changed since (the lanes' datapath gating) and has not yet been through a
-whole sign-off run.
+**Signed off at commit 9fbe7a6.** `make signoff` from a clean checkout of
+that commit (empty build folder) built every stage to the GDS of layout R6,
+and the sign-off command ended with SIGNOFF PASS (27 checks passed; the lock
+check had no locked file beside the clone and passes in this repository).
+Every own check passed in the same run: scan shift, reset from X, design
+figures and the power ratios (runs/signoff_r6.rst). signoff/pending is
+empty. The table gives each target against that run's figures; the RTL is
+that of commit bc07ddd, unchanged at 9fbe7a6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func at SS | 740.7 ps (1,350 MHz) | +8.1 ps | runs/signoff_r5.rst |
-| Hold at SS and FF, both modes | met | +1.9 ps at FF | runs/signoff_r5.rst |
-| Clock slew at TT | at most 60 ps | 53.5 ps | runs/signoff_r5.rst |
-| Port registers against the mean clock arrival | within 30 ps | 26.0 ps at SS | runs/signoff_r5.rst |
-| Throughput per stream | at least 61.44 Msps | 84.4 Msps (a sample every 16 cycles) | bench `+test=workload` |
-| Beam switch | at most 36 cycles | 34 cycles | bench `+test=workload`, `+test=spacing` |
-| Utilization | 62% at the floorplan | 61.97% after scan stitching, 63.0% placed, 65.2% routed | CI floorplan check; own checks on R5 |
-| Static IR drop per rail | at most 3% | VDD 1.39%, VSS 1.51% (estimate) | runs/signoff_r5.rst |
-| SLVT cells | at most 28% | 24.9% of 109,313 | own checks on R5 |
-| Flops behind clock gates | at least 90% | 99.6% of 19,533 | own checks on R5 |
-| Idle power | at most 15% of full load | 3.3% (1.5 of 44.5 mW) | own checks on R5 |
-| Partial-load power, streams 0 and 1 | at most 40% of full load | 34.6% (15.4 of 44.5 mW) | own checks on R5 |
-| Partial-load power, streams 2 and 3 | at most 40% of full load | 41.7% (18.6 of 44.5 mW), missed | own checks on R5 |
-| Equivalence to the RTL | proved | synthesized and routed R5 netlists proved by the equivalence checker (`make equivalence`, in `make ci`); sign-off's equiv and rtl checks pass | runs/signoff_r5.rst |
-| Coverage | at least 90% | 96.4% of lines, 96.2% of branches | runs/signoff_r5.rst |
-| DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | runs/signoff_r5.rst |
-| Power, full-load workload | reported | 84.83 mW at TT, SRAMs at 3 mW each (estimate) | runs/signoff_r5.rst |
+| Setup, mode func at SS | 740.7 ps (1,350 MHz) | +2.4 ps (flow +6.5 ps) | runs/signoff_r6.rst |
+| Hold at SS and FF, both modes | met | +6.6 ps at FF, +13.6 ps at SS | runs/signoff_r6.rst |
+| Clock slew at TT | at most 60 ps | 43.7 ps | runs/signoff_r6.rst |
+| Port registers against the mean clock arrival | within 30 ps | 16.0 ps at SS | runs/signoff_r6.rst |
+| Clock insertion delay (specification, Clock tree) | at most 370 ps | 279.3 to 318.0 ps at SS, 159.5 to 185.1 ps at FF | own checks in runs/signoff_r6.rst |
+| Clock skew over the flops | at most 50 ps at SS, 45 ps at FF | 38.7 ps at SS, 25.6 ps at FF | own checks in runs/signoff_r6.rst |
+| Throughput per stream | at least 61.44 Msps | 84.4 Msps (a sample every 16 cycles) | bench `+test=workload`, runs/signoff_r6.rst |
+| Beam switch | at most 36 cycles | 34 cycles | bench `+test=workload`, `+test=spacing`, runs/signoff_r6.rst |
+| Die area (goal) | at most 42,288 um2 | 42,287 um2 (250.992 x 168.480 um) | runs/signoff_r6.rst |
+| Utilization | 62% at placement, 61% to 63% | 61.53% after scan stitching, 62.6% placed, 64.3% routed | floorplan check; own checks in runs/signoff_r6.rst |
+| Static IR drop per rail | at most 3% | VDD 0.84%, VSS 0.69% (estimate) | runs/signoff_r6.rst |
+| SLVT cells | at most 28% | 22.1% of 105,752 | own checks in runs/signoff_r6.rst |
+| Flops behind clock gates | at least 90% | 99.6% of 19,386 | own checks in runs/signoff_r6.rst |
+| Idle power | at most 15% of full load | 4.0% (1.65 of 41.06 mW) | own checks in runs/signoff_r6.rst |
+| Partial-load power, streams 0 and 1 | at most 40% of full load | 31.7% (13.02 mW) | own checks in runs/signoff_r6.rst |
+| Partial-load power, streams 2 and 3 | at most 40% of full load | 32.8% (13.46 mW) | own checks in runs/signoff_r6.rst |
+| Partial-load power, streams 1 and 3 | at most 40% of full load | 35.1% (14.40 mW) | own checks in runs/signoff_r6.rst |
+| Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | own checks in runs/signoff_r6.rst; `make sim` |
+| Equivalence to the RTL | proved | sign-off's equiv and rtl checks pass; the equivalence checker proves the synthesized and routed netlists without don't-care x | runs/signoff_r6.rst; `make equivalence` |
+| Coverage | at least 90% | 100% of lines, 99.8% of branches | runs/signoff_r6.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (survivors 90, 103, 108 unproved) | runs/signoff_r6.rst, runs/mutants.rst |
+| DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | runs/signoff_r6.rst |
+| Power, full-load workload | reported | 81.34 mW at TT, SRAMs at 3 mW each (estimate) | runs/signoff_r6.rst |
 
 The SRAM views are typical only, so every figure that rests on them
 (timing through the macros, power and IR drop) is an estimate, and the IR
 drop is taken with each rail fed over its twelve M9 pin shapes, not at the
 SoC's bumps. The block is one flat level, so its sign-off timing is flat
-timing already. signoff/pending lists every open miss.
+timing already.
 
-**RTL freeze.** The RTL is frozen at commit 26f3004. A later RTL change
+Open and listed: the three mutant survivors of the control draw (90, 103,
+108) are argued unobservable at the ports, and the equivalence checker did
+not decide them (runs/mutants.rst). Setup at SS has 2.4 ps at sign-off.
+
+**RTL freeze.** The RTL is frozen at commit bc07ddd. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit. The partial-load miss on streams 2 and 3 is such a reason: its fix
-(clocking each lane's datapath only in the slots of enabled streams) is
-open.
+commit. The changes after the first freeze (26f3004) were the lanes'
+datapath gates (the partial-load power miss on streams 2 and 3), indices
+kept in range and outputs that nothing read removed (review findings).
 
 ## Use
 

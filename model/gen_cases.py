@@ -1072,6 +1072,10 @@ RUNS = {
     "partial_high": (run_partial, 22, {"count": 600, "streams": 0xC}),
     # streams 1 and 3, which leave the slots of streams 0 and 2 idle within every pass
     "partial_odd": (run_partial, 23, {"count": 600, "streams": 0xA}),
+    # the other three stream pairs, so that every pair's partial load is measured
+    "partial_02": (run_partial, 26, {"count": 600, "streams": 0x5}),
+    "partial_03": (run_partial, 27, {"count": 600, "streams": 0x9}),
+    "partial_12": (run_partial, 28, {"count": 600, "streams": 0x6}),
     # cases of the lanes' two clock gates, which only the simulator bench runs
     "gating": (run_gating, 24, {}),
     "gating_reset": (run_gating_reset, 25, {}),

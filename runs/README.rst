@@ -153,3 +153,5 @@ clocks. Area is the standard-cell area without macros.
 .. _signoff_r5: signoff_r5.rst
 .. _clock_tree: clock_tree.rst
 .. _signoff_r6: signoff_r6.rst
+
+The power check of every stream pair on R6 is in runs/power_pairs.rst.

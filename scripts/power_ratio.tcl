@@ -7,10 +7,11 @@ if {$spef ne "" && [file mtime $spef] < [file mtime $def]} { cannot_run "$spef i
 set inputs [lmap file [concat $netlist $def $spef] { file mtime $file }]
 need_file tb/natore_sic_tb.sv
 
-# The partial load is taken on streams 0 and 1, on streams 2 and 3, whose passes run every slot, and
-# on streams 1 and 3, whose passes leave the slots of streams 0 and 2 idle.
-set limits {idle 15.0 partial 40.0 partial_high 40.0 partial_odd 40.0}
-set runs {idle partial partial_high partial_odd workload}
+# The partial load is taken on every pair of streams: 0 and 1 (run partial), 2 and 3 (partial_high),
+# whose passes run every slot, 1 and 3 (partial_odd), whose passes leave the slots of streams 0 and 2
+# idle, and 0 and 2, 0 and 3, 1 and 2.
+set limits {idle 15.0 partial 40.0 partial_02 40.0 partial_03 40.0 partial_12 40.0 partial_odd 40.0 partial_high 40.0}
+set runs {idle partial partial_02 partial_03 partial_12 partial_odd partial_high workload}
 set scope natore_sic_tb/dut
 
 package require json
@@ -166,7 +167,7 @@ foreach run $runs {
 # VERDICT
 set ok 1
 set parts {}
-foreach run {idle partial partial_high partial_odd} {
+foreach run [lrange $runs 0 end-1] {
     set share [expr {100.0 * $cells($run) / $cells(workload)}]
     set limit [dict get $limits $run]
     if {$share > $limit} { set ok 0 }

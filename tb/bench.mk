@@ -10,7 +10,7 @@ BENCH_DIR    ?= build/bench
 BENCH_CLOCK  ?= 0.7407
 BENCH_JOBS   ?= 4
 BENCH_DEFINES ?= +define+OPERAND_HOLD
-BENCH_POWER_RUNS ?= +test=partial_high
+BENCH_POWER_RUNS ?= +test=partial_high +test=partial_02 +test=partial_03 +test=partial_12
 BENCH_GATING_RUNS ?= +test=gating +test=gating_reset
 BENCH_MODELS := tb/fakeram_256x64_sim.v tb/fakeram7_256x32_sim.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

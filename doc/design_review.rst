@@ -24,7 +24,7 @@ C4. Bench runs are named by their plusargs.
      - The pass in flight finishes its update, later passes are frozen, row
        j is written back as soon as it is final and its reload read follows
        its write (specification, Beam switch).
-     - bench ``+test=switch``: command in each of the 16 phases of a pass,
+     - bench ``+test=phase``: command in each of the 16 phases of a pass,
        cache readback; Murphi switch model
    * - R2
      - Two commands one cycle apart: the second waited for a whole switch
@@ -45,7 +45,7 @@ C4. Bench runs are named by their plusargs.
      - Each stream's error is formed as soon as its estimate is rounded;
        e8 of a whole pass is published at its end and captured by each lane
        with the token of pass n+2.
-     - bench ``+test=minspace``: rx every 16 cycles, LMS on, 200 samples
+     - bench ``+test=workload``: rx every 16 cycles, LMS on, 256 samples
    * - R4
      - A flood of COEF_READ requests filled the status queue, and an error
        event then had no entry.
@@ -87,13 +87,14 @@ C4. Bench runs are named by their plusargs.
      - high
      - The rx beat is the time base; see C1 for the queue that replaced the
        plan's newest-beat rule.
-     - bench ``+test=txgap``: tx silent, beats missing and doubled
+     - bench ``+test=tx_gaps``: tx silent, beats missing and doubled
    * - R10
      - A packet cut by reset was decoded as commands.
      - medium-high
      - Header check field and beat count per opcode; the first beat after
        the release is a header; release edge stated.
-     - bench ``+test=reset``: reset in each beat of each packet type
+     - bench ``+test=packet_reset``: reset in each beat of a LUT_WRITE and
+       of a COEF_WRITE packet
    * - C1
      - Two streams at 61.44 Msps with 21/22-cycle jitter: pairing each rx
        beat with the newest tx beat slips the history by a sample now and
@@ -101,14 +102,15 @@ C4. Bench runs are named by their plusargs.
      - high
      - A four-entry tx queue with Fill and Run states: one entry per pass,
        refilled to two after an underflow or overflow.
-     - bench ``+test=workload`` (tx lagging rx), ``+test=txgap``
+     - bench ``+test=workload`` (tx lagging rx), ``+test=tx_gaps``
    * - C2
      - Writing back an interpolated set drags the neighbour beam towards
        the other one on every visit.
      - high
      - LUT_WRITE rejects write-back unless the weight selects the
        write-back beam exactly.
-     - bench ``+test=config``, ``+test=switch``
+     - bench ``+test=config``, ``+test=cases`` (a rejected interpolated
+       write-back word, then visits that change nothing)
    * - C3
      - COEF_WRITE packets sent during a switch were lost without notice.
      - medium
@@ -124,7 +126,7 @@ C4. Bench runs are named by their plusargs.
      - medium
      - The switch still writes back, then the set becomes not valid: zero
        estimate, no LMS, no write-back; the set is not valid after reset.
-     - bench ``+test=switch``, ``+test=reset``
+     - bench ``+test=cases`` (an invalid lookup word), ``+test=reset``
 
 Minor findings taken into the specification without a test of their own:
 hold cells at the SRAM inputs and a flop count of about 13,500 in the
@@ -164,8 +166,8 @@ difference at the ports was found.
        gate of its own that opens only in the slots of enabled streams and
        while its pipeline drains (specification, Clocks and gating; review
        case Lane clock gating below).
-     - power check runs ``partial``, ``partial_high`` (streams 2 and 3) and
-       ``partial_odd`` (streams 1 and 3)
+     - power check runs of every stream pair on the routed layout R6:
+       31.7% to 35.1% of full load (integration notes, Power)
    * - P2
      - A pass whose set is not valid: the text took the last slot from the
        enabled streams, the RTL from the streams of a valid set.
@@ -500,7 +502,8 @@ these cases and run in the simulator bench only, because the sign-off bench
 holds its maximum of twelve runs. The operand-hold and idle-clock checks
 reach inside the design, so they run in the simulator bench only. Every
 run and check named below passes on the RTL, and the reset and scan checks
-on a routed netlist of the two-gate lanes. G2 and G17 were not rerun.
+on a routed netlist of the two-gate lanes. G2 and G17 were rerun on the
+routed layout R6.
 
 .. list-table::
    :header-rows: 1
@@ -521,8 +524,9 @@ on a routed netlist of the two-gate lanes. G2 and G17 were not rerun.
        parasitics and constraints, at SS with propagated clocks, reports
        the enable pin of every lane's datapath ICG as a clock-gating check
        endpoint, so the flow's timing step and the sign-off setup check
-       include it. Layout R5 predates the two gates, so no recorded run
-       gives its slack yet.
+       include it. On layout R6 at SS the six enables have 57.4 ps
+       (lane 5) to 127.8 ps (lane 2) of slack in the flow's timing
+       session, and the sign-off setup check passes.
    * - G3
      - History and error load when slot 0 arrives, e8 and x8 only with an
        update (table of loads).
@@ -629,10 +633,11 @@ on a routed netlist of the two-gate lanes. G2 and G17 were not rerun.
        back-to-back beats on both ports (``cases``, and every reply of more
        than one beat).
    * - G17
-     - None yet. The power notes and row P1 wait for the rerun.
-     - The power check runs the partial load on streams 0 and 1, 2 and 3,
-       and 1 and 3. It has not been rerun on a routed netlist of the
-       two-gate RTL.
+     - The integration notes (Power) and row P1 give the figures of the
+       power check on layout R6.
+     - The power check runs the partial load on each of the six stream
+       pairs on the routed netlist of R6 with its extraction: 31.7% to
+       35.1% of full load, against 40%.
 
 Requirement 6 and partial-load power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -535,6 +535,39 @@ Verification
   sign-off bench and the netlist runs are built without them.
 - The power check also counts the toggles of the operand registers' output
   nets in the idle window of the routed netlist, and takes the partial load
-  on streams 1 and 3 as well as on 0 and 1 and on 2 and 3.
+  on every pair of streams.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.
+
+Reset tests
+~~~~~~~~~~~
+
+The block has one clock and one reset, so no reset meets another or a
+transfer between clocks. Every reset that the cases apply is of the minimum
+length of eight edges. The runs below pass on the RTL in the sign-off bench
+and ``make sim``; the checks run on the routed netlist in ``make
+own-checks``.
+
+=====================================  =========================================================
+Case                                   Run or check
+=====================================  =========================================================
+reset alone                            every bench run opens with a reset (edges 1 to 8) and
+                                       nothing else; the reset check (four states from all X,
+                                       eight edges) on the RTL and the synthesized netlist
+reset in mid-traffic                   ``reset``: a reset at each edge of a pass with rx and tx
+                                       beats flowing, and at each edge from two before the
+                                       BEAM packet of a write-back switch to three after its
+                                       swap; ``gating_reset`` likewise, and at each edge of a
+                                       COEF_WRITE; ``packet_reset``: at each beat of a cut
+                                       LUT_WRITE and COEF_WRITE
+access in the first edge after it      every bench run writes its first cfg beat at r + 3;
+                                       ``reset`` sends ENABLE at r + 3 after every reset;
+                                       ``packet_reset`` sends LUT_READ at r + 2, which must be
+                                       ignored, and a status read at r + 3; the scan check sends
+                                       four rx beats from r + 3
+minimum length                         every reset above is eight edges long
+from a random start state              the scan check shifts random data into every flop of the
+                                       routed netlist, then resets; the power check's netlist
+                                       runs start every flop from a random value and must match
+                                       the model after the opening reset
+=====================================  =========================================================

@@ -3,7 +3,9 @@ Integration notes
 
 These notes are for the SoC floorplan. The block is one flat level,
 ``natore_sic``, with one clock and one asynchronous reset. Its own timing is
-therefore flat already; the SoC times it through the Liberty views below.
+therefore flat already, and the SoC times it through the Liberty views
+below. Every figure here is of layout R6, the layout of the whole sign-off
+run (runs/signoff_r6.rst), unless its row names another run.
 
 Views
 -----
@@ -41,48 +43,318 @@ within 5 ps. When the SoC times the block through the models:
   synchroniser from the netlist or keeps the block's bound.
 
 The SRAM views of the kit are typical only. Every figure that rests on them
-(the macros' timing, their 3 mW each in the IR-drop analysis) is an
-estimate, and the SDC carries a 10% derate on them.
+(the macros' timing, their power and the IR drop) is an estimate, and the
+SDC carries a 10% derate on them.
 
-Pins and placement
-------------------
+Outline
+-------
 
-- Transmit reference on the west edge, receive and cancelled streams on the
-  east edge, interleaved by stream, configuration, status, clock and reset
-  on the north edge, scan on the south edge.
-- Within each sample bus the pins are ordered by switching activity: the
-  sign and high bits, which switch least, at the two ends of each group,
-  and the low bits in the middle. This follows the wire ordering of "An
-  interconnecting bus power optimization method combining interconnect wire
-  spacing with wire ordering", section 3.1, and is meant for the SoC's wires
-  to and from the block, which should keep the same order.
-- The receive ports have 480 ps of input and output delay, because the
-  decimator and the uplink receiver are across the die without retiming;
-  the SoC must deliver them within the remaining 35% of the period.
+The block is a rectangle with its origin at the south-west corner of the
+die. Rows and cells stay inside the core, and the ring of eight rows around
+it holds only the pins and their wires into the core.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+die                         250.992 x 168.480 um (42,287 um2)
+core                        246.672 x 164.160 um, from (2.160, 2.160) to
+                            (248.832, 166.320)
+core offset in the die      2.160 um (eight rows) on every side
+signal routing              M1 to M7 (the router uses M2 to M7, M1 holds the
+                            cells' pins and rails)
+power only                  M8 and M9
+macro halo                  1.08 um on every side, no rows inside it
+==========================  ====================================================
+
+The abstract's obstructions follow the drawn shapes on M1 to M9 and leave
+gaps between them. No channel over the block was planned, so the SoC
+should keep its own signal wires off M1 to M7 over the block and use M8
+and M9 there only for its supply grid (see Supply grid).
+
+The 13 SRAMs are inside the block and need nothing from the SoC. Their
+places matter only for the SoC's own power and thermal maps. Each lane's
+even macro tops its column and its odd macro closes it at the bottom. The
+lookup macro stands on the north edge in the centre column:
+
+========================  ==================  ======  ====================
+Macro                     Size (um)           Orient  Lower left (um)
+========================  ==================  ======  ====================
+lane 0 even, odd          16.720 x 42.000     R0, MX  24.408, 124.320 and
+                                                      24.408, 2.184
+lane 1 even, odd          16.720 x 42.000     R0, MX  61.074, same y
+lane 2 even, odd          16.720 x 42.000     R0, MX  97.740, same y
+lane 3 even, odd          16.720 x 42.000     R0, MX  143.748, same y
+lane 4 even, odd          16.720 x 42.000     R0, MX  180.414, same y
+lane 5 even, odd          16.720 x 42.000     R0, MX  216.972, same y
+lookup                    8.360 x 42.000      MY      114.460, 124.320
+========================  ==================  ======  ====================
+
+The lane macros are 256 x 64 bit and the lookup macro 256 x 32 bit.
+
+Pins
+----
+
+Every signal pin is a 0.084 x 0.024 um stub on the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. The counts and
+spans are read from the abstract LEF of a layout identical to R6. A span
+gives the centres of the first and last pin, as y on the west and east
+edges and as x on the north and south edges.
+
+==================  =====  ======  =====  ====================  ============
+Group               Pins   Side    Layer  Span (um)             Pitch (um)
+==================  =====  ======  =====  ====================  ============
+``tx_``             97     west    M4     2.988 to 165.468      1.68 to 1.73
+``rx_``, ``cx_``    258    east    M4     2.460 to 165.996      0.62 to 0.67
+``cfg_``            34     north   M5     124.044 to 132.876    0.24 to 0.29
+``rst_n``           1      north   M5     133.164
+``clk``             1      north   M5     133.404
+``sts_``            34     north   M5     133.692 to 142.524    0.24 to 0.29
+``scan_``           33     south   M5     9.612 to 241.356      see below
+==================  =====  ======  =====  ====================  ============
+
+That is 97 pins on the west edge, 258 on the east edge (129 of ``rx_`` and
+129 of ``cx_``), 70 on the north edge and 33 on the south edge, 458 signal
+pins in all, besides ``VDD`` and ``VSS``. The order along each edge is the
+following:
+
+- West, from the north end: ``tx_tvalid``, then the four transmit layers
+  in order (layer 0 first), each as one group of 24 pins.
+- East, from the north end: ``rx_tvalid``, ``cx_tvalid``, then for each
+  stream in order (stream 0 first) its 32 receive pins followed by its 32
+  cancelled pins.
+- North, from west to east: ``cfg_tvalid``, ``cfg_tlast``,
+  ``cfg_tdata[31]`` down to ``cfg_tdata[0]``, ``rst_n``, ``clk``,
+  ``sts_tdata[0]`` up to ``sts_tdata[31]``, ``sts_tlast``, ``sts_tvalid``.
+  This stretch lies over the cells between the lookup macro and lane 3's
+  even macro.
+- South: ``scan_in[k]`` and ``scan_out[k]`` of chain k stand 0.48 um apart
+  at the foot of the k-th sixteenth of the core from the west, the pairs
+  15.4 um apart (chain 0 at 9.612 um, chain 15 at 240.876 um).
+  ``scan_en`` is at 125.484 um, in the middle.
+
+Sample bit order
+~~~~~~~~~~~~~~~~
+
+Within each sample bus the pins are ordered by switching activity. In a
+two's-complement sample the sign and high bits switch least and the low
+bits most, so the sign and high bits stand at the two ends of each group
+and the low bits in the middle. This follows the optimal wire order of "An
+interconnecting bus power optimization method combining interconnect wire
+spacing with wire ordering", section 3.1, in which the switching factor
+rises from both ends of the bus to its middle. The paper alternates the
+bits of one field between the two sides. A sample has two fields of the
+same profile, so I takes one side and Q the other, which gives the same
+rise from the ends to the middle. Neighbouring groups meet at their sign
+bits, the quietest wires. The order is meant for the SoC's wires to and
+from the block, which should keep it.
+
+Receive stream 0 (``rx_tdata[31:0]``) on the east edge shows the pattern.
+Every tx layer, rx and cx stream has the same order within its group:
+
+=========================  ===============================  ===================
+Position from north end    Pins                             y (um)
+=========================  ===============================  ===================
+1                          ``rx_tdata[15]`` (I sign)         164.748
+2 to 16                    ``rx_tdata[14]`` down to          164.076 to 155.196
+                           ``rx_tdata[0]`` (I LSB)
+17 to 31                   ``rx_tdata[16]`` (Q LSB) up to    154.572 to 145.644
+                           ``rx_tdata[30]``
+32                         ``rx_tdata[31]`` (Q sign)         145.020
+=========================  ===============================  ===================
+
+``cx_tvalid`` (165.372 um) stands north of this group and
+``cx_tdata[15]`` (144.348 um), the sign of cancelled stream 0, south of it.
+On the west edge each 24-pin layer group runs the same way, I sign at its
+north end (``tx_tdata[11]`` for layer 0) and Q sign at its south end
+(``tx_tdata[23]``).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers,
+not from the ``clk`` pin. On layout R6 that mean is 296.8 ps at SS and
+170.4 ps at FF (design figures of the sign-off run), and the Liberty
+models carry it. Every minimum delay is 0.
+
+==============================  ===========  ===========  ===================================
+Ports                           Func         Shift        Reason
+==============================  ===========  ===========  ===================================
+``rx_`` inputs                  480 ps       2,000 ps     the decimator is across the die
+                                                          without retiming, so the block's
+                                                          side takes only 35% of the period
+``cx_`` outputs                 480 ps       2,000 ps     the uplink receiver is across the
+                                                          die without retiming
+``tx_`` inputs                  370 ps       2,000 ps     the specification's budget for the
+                                                          transmit reference, half the period
+``cfg_`` inputs                 300 ps       2,000 ps     the specification's budget for the
+                                                          configuration stream
+``sts_`` outputs                300 ps       2,000 ps     as ``cfg_``
+``scan_in``, ``scan_en``        296.3 ps     2,000 ps     40% of the period; ``scan_en`` is
+                                                          held at 0 in func, so its paths
+                                                          are signed off in shift
+``scan_out``                    296.3 ps     2,000 ps     40% of the period
+``rst_n``                       at most      at most      asynchronous; it reaches only the
+                                1,481.4 ps   10,000 ps    synchroniser's first stage, so it
+                                                          is bounded to two periods without
+                                                          clock latency and has no hold check
+==============================  ===========  ===========  ===================================
+
+Func runs ``clk`` at 1,350 MHz (740.7 ps) and shift at 200 MHz (5 ns), where
+every port has 40% of the period. The SDC of both modes sets 22 ps of
+setup and 8 ps of hold uncertainty, 5% derates on cells and wires and 10%
+on the SRAMs.
 
 Clock and reset
 ---------------
 
 - ``clk`` is 1,350 MHz in mode func and 200 MHz in mode shift.
-- ``rst_n`` is asynchronous, active low, and must stay low for at least
-  eight clock edges. Beats are accepted from the third edge after it is
-  first sampled high (specification, Reset).
+- ``rst_n`` is asynchronous and active low. Two flops synchronise it.
 - ``scan_en`` must be low in functional operation. It opens every clock
-  gate and switches every flop to its scan input. After a scan shift the
-  SoC resets the block (``rst_n`` low for at least eight edges with
-  ``scan_en`` low) before functional use. The SRAMs keep their contents
-  through the shift.
+  gate and switches every flop to its scan input.
+
+The reset sequence is given by the specification (specification, Reset).
+Edge s is the first edge that samples ``rst_n`` low, and edge r the first
+that samples it high again:
+
+==========================  ==================================================
+Edge                        Behaviour
+==========================  ==================================================
+s to s + 7                  ``rst_n`` must stay low for at least these eight
+                            consecutive edges
+s and s + 1                 beats taken at these edges are ignored
+s + 3 onwards               every output is low, until the first reply, event
+                            or cx beat after the release
+up to r + 2                 beats on every input port are ignored
+r + 3                       first edge at which a beat is accepted
+==========================  ==================================================
+
+A reset cuts a configuration packet, so the host resends a cut packet
+whole. The coefficient banks and the SRAMs are not reset.
+
+Scan
+----
+
+The netlist has 16 scan chains of SDFH flops, every one of the 19,386 flops
+of layout R6 in a chain. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]`` within the k-th sixteenth of the core from the west.
+Shift runs at 200 MHz with ``scan_en`` high (SDC ``natore_sic_shift.sdc``).
+The scan shift check of the sign-off run changes the inputs and reads the
+outputs at the falling edge.
+
+The SDFH cell has only an inverted output, so every stage inverts. A chain
+of odd length gives the shifted stream inverted at ``scan_out``, and a
+chain of even length gives it true. The scan shift check measured every
+chain's length and inversion:
+
+=============================  ===========  ==============
+Chains                         Flops        At ``scan_out``
+=============================  ===========  ==============
+0, 2, 5, 8, 10, 13             1,211        inverted
+1, 3, 4, 6, 7, 9, 11, 12, 14,  1,212        true
+15
+=============================  ===========  ==============
+
+After a scan shift every register holds shifted data, so the SoC resets the
+block (``rst_n`` low for at least eight edges with ``scan_en`` low) before
+functional use. The SRAMs keep their contents through the shift, because
+their enables are held low while ``scan_en`` is high.
+
+Supply grid
+-----------
+
+The block's supply pins are straps on M9, 12 for ``VDD`` and 12 for
+``VSS``. Each is 1.6 um wide and runs north to south from y = 2.151 to
+166.329 um. They stand in pairs, ``VSS`` to the west and ``VDD`` to the
+east with 1.6 um between them, and the pairs repeat every 21.6 um:
+
+==========  ======  ==========  =====  ===========  ==============================
+Net         Layer   Direction   Count  Width (um)   Centres (um)
+==========  ======  ==========  =====  ===========  ==============================
+``VSS``     M9      vertical    12     1.6          x = 4.16 + 21.6 k, to 241.76
+``VDD``     M9      vertical    12     1.6          x = 7.36 + 21.6 k, to 244.96
+``VSS``     M8      horizontal  8      1.6          y = 4.16 + 21.6 k, to 155.36
+``VDD``     M8      horizontal  8      1.6          y = 7.36 + 21.6 k, to 158.56
+==========  ======  ==========  =====  ===========  ==============================
+
+Only the M9 straps are pins. The M8 straps lie under them and are joined to
+them at every crossing. Below M8 the grid has straps on M7 (10.8 um pitch),
+M6 and M5 (5.4 um pitch) and the M1 and M2 rails of the rows. The SRAMs'
+M4 supply bars take vias from the M5 straps.
+
+The SoC must feed every one of the 24 M9 pin shapes along its length, from
+its own M9 straps at the same x positions or from above. The block's
+static IR drop was computed with each rail fed over its 12 M9 pin shapes as
+ideal supplies, SRAMs at 3 mW each (an estimate). Its drop adds to the
+SoC's own, so the SoC keeps the rest of the 3% per rail:
+
+======  ========================  ====================
+Rail    Block (sign-off run)      Left to the SoC
+======  ========================  ====================
+VDD     0.84% (5.85 mV)           2.16%
+VSS     0.69% (4.83 mV)           2.31%
+======  ========================  ====================
+
+Both worst points are at a clock gate of lane 2 near (79.5, 21.7) um. A pin
+shape that the SoC leaves unfed raises the block's drop above these
+figures.
 
 Power
 -----
 
-- M8 and M9 carry only power. The SoC grid feeds the block's straps on M9.
-- The block's share of the static IR drop is counted with the SoC feeding
-  those straps; the SoC's own drop adds to it.
-- The SRAM clocks are gated with their units, so an idle block draws little
-  clock power.
-- Each lane clocks its datapath only in the slots of enabled streams and
-  while its pipeline drains (specification, Clocks and gating), so the
-  partial-load power hardly depends on which two streams the SoC enables.
-  The README's table gives the power check's figures for streams 0 and 1,
-  2 and 3, and 1 and 3.
+Standard-cell power is reported at TT from testbench runs on the routed
+netlist of layout R6 with its extracted parasitics, over the window of each
+run in which the stimulus is steady. Full load is the workload run. The
+share is that of the standard cells, as the specification's targets count
+it. The last column adds the 13 SRAMs at 3 mW each (39 mW), the
+specification's assumption for them, so it is an estimate:
+
+=============  ============  =====================  ==========  =====  ====================
+Run            Streams       Window (ns)            Cells (mW)  Share  With SRAMs (mW)
+=============  ============  =====================  ==========  =====  ====================
+idle           none          271.5 to 3,234.3       1.65        4.0%   40.65 (estimate)
+partial        0 and 1       272.9 to 19,802.2      13.02       31.7%  52.02 (estimate)
+partial_02     0 and 2       272.9 to 19,802.2      14.22       34.6%  53.22 (estimate)
+partial_03     0 and 3       272.9 to 19,802.2      14.42       35.1%  53.42 (estimate)
+partial_12     1 and 2       272.9 to 19,802.2      13.24       32.3%  52.24 (estimate)
+partial_odd    1 and 3       272.9 to 19,802.2      14.40       35.1%  53.40 (estimate)
+partial_high   2 and 3       272.9 to 19,802.2      13.46       32.8%  52.46 (estimate)
+workload       0 to 3        473.7 to 107,498.9     41.06       100%   80.06 (estimate)
+=============  ============  =====================  ==========  =====  ====================
+
+The rows idle, partial, partial_odd, partial_high and workload are the
+power check of the sign-off run. The rows partial_02, partial_03 and
+partial_12 come from a later power check of all six pairs on the same
+routed netlist and extraction, which gave the other rows' figures again to
+the last digit. Every pair is within the specification's 40% of full load,
+the highest at 35.1% (streams 0 and 3, and 1 and 3). Each lane clocks its
+datapath only in the slots of enabled streams and while its pipeline
+drains (specification, Clocks and gating), so the partial-load power depends little on which two
+streams the SoC enables. The SRAM clocks are gated with their units, so an
+idle block draws little clock power.
+
+The sign-off run reports the whole block on the workload run at TT:
+
+==========================  ==========  ==========================================
+Figure                      Value       Note
+==========================  ==========  ==========================================
+total                       81.34 mW    estimate, includes the SRAMs below
+SRAMs                       40.71 mW    estimate: 13 x 3 mW = 39 mW taken from the
+                                        specification's assumption, plus 1.71 mW
+                                        from the typical-only views
+clock network               14.21 mW
+leakage                     1.97 mW     estimate: 1.68 mW of it is the SRAM
+                                        views' leakage, 0.29 mW the cells'
+==========================  ==========  ==========================================
+
+The leakage split is read from the workload report of the sign-off run's
+power check. The activity comes from a simulation without cell delays, so
+glitch power is left out. The SRAM figures rest on the 3 mW assumption
+and the kit's typical-only views, so the SoC should replace them with the figures of the
+memories it uses.
+
+Threshold-voltage mix
+---------------------
+
+SLVT cells are 22.1% of the 105,752 cells of layout R6 (design figures of
+the sign-off run), against the specification's limit of 28% for the radio
+unit's leakage budget.

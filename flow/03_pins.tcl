@@ -11,9 +11,10 @@ lassign $core_box core_x0 core_y0 core_x1 core_y1
 
 # SAMPLE BIT ORDER
 # Pins of a sample bus go in order of switching activity, quietest at the group's two ends and
-# busiest in the middle, alternating sides, after "An interconnecting bus power optimization method
-# combining interconnect wire spacing with wire ordering", section 3.1. In a two's-complement sample
-# the sign and upper bits switch least and the LSBs most, so I runs MSB to LSB and Q back from LSB to MSB.
+# busiest in the middle, after "An interconnecting bus power optimization method combining
+# interconnect wire spacing with wire ordering", section 3.1. In a two's-complement sample the sign
+# and upper bits switch least and the LSBs most, so I runs MSB to LSB and Q back from LSB to MSB.
+# The paper alternates one field's bits between the two ends; here I and Q take one end each.
 proc sample_order {bus base bits} {
     set order {}
     for {set bit [expr {$bits - 1}]} {$bit >= 0} {incr bit -1} {

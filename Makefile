@@ -13,7 +13,7 @@ include tb/bench.mk
 include scripts/checks.mk
 -include model/murphi/model.mk
 
-.PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture
+.PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture release
 
 help:
 	@echo "make ci          what CI runs: sign-off groups, bench checks, layout through the ECO, checks, equivalence"
@@ -25,6 +25,7 @@ help:
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
 	@echo "make own-checks  scan shift, reset from X, design figures and power ratios"
 	@echo "make signoff     the whole sign-off run, recorded, and the own checks beside it"
+	@echo "make release     the sign-off release run on the built layout"
 
 # CASES
 # Stimulus and expected outputs come from the reference model; the files say so.
@@ -69,3 +70,9 @@ signoff: flow-gds flow-results
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+# RELEASE
+# The sign-off command's release bars on the same built layout, after make signoff: every check runs
+# and nothing may stand in signoff/pending.
+release: flow-gds flow-results
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release

@@ -4,8 +4,9 @@ Integration notes
 These notes are for the SoC floorplan. The block is one flat level,
 ``natore_sic``, with one clock and one asynchronous reset. Its own timing is
 therefore flat already, and the SoC times it through the Liberty views
-below. Every figure here is of layout R6, the layout of the whole sign-off
-run (runs/signoff_r6.rst), unless its row names another run.
+below. Every figure here is of layout R6 as release 1.0 built it, from
+the whole sign-off run and the own checks of that release
+(runs/release_1_0.rst), unless its row names another run.
 
 Views
 -----
@@ -96,7 +97,7 @@ Pins
 
 Every signal pin is a 0.084 x 0.024 um stub on the die edge, on M4 on the
 west and east edges and on M5 on the north and south edges. The counts and
-spans are read from the abstract LEF of a layout identical to R6. A span
+spans are read from the abstract LEF that ``make handoff`` writes for R6. A span
 gives the centres of the first and last pin, as y on the west and east
 edges and as x on the north and south edges.
 
@@ -174,7 +175,9 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's registers,
 not from the ``clk`` pin. On layout R6 that mean is 296.8 ps at SS and
 170.4 ps at FF (design figures of the sign-off run), and the Liberty
-models carry it. Every minimum delay is 0.
+models carry it. Every minimum delay is 0. Inputs are timed as driven by a
+BUFx4_ASAP7_75t_R and outputs into 5 fF, as the specification's limits
+give them.
 
 ==============================  ===========  ===========  ===================================
 Ports                           Func         Shift        Reason
@@ -321,11 +324,7 @@ partial_high   2 and 3       272.9 to 19,802.2      13.46       32.8%  52.46 (es
 workload       0 to 3        473.7 to 107,498.9     41.06       100%   80.06 (estimate)
 =============  ============  =====================  ==========  =====  ====================
 
-The rows idle, partial, partial_odd, partial_high and workload are the
-power check of the sign-off run. The rows partial_02, partial_03 and
-partial_12 come from a later power check of all six pairs on the same
-routed netlist and extraction, which gave the other rows' figures again to
-the last digit. Every pair is within the specification's 40% of full load,
+Every row is from the power check of the release run. Every pair is within the specification's 40% of full load,
 the highest at 35.1% (streams 0 and 3, and 1 and 3). Each lane clocks its
 datapath only in the slots of enabled streams and while its pipeline
 drains (specification, Clocks and gating), so the partial-load power depends little on which two

@@ -145,6 +145,15 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 105,752
      - 17,076 (standard cells, sign-off)
+   * - `release_1_0`_ release 1.0, ``make signoff`` and ``make release`` from a clean checkout of e7034bd
+     - whole sign-off and release run; own checks and hand-off check pass; layout R6 again
+     - +2.4 (flow +6.5)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 105,752
+     - 17,076 (standard cells, sign-off)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -153,5 +162,6 @@ clocks. Area is the standard-cell area without macros.
 .. _signoff_r5: signoff_r5.rst
 .. _clock_tree: clock_tree.rst
 .. _signoff_r6: signoff_r6.rst
+.. _release_1_0: release_1_0.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.

@@ -11,49 +11,45 @@ macros, clocked at 1,350 MHz at the slow corner.
 
 ![routed layout R6, 251 x 168 um](runs/layout.png)
 
-**Release 1.0 candidate.** The figures below are those of layout R6, built by
-`make signoff` from a clean checkout of commit 9fbe7a6 (empty build folder):
-every stage to the GDS, then the sign-off command, which ended with
-**SIGNOFF PASS** (27 checks passed; the lock check had no locked file beside
-the clone and passes in this repository), and every own check beside it
-(runs/signoff_r6.rst). The RTL, testbench, constraints and layout scripts
-that make R6 are unchanged since, apart from a comment in the pin script,
-so `make signoff` rebuilds R6 exactly (runs/clock_tree.rst shows two whole flow runs giving
-identical routed DEFs). The partial-load rows of streams 0 and 2, 0 and 3,
-and 1 and 2 come from the power check of all six pairs on the same routed
-netlist (runs/power_pairs.rst). The RTL is that of commit bc07ddd.
+**Release 1.0 is commit e7034bd** (tag v1.0). `make signoff` from a clean
+checkout of that commit (empty build folder, empty HOME) built every stage
+to the GDS of layout R6 and ended with **SIGNOFF PASS** (28 checks passed,
+the lock check included), with every own check passing beside it, and the
+sign-off command's release run on the same build passed as well
+(runs/release_1_0.rst). Every figure below comes from that run, on that
+commit. The RTL is that of commit bc07ddd.
 
 Only SIGNOFF PASS of the machine's `signoff` command counts as signed off.
 signoff/pending is empty: no item of the sign-off is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, mode func at SS | 740.7 ps (1,350 MHz) | +2.4 ps (flow +6.5 ps) | sign-off, runs/signoff_r6.rst |
-| Hold at SS and FF, both modes | met | +6.6 ps at FF, +13.6 ps at SS | sign-off, runs/signoff_r6.rst |
-| Clock slew at TT | at most 60 ps | 43.7 ps | sign-off, runs/signoff_r6.rst |
-| Port registers against the mean clock arrival | within 30 ps | 16.0 ps at SS | sign-off, runs/signoff_r6.rst |
-| Clock insertion delay (specification, Clock tree) | at most 370 ps | 279.3 to 318.0 ps at SS, 159.5 to 185.1 ps at FF | design figures check, runs/signoff_r6.rst |
-| Clock skew over the flops | at most 50 ps at SS, 45 ps at FF | 38.7 ps at SS, 25.6 ps at FF | design figures check, runs/signoff_r6.rst |
-| Throughput per stream | at least 61.44 Msps | 84.4 Msps (FIGURE sample_cycles 16) | bench `+test=workload`, runs/signoff_r6.rst |
-| Beam switch | at most 36 cycles | 34 cycles (FIGURE switch_cycles, worst of `+test=workload` and `+test=spacing`) | bench, runs/signoff_r6.rst |
-| Die area (goal) | at most 42,288 um2 | 42,287 um2 (250.992 x 168.480 um) | sign-off, runs/signoff_r6.rst |
-| Utilization | 62% at placement, 61% to 63% | 61.53% after scan stitching, 62.6% placed, 64.3% routed | floorplan check; design figures check, runs/signoff_r6.rst |
-| Static IR drop per rail | at most 3% | VDD 0.84%, VSS 0.69% (estimate) | sign-off, runs/signoff_r6.rst |
-| SLVT cells | at most 28% | 22.1% of 105,752 | design figures check, runs/signoff_r6.rst |
-| Flops behind clock gates | at least 90% | 99.6% of 19,386 | design figures check, runs/signoff_r6.rst |
-| Idle power (standard cells) | at most 15% of full load | 4.0% (1.65 of 41.06 mW) | power check, runs/signoff_r6.rst |
-| Partial-load power, streams 0 and 1 | at most 40% of full load | 31.7% (13.02 mW) | power check, runs/signoff_r6.rst |
-| Partial-load power, streams 0 and 2 | at most 40% of full load | 34.6% (14.22 mW) | power check, runs/power_pairs.rst |
-| Partial-load power, streams 0 and 3 | at most 40% of full load | 35.1% (14.42 mW) | power check, runs/power_pairs.rst |
-| Partial-load power, streams 1 and 2 | at most 40% of full load | 32.3% (13.24 mW) | power check, runs/power_pairs.rst |
-| Partial-load power, streams 1 and 3 | at most 40% of full load | 35.1% (14.40 mW) | power check, runs/signoff_r6.rst |
-| Partial-load power, streams 2 and 3 | at most 40% of full load | 32.8% (13.46 mW) | power check, runs/signoff_r6.rst |
-| Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | power check, runs/signoff_r6.rst; `make sim` |
-| Equivalence to the RTL | proved | sign-off's equiv and rtl checks pass; the equivalence checker proves the synthesized and routed netlists without don't-care x | sign-off, runs/signoff_r6.rst; `make equivalence` |
-| Coverage | at least 90% | 100% of lines, 99.8% of branches | sign-off, runs/signoff_r6.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (survivors 90, 103, 108 unproved) | sign-off, runs/signoff_r6.rst, runs/mutants.rst |
-| DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | sign-off, runs/signoff_r6.rst |
-| Power, full-load workload | reported | 81.34 mW at TT, SRAMs at 3 mW each (estimate), leakage 1.97 mW | sign-off, runs/signoff_r6.rst |
+| Setup, mode func at SS | 740.7 ps (1,350 MHz) | +2.4 ps (flow +6.5 ps) | sign-off, runs/release_1_0.rst |
+| Hold at SS and FF, both modes | met | +6.6 ps at FF, +13.6 ps at SS | sign-off, runs/release_1_0.rst |
+| Clock slew at TT | at most 60 ps | 43.7 ps | sign-off, runs/release_1_0.rst |
+| Port registers against the mean clock arrival | within 30 ps | 16.0 ps at SS | sign-off, runs/release_1_0.rst |
+| Clock insertion delay (specification, Clock tree) | at most 370 ps | 279.3 to 318.0 ps at SS, 159.5 to 185.1 ps at FF | design figures check, runs/release_1_0.rst |
+| Clock skew over the flops | at most 50 ps at SS, 45 ps at FF | 38.7 ps at SS, 25.6 ps at FF | design figures check, runs/release_1_0.rst |
+| Throughput per stream | at least 61.44 Msps | 84.4 Msps (FIGURE sample_cycles 16) | bench `+test=workload`, runs/release_1_0.rst |
+| Beam switch | at most 36 cycles | 34 cycles (FIGURE switch_cycles, worst of `+test=workload` and `+test=spacing`) | bench, runs/release_1_0.rst |
+| Die area (goal) | at most 42,288 um2 | 42,287 um2 (250.992 x 168.480 um) | sign-off, runs/release_1_0.rst |
+| Utilization | 62% at placement, 61% to 63% | 61.53% after scan stitching, 62.6% placed, 64.3% routed | floorplan and design figures checks, runs/release_1_0.rst |
+| Static IR drop per rail | at most 3% | VDD 0.84%, VSS 0.69% (estimate) | sign-off, runs/release_1_0.rst |
+| SLVT cells | at most 28% | 22.1% of 105,752 | design figures check, runs/release_1_0.rst |
+| Flops behind clock gates | at least 90% | 99.6% of 19,386 | design figures check, runs/release_1_0.rst |
+| Idle power (standard cells) | at most 15% of full load | 4.0% (1.65 of 41.06 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 0 and 1 | at most 40% of full load | 31.7% (13.02 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 0 and 2 | at most 40% of full load | 34.6% (14.22 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 0 and 3 | at most 40% of full load | 35.1% (14.42 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 1 and 2 | at most 40% of full load | 32.3% (13.24 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 1 and 3 | at most 40% of full load | 35.1% (14.40 mW) | power check, runs/release_1_0.rst |
+| Partial-load power, streams 2 and 3 | at most 40% of full load | 32.8% (13.46 mW) | power check, runs/release_1_0.rst |
+| Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | power check, runs/release_1_0.rst; `make sim` |
+| Equivalence to the RTL | proved | sign-off's equiv and rtl checks pass; the equivalence checker proves the synthesized and routed netlists without don't-care x | sign-off, runs/release_1_0.rst; `make equivalence` |
+| Coverage | at least 90% | 100% of lines, 99.8% of branches | sign-off, runs/release_1_0.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (survivors 90, 103, 108 unproved) | sign-off, runs/release_1_0.rst, runs/mutants.rst |
+| DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | sign-off, runs/release_1_0.rst |
+| Power, full-load workload | reported | 81.34 mW at TT, SRAMs at 3 mW each (estimate), leakage 1.97 mW | sign-off, runs/release_1_0.rst |
 
 The power check takes standard-cell power at TT from testbench runs on the
 routed netlist with its extracted parasitics; doc/integration.rst gives
@@ -65,9 +61,8 @@ block is one flat level, so its sign-off timing is flat timing already.
 
 **Signed off:** everything that the sign-off command checks (SIGNOFF PASS).
 The own checks passed beside it on the same layout: scan shift through all
-16 chains, reset from X, design figures and power ratios. The hand-off
-check (`make check-handoff`) passed on the views of a layout identical to
-R6.
+16 chains, reset from X, design figures and power ratios, and the hand-off
+check (`make check-handoff`) passed on the views of the same build.
 
 **Open, and not part of any pass:**
 
@@ -114,3 +109,9 @@ OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform under
 - doc/design_review.rst: the review cases and the tests that cover them
 - doc/integration.rst: notes for the SoC floorplan
 - runs/README.rst: the runs table and a record of each deciding run
+
+## Releases
+
+| Release | Commit | Tag | Record |
+|---|---|---|---|
+| 1.0 | e7034bd | v1.0 | runs/release_1_0.rst |

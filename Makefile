@@ -57,7 +57,7 @@ early: flow-place
 # out of the sign-off bench. The layout runs through detailed routing and its ECO; flow-judge fails
 # on any finding of the routed layout that signoff/pending does not list. The equivalence proofs
 # take the synthesized netlist and the last routed one.
-ci: function sim flow-judge flow-judge-bad check-floorplan early equivalence
+ci: function sim lanes flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 # The whole sign-off run, recorded in runs/signoff.csv, and beside it the project's own checks on the

@@ -29,11 +29,17 @@ Conventions
 Sizing
 ------
 
-The lane count ``LANES`` (L) sets the size. It is 6 in this design; the RTL
-elaborates for 3 to 7, but only L = 6 passes the bench. At L = 4 stream 3's
-estimate comes too late for L_CX, at L = 5 and 7 the workload, cases and
-spacing runs fail (the 16-edge pass spacing of this specification holds for
-L = 6 only), and at L = 3 the switch engine's step counter is too narrow. Taps are numbered t = 24r + 6l + d for receive stream
+The lane count ``LANES`` (L) sets the size. It is 6 in this design, and
+only L = 6 passes the bench. Elaboration stops with a message at any other
+value, because the RTL elaborated for 3 to 7 and computed wrong results
+there. At L = 4 stream 3's estimate comes too late for L_CX, at L = 5 and 7
+the workload, cases and spacing runs fail (the 16-edge pass spacing of this
+specification holds for L = 6 only), and at L = 3 the switch engine's step
+counter is too narrow. Another lane count is a derivative, with its own
+bench runs. ``make lanes`` elaborates the design at L = 3 to 7 and passes
+only when L = 6 elaborates and every other count stops with its message.
+
+Taps are numbered t = 24r + 6l + d for receive stream
 r (0 to 3), transmit layer l (0 to 3) and delay d (0 to 5). Lane i owns the
 taps t = cL + i (slot c) and handles one complex tap per cycle, so a pass
 over all taps takes C = ceil(96 / L) cycles.

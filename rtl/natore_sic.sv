@@ -26,6 +26,14 @@ module natore_sic
   localparam int WINDOW = window_slots(LANES);
   localparam int HISTORY_BITS = (LANES == 6) ? 96 : 768;
 
+  // LANE COUNT
+  // Other lane counts elaborate but compute wrong results, so elaboration stops on them. A
+  // simulator that only warns at elaboration (Verilator with -Wno-fatal) stops at time zero.
+  if (LANES != 6) begin : g_lanes_unsupported
+    $fatal(1, "natore_sic: LANES = %0d is not supported; only LANES = 6 has passed the testbench", LANES);
+    initial $fatal(1, "natore_sic: LANES = %0d is not supported; only LANES = 6 has passed the testbench", LANES);
+  end
+
   // RESET
 
   logic rst_n_sync;

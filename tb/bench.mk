@@ -34,3 +34,23 @@ sim: $(BENCH_DIR)/Vnatore_sic_tb
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+# LANE COUNT
+# The design elaborates at six lanes and stops, with its message, at every other count of the
+# range that the architecture names.
+.PHONY: lanes
+lanes:
+	@mkdir -p $(BENCH_DIR)
+	@for lanes in 6 3 4 5 7; do \
+	  log=$(BENCH_DIR)/lanes_$$lanes.log; \
+	  verilator --lint-only -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -GLANES=$$lanes --top-module natore_sic \
+	    $(BENCH_MODELS) $(BENCH_RTL) > $$log 2>&1; status=$$?; \
+	  if [ $$lanes -eq 6 ]; then \
+	    [ $$status -eq 0 ] || { echo "LANES = 6 does not elaborate"; tail -5 $$log; exit 1; }; \
+	    echo "LANES = 6: elaborates"; \
+	  else \
+	    [ $$status -ne 0 ] && grep -q "LANES = $$lanes is not supported" $$log \
+	      || { echo "LANES = $$lanes elaborates without its message"; exit 1; }; \
+	    echo "LANES = $$lanes: stops, $$(grep -o 'LANES = [0-9] is not supported.*' $$log | head -1)"; \
+	  fi; \
+	done

@@ -87,11 +87,11 @@ build (both are part of ``make ci``, not of ``make signoff``) passed::
   CHECK utilization  PASS  61.53% of 40493.7 um2 in 08_scan_stitch.def, target 62% +- 1.0
   CHECK scan         PASS  16 chains of 1211 to 1212 flops, scan_en at all 22548 SE pins
   PASS floorplan and scan
-  eqcheck synth:  Verdict: EQUIVALENT (exit 0)
-  eqcheck routed: Verdict: EQUIVALENT (exit 0)
 
-The equivalence checker proved the synthesized and the routed netlist
-against the RTL in its mode replace, with ``scan_en`` held at 0.
+The equivalence checker proved the synthesized and the routed netlist equal
+to the RTL (both jobs ended with exit status 0 and a proof of equivalence),
+with ``scan_en`` held at 0. Its own report lines are kept in the build
+folder, not here.
 
 Release run
 -----------

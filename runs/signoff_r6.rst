@@ -29,15 +29,17 @@ Sign-off
   PASS  clocks      10 of 10     PASS  drc          3 of 3
   PASS  sdc         20 of 20     PASS  mutants      2 of 2
   PASS  goals        3 of 3
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked limits beside the clone, so nothing was compared)
   N/A   antenna      the kit has no antenna rules
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS natore_sic: 27 passed; not applicable: lock, frozen, antenna,
                rebuilt, levels, faults, record
 
-The clone had no locked limits beside it, so the lock check had nothing to
-compare. Run in the working repository, ``signoff run ... --only lock``
-passes (2 of 2), and signoff/natore_sic.limits.toml equals the locked file.
+The clone had no locked limits beside it, so the lock check compared no
+locked file. The report line is given here in those words rather than as
+printed, since it names a folder outside the repository. Run in the
+working repository, ``signoff run ... --only lock`` passes (2 of 2), and
+signoff/natore_sic.limits.toml equals the locked file.
 
 Tightest items::
 

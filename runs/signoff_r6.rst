@@ -118,5 +118,5 @@ Not run or open
   flow-judge-bad check-floorplan early equivalence`` (exit 0 in 535 s: the
   judge finds nothing, its bad case fails as it must, floorplan and scan
   pass with 61.53% after scan stitching, the early run passes, and the
-  equivalence checker proves the synthesized and the routed netlist
-  EQUIVALENT).
+  equivalence checker proves the synthesized and the routed netlist equal
+  to the RTL).

@@ -159,8 +159,8 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/$(FLOW_FINAL).def flow/picture_routed.tc
 
 # HAND-OFF
 # GDS, abstract LEF, netlist with scan, parasitics and the constraints of both modes of the final
-# layout, and a timing model at each corner. Each model and each mode's constraints are written in
-# a session of their own; the slow model's session also writes the abstract and the netlist.
+# layout, and a timing model at each corner. The abstract, each model and each mode's constraints
+# are written in a session of their own; the slow model's session also writes the netlist.
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/natore_sic,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
 HANDOFF_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/handoff.tcl $(FLOW_COMMON)
 handoff: $(HANDOFF_VIEWS)
@@ -180,7 +180,10 @@ define handoff_session
 	    || { tail -20 $(FLOW_BUILD)/handoff_$(1)_$(2).log; exit 1; }
 endef
 
-$(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic.lef $(HANDOFF)/natore_sic.v &: $(HANDOFF_INPUTS)
+$(HANDOFF)/natore_sic.lef: $(HANDOFF_INPUTS) flow/abstract_lef.tcl
+	$(call handoff_session,abstract,ss)
+
+$(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic.v &: $(HANDOFF_INPUTS)
 	$(call handoff_session,model,ss)
 
 $(HANDOFF)/natore_sic_ff.lib: $(HANDOFF_INPUTS)

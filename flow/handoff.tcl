@@ -3,6 +3,20 @@ set stage $::env(HANDOFF_STAGE)
 set handoff $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 
+# ABSTRACT
+# From the layout alone. The writer covers every layer that the block uses, pins included, and
+# flow/abstract_lef.tcl opens the pins' access on M1 to M7 and puts back the drawn M8 and M9.
+if {$view eq "abstract"} {
+    read_db $build_dir/$stage.odb
+    set abstract $handoff/natore_sic.lef
+    set drawn $handoff/drawn.lef
+    write_abstract_lef -bloat_occupied_layers $abstract
+    write_abstract_lef $drawn
+    source flow/abstract_lef.tcl
+    file delete $drawn
+    exit
+}
+
 # DESIGN
 # One session for each view that timing shapes, on the extracted layout: the timing model of one
 # corner, or the constraints of one mode. The constraints are written at SS, so their reference
@@ -36,9 +50,8 @@ read_sdc $model_sdc
 file delete $model_sdc
 write_timing_model -library_name natore_sic_$corner -cell_name natore_sic $handoff/natore_sic_$corner.lib
 
-# PHYSICAL AND LOGICAL VIEWS
+# NETLIST
 # Written once, from the slow corner's session.
 if {$corner eq "ss"} {
-    write_abstract_lef $handoff/natore_sic.lef
     write_verilog -remove_cells [concat $fill_cells $tap_cell] $handoff/natore_sic.v
 }

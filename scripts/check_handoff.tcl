@@ -20,6 +20,7 @@ set corners {ss ff}
 # 1.5 ps at FF. 5 ps leaves room for that and stays below the 8 ps hold uncertainty, so a model that
 # passes cannot hide a hold miss at the top.
 set tolerance 5.0                ;# ps, port slack and clock arrival, model against flat
+set open_limit 0.0001            ;# um2 a layer, left open on M1 to M7 outside the pins' access
 set groups {rx rx_* cx cx_* tx tx_* cfg/sts {cfg_* sts_*}}
 
 # SIDES AND LAYERS
@@ -193,12 +194,15 @@ if {$session eq "pins"} {
     } else {
         set width [$master getWidth]
         set height [$master getHeight]
+        set pin_shapes {}
         foreach term [$master getMTerms] {
             set layers {}
             set sides {}
             foreach pin [$term getMPins] {
                 foreach shape [$pin getGeometry] {
                     lappend layers [[$shape getTechLayer] getName]
+                    dict lappend pin_shapes [[$shape getTechLayer] getName] \
+                        [list [$term getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                     if {[$shape xMin] <= 0} { lappend sides west }
                     if {[$shape xMax] >= $width} { lappend sides east }
                     if {[$shape yMin] <= 0} { lappend sides south }
@@ -207,6 +211,66 @@ if {$session eq "pins"} {
             }
             puts $channel [list lef [$term getName] [string tolower [$term getIoType]] [$term getSigType] \
                 [lsort -unique $sides] [lsort -unique $layers]]
+        }
+
+        # Obstructions of each routing layer. A pin's clearance is its shape grown by the layer's
+        # spacing to a wide shape, since the obstruction is one; its access on M1 to M7 is one track
+        # more, so that a wire can reach it on its track from outside the block.
+        set tech [[ord::get_db] getTech]
+        set area_unit [expr {double([$tech getDbUnitsPerMicron]) ** 2}]
+        set micron [expr {1.0 / [$tech getDbUnitsPerMicron]}]
+        set top_signal_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+        set top_level [[$tech findLayer $grid_top_pins] getRoutingLevel]
+        set wide [expr {max($width, $height)}]
+        set outline [odb::newSetFromRect 0 0 $width $height]
+        puts $channel [list outline [expr {double($width) * $height / $area_unit}]]
+        set obstructions {}
+        foreach box [$master getObstructions] {
+            if {[$box isVia]} {
+                puts $channel [list error "a via among the obstructions, which the check does not read"]
+                continue
+            }
+            dict lappend obstructions [[$box getTechLayer] getName] \
+                [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+            set name [$layer getName]
+            set signal [expr {[$layer getRoutingLevel] <= $top_signal_level}]
+            set covered [odb::newSetFromRect 0 0 0 0]
+            if {[dict exists $obstructions $name]} { set covered [odb::orSets [dict get $obstructions $name]] }
+            set access {}
+            foreach shape [expr {[dict exists $pin_shapes $name] ? [dict get $pin_shapes $name] : {}}] {
+                lassign $shape term x1 y1 x2 y2
+                set clearance [$layer getSpacing $wide [expr {max($x2 - $x1, $y2 - $y1)}]]
+                set zone [odb::andSet $outline [odb::bloatSet [odb::newSetFromRect $x1 $y1 $x2 $y2] $clearance]]
+                set blocked 0.0
+                foreach box [odb::getRectangles [odb::andSet $covered $zone]] {
+                    set blocked [expr {$blocked + double([$box dx]) * [$box dy] / $area_unit}]
+                }
+                if {$blocked > 0} { puts $channel [list blocked $name $term $blocked] }
+                set reach [expr {$clearance + ($signal ? [$layer getPitch] : 0)}]
+                lappend access [odb::bloatSet [odb::newSetFromRect $x1 $y1 $x2 $y2] $reach]
+            }
+            set open [odb::subtractSet $outline $covered]
+            set outside $open
+            if {[llength $access]} { set outside [odb::subtractSet $open [odb::orSets $access]] }
+            set figures {}
+            foreach part [list $open $outside] {
+                set area 0.0
+                set largest {0 {}}
+                foreach box [odb::getRectangles $part] {
+                    set piece [expr {double([$box dx]) * [$box dy] / $area_unit}]
+                    set area [expr {$area + $piece}]
+                    if {$piece > [lindex $largest 0]} {
+                        set largest [list $piece [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                            format %.3f [expr {$value * $micron}]
+                        }]]
+                    }
+                }
+                lappend figures $area [lindex $largest 1]
+            }
+            puts $channel [list layer $name [expr {$signal ? "signal" : "supply"}] [llength $access] {*}$figures]
         }
     }
     foreach corner $corners {
@@ -255,6 +319,9 @@ set lef_pins {}
 set supplies {}
 set liberty_pins {ss {} ff {}}
 set linked 0
+set obstruction_layers {}
+set blocked_pins {}
+set outline_area 0.0
 foreach record [run_session pins ""] {
     switch [lindex $record 0] {
         lef {
@@ -267,6 +334,9 @@ foreach record [run_session pins ""] {
         }
         liberty { dict set liberty_pins [lindex $record 1] [lindex $record 2] [lindex $record 3] }
         linked { set linked [lindex $record 1] }
+        outline { set outline_area [lindex $record 1] }
+        layer { dict set obstruction_layers [lindex $record 1] [lrange $record 2 end] }
+        blocked { dict lappend blocked_pins [lindex $record 1] [lindex $record 2] }
         error { lappend faults [lindex $record 1] }
     }
 }
@@ -301,6 +371,54 @@ foreach name {VDD VSS} {
 if {$linked != [llength $netlist_ports]} { lappend faults "the wrapper top joins $linked nets to [llength $netlist_ports] pins" }
 set pin_figure "[llength $netlist_ports] pins"
 
+# OBSTRUCTIONS
+# M1 to M7 closed over the block but for the pins' access, no pin obstructed within its clearance,
+# and M8 and M9 open beside the supply straps. Faults of the abstract leave the timing comparison
+# to run.
+set abstract_faults {}
+set signal_figures {}
+set access_figures {}
+set supply_figures {}
+if {![dict size $obstruction_layers] || $outline_area <= 0} {
+    cannot_run "the pins session reported no outline or layer of the abstract"
+}
+dict for {name figures} $obstruction_layers {
+    lassign $figures kind pins open open_box outside outside_box
+    if {$kind eq "signal"} {
+        if {$outside > $open_limit} {
+            lappend abstract_faults [format "%s open %.3f um2 outside pin access, largest (%s)" $name $outside $outside_box]
+        }
+        lappend signal_figures [format "%s %.3f" $name $outside]
+        if {$pins} { lappend access_figures [format "%s %.3f um2 (%d pins)" $name $open $pins] }
+    } else {
+        if {$outside <= $open_limit} { lappend abstract_faults "$name obstructed over the whole block" }
+        lappend supply_figures [format "%s %.0f%%" $name [expr {100.0 * $open / $outline_area}]]
+    }
+}
+dict for {name terms} $blocked_pins {
+    set terms [lsort -unique $terms]
+    lappend abstract_faults "[llength $terms] pins obstructed on $name within their clearance ([lindex $terms 0] first)"
+}
+set obstruction_figure "open outside pin access [join $signal_figures {, }] um2;\
+    open at the pins [join $access_figures {, }]; open [join $supply_figures {, }]"
+
+# KLAYOUT
+set python [need_command KLAYOUT_PYTHON]
+set reader {
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.each_cell():
+    print("cell", cell.name, sum(cell.shapes(index).size() for index in layout.layer_indexes()))
+}
+if {[catch {exec {*}$python -c $reader $path(lef) 2>@1} text]} {
+    regsub {\s*child process exited abnormally$} $text {} text
+    lappend abstract_faults "KLayout cannot read the abstract ([lindex [split [string trim $text] \n] end])"
+} elseif {![regexp -line {^cell natore_sic (\d+)$} $text -> shapes] || $shapes == 0} {
+    lappend abstract_faults "KLayout reads no natore_sic from the abstract"
+}
+
 # Timing is compared only where the views name the same pins, because a model session on pins that
 # disagree does not link.
 proc report_faults {figure} {
@@ -308,7 +426,11 @@ proc report_faults {figure} {
     if {[llength $::faults] > 5} { lappend shown "[expr {[llength $::faults] - 5}] more" }
     result 0 "[llength $::faults] faults ([join $shown {; }]); $figure"
 }
-if {[llength $faults]} { report_faults "$pin_figure; timing not compared" }
+if {[llength $faults]} {
+    set faults [concat $faults $abstract_faults]
+    report_faults "$pin_figure; timing not compared"
+}
+set faults $abstract_faults
 
 # TIMING
 # Each corner alone, as sign-off times it: with both models in one session the timer gives the fast
@@ -378,6 +500,6 @@ foreach corner $corners {
 }
 
 # RESULT
-set figure "$pin_figure; model minus flat slack, worst a group, within $tolerance ps; [join $figures {; }]"
+set figure "$pin_figure; $obstruction_figure; model minus flat slack, worst a group, within $tolerance ps; [join $figures {; }]"
 if {[llength $faults]} { report_faults $figure }
 result 1 $figure

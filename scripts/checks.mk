@@ -119,13 +119,20 @@ checks-bad: $(BAD_NETLIST)
 HANDOFF ?= build/handoff
 HANDOFF_BAD = tests/cases/handoff_bad
 HANDOFF_BAD_DIR = $(CHECKS_DIR)/handoff_bad
-HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF) $(TCLSH) scripts/check_handoff.tcl
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(TCLSH) scripts/check_handoff.tcl
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff:
 	$(call run_check,handoff,$(HANDOFF_CHECK))
 
-check-handoff-bad:
+# The release 1.0 abstract is written again from the final layout, as that release wrote it: its
+# gzip is over 1 MB, too large to keep in the repository.
+$(HANDOFF_BAD_DIR)/release_1_0.lef: $(FLOW_BUILD)/$(FLOW_FINAL).odb $(HANDOFF_BAD)/release_1_0.tcl
+	@mkdir -p $(@D)
+	HANDOFF_STAGE=$(FLOW_FINAL) HANDOFF_LEF=$@ $(LAYOUT_RUN) -log $(HANDOFF_BAD_DIR)/release_1_0_lef.log \
+	    $(HANDOFF_BAD)/release_1_0.tcl > /dev/null || { tail -20 $(HANDOFF_BAD_DIR)/release_1_0_lef.log; exit 1; }
+
+check-handoff-bad: $(HANDOFF_BAD_DIR)/release_1_0.lef
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	sed -f $(HANDOFF_BAD)/renamed_pin.sed $(HANDOFF)/natore_sic.lef > $(HANDOFF_BAD_DIR)/renamed_pin.lef
 	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_LEF=$(HANDOFF_BAD_DIR)/renamed_pin.lef $(HANDOFF_CHECK) \
@@ -139,6 +146,15 @@ check-handoff-bad:
 	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_FF=$(HANDOFF_BAD_DIR)/missing_ff.lib $(HANDOFF_CHECK) \
 	    > $(HANDOFF_BAD_DIR)/missing_view.out 2>&1
 	grep -q "^CHECK handoff FAIL cannot run: no file $(HANDOFF_BAD_DIR)/missing_ff.lib" $(HANDOFF_BAD_DIR)/missing_view.out
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_LEF=$(HANDOFF_BAD_DIR)/release_1_0.lef $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/release_1_0.out 2>&1
+	grep -q "^CHECK handoff FAIL [0-9]* faults (M1 open [0-9.]* um2 outside pin access, largest (.*); M2 open" \
+	    $(HANDOFF_BAD_DIR)/release_1_0.out
+	$(TCLSH) $(HANDOFF_BAD)/covered_supply.tcl $(HANDOFF)/natore_sic.lef $(HANDOFF_BAD_DIR)/covered_supply.lef
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_LEF=$(HANDOFF_BAD_DIR)/covered_supply.lef $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/covered_supply.out 2>&1
+	grep -q "^CHECK handoff FAIL [0-9]* faults (M8 obstructed over the whole block; M9 obstructed over the whole block; 2 pins obstructed on M9" \
+	    $(HANDOFF_BAD_DIR)/covered_supply.out
 	@grep -h "^CHECK" $(HANDOFF_BAD_DIR)/*.out
 
 endif

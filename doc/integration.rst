@@ -18,7 +18,8 @@ View               Contents
 =================  ============================================================
 GDS                the routed block merged with the kit's cells and the SRAMs
 LEF                abstract with pins on M4 (east and west) and M5 (north and
-                   south), supply pins on M9 and obstructions on M1 to M9
+                   south) and supply pins on M9, M1 to M7 obstructed but for
+                   the pins' openings, and the M8 straps as drawn
 Liberty            timing models at SS and FF, each written in its own session
 Netlist            the final netlist, scan included
 SPEF               the extracted parasitics
@@ -28,9 +29,11 @@ SDC                ``natore_sic_func.sdc`` and ``natore_sic_shift.sdc``, each
 
 ``make check-handoff`` reads the LEF, both Liberty models and the netlist
 under a small wrapper top. It checks that the pins agree in name, direction,
-side and layer, and that each model's setup and hold at the rx, cx, tx and
-cfg/sts ports and its clock latency match the flat block at the same corner
-within 5 ps. When the SoC times the block through the models:
+side and layer, that the abstract's obstructions leave only the pins'
+openings (see Obstructions), and that each model's setup and hold at the
+rx, cx, tx and cfg/sts ports and its clock latency match the flat block at
+the same corner within 5 ps. When the SoC times the block through the
+models:
 
 - Load one corner's model per timing session. With both loaded, the fast
   corner was seen to take the slow model's internal clock latency.
@@ -67,11 +70,6 @@ power only                  M8 and M9
 macro halo                  1.08 um on every side, no rows inside it
 ==========================  ====================================================
 
-The abstract's obstructions follow the drawn shapes on M1 to M9 and leave
-gaps between them. No channel over the block was planned, so the SoC
-should keep its own signal wires off M1 to M7 over the block and use M8
-and M9 there only for its supply grid (see Supply grid).
-
 The 13 SRAMs are inside the block and need nothing from the SoC. Their
 places matter only for the SoC's own power and thermal maps. Each lane's
 even macro tops its column and its odd macro closes it at the bottom. The
@@ -91,6 +89,47 @@ lookup                    8.360 x 42.000      MY      114.460, 124.320
 ========================  ==================  ======  ====================
 
 The lane macros are 256 x 64 bit and the lookup macro 256 x 32 bit.
+
+Obstructions
+~~~~~~~~~~~~
+
+The abstract closes M1 to M7 over the whole block, so the SoC's router
+cannot take its own wires over the lanes or the SRAMs. The only openings
+are at the signal pins. Each opening is the pin shape grown by 0.120 um on
+every side, which is the 0.072 um that the technology LEF's spacing table
+asks between a wire and a wide shape on M4 and M5, plus one 0.048 um
+track. A wire can therefore reach every pin on its own track from outside
+the block. Between the ``cfg_`` and ``sts_`` pins, which stand 0.24 to
+0.29 um apart, the openings leave only slivers of obstruction.
+
+M8 and M9 keep the drawn shapes of the supply grid, so that the SoC's
+straps can land on the M9 pins. On M8 each pair of straps is obstructed as
+one band of 4.8 um. The M9 straps are the supply pins themselves, and no
+obstruction may come within 1.0 um of them, the spacing that the
+technology LEF asks beside a wide strap, so M9 carries none. The implant
+layers are covered whole.
+
+``make check-handoff`` measures each layer of the abstract:
+
+=====================  ===================================  =====================
+Layer                  Obstruction                          Open area
+=====================  ===================================  =====================
+M1 to M3, M6, M7       the whole block                      none
+M4                     the whole block but 355 openings     19.119 um2, at pins
+M5                     the whole block but 103 openings     5.405 um2, at pins
+M8                     the drawn straps                     78% of the block
+M9                     none                                 all of the block
+=====================  ===================================  =====================
+
+The check fails when more than 0.0001 um2 of any layer from M1 to M7 is
+open outside the pins' openings, when an obstruction comes within a pin's
+clearance (the spacing alone, without the track), when M8 or M9 is
+obstructed over the whole block, or when KLayout cannot read the abstract.
+The figures are those of the abstract of layout R6 that this revision
+writes. Release 1.0's abstract followed the drawn shapes instead and left
+2,792 to 20,402 um2 open on each of M1 to M7, and its obstructions reached
+every pin. That abstract is written again from the layout as one of the
+faulty cases of ``make check-handoff-bad``.
 
 Pins
 ----

@@ -102,4 +102,8 @@ foreach inst [find_instances TIE*] {
     }
 }
 
+# SPARES
+# They come after the chains and the tie clean-up above, which would take their tie cells.
+source flow/spares.tcl
+
 save_stage 08_scan_stitch

@@ -68,6 +68,24 @@ set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_gate_pattern ICGx*
 
+# SPARES
+# Groups of spare gates for metal-only ECOs, set in after global placement: one at each share of
+# the core height in every column, and one at the port registers of each interface. Every group
+# holds the same mix (gate and count) with a tie-high and a tie-low cell. There is no MUX2 in the
+# kit, so AO22 with a spare inverter on the select serves as one.
+set spare_columns {west lane0 lane1 lane2 centre lane3 lane4 lane5 east}
+set spare_heights {0.167 0.5 0.833}
+set spare_ports {tx_* rx_* cx_*}
+set spare_mix {INVx2 6 BUFx4 4 NAND2x1 6 NOR2x1 6 AOI21x1 2 OAI21x1 2 AOI22x1 2 OAI22x1 2 AO22x1 2 XOR2x2 2}
+set spare_flavour R              ;# RVT, which leaks least while a spare waits
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+# Inputs of NOR and OAI gates are tied high and all others low, which turns off each gate's series
+# stack and so leaks least.
+set spare_high_inputs {NOR* OAI*}
+set spare_row_length 5.0         ;# um of row per line of a group, before legalisation
+set spare_reach 50.0             ;# um, longest Manhattan distance from a free point of the core to a group
+
 # PLACEMENT
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R

@@ -21,10 +21,11 @@ CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECK_DEF:.def=.v))
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/10_detail_place.def
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/natore_sic.v
+CHECK_SPARES_DEF ?= $(FLOW_BUILD)/08_scan_stitch.def
 
 export CHECKS_DIR
 
-.PHONY: check-scan check-xprop check-figures check-power own-checks
+.PHONY: check-scan check-xprop check-figures check-power check-spares own-checks
 
 # NETLIST OF A LAYOUT
 $(CHECKS_DIR)/%.v: $(FLOW_BUILD)/%.def scripts/write_netlist.tcl
@@ -59,9 +60,14 @@ check-figures:
 check-power: $(CHECK_NETLIST)
 	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 
+# The spares as the scan stitching stage left them, against the last layout.
+check-spares:
+	$(call run_check,spare_cells,SPARES_BEFORE=$(CHECK_SPARES_DEF) SPARES_AFTER=$(CHECK_DEF) \
+	    $(CHECK_STA_RUN) scripts/check_spares.tcl)
+
 # ALL
 # Every check runs whatever the others give; the summary counts a check that could not run apart.
-OWN_CHECKS = scan:scan_shift xprop:xprop_reset figures:design_figures power:power_ratio
+OWN_CHECKS = scan:scan_shift xprop:xprop_reset figures:design_figures power:power_ratio spares:spare_cells
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -93,6 +99,7 @@ own-checks:
 BAD = tests/cases/checks_bad
 BAD_DIR = $(CHECKS_DIR)/bad
 BAD_NETLIST = $(CHECKS_DIR)/10_detail_place.v
+SPARES_BAD = tests/cases/spares_bad
 
 .PHONY: checks-bad
 checks-bad: $(BAD_NETLIST)
@@ -109,6 +116,20 @@ checks-bad: $(BAD_NETLIST)
 	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/clock_spread.def FIGURES_DEF=$(BAD)/clock_spread.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_tree.out 2>&1
 	grep -q "^CHECK design_figures FAIL .*; ss insertion .*, MISSED: skew, port band; ff insertion .*, MISSED: skew, port band;" $(BAD_DIR)/figures_tree.out
+	grep -q "^CHECK design_figures FAIL .*; spares none, MISSED: no spare groups;" $(BAD_DIR)/figures.out
+	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/spares_far.def FIGURES_DEF=$(BAD)/spares_far.def \
+	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_spares.out 2>&1
+	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart); spares 4 cells in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
+	CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
+	    SPARES_AFTER=$(SPARES_BAD)/legalised.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_good.out 2>&1
+	grep -q "^CHECK spare_cells PASS 1 groups, 5 cells " $(BAD_DIR)/spares_good.out
+	@for case in "resized:spare_lane0a_1 is NAND2x2_ASAP7_75t_R, was NAND2x1" "removed:spare_lane0a_0 is gone" \
+	    "buffered:spare_lane0a_0 pins A {in net1}" "untied:spare_lane0a_1/B is on no net"; do \
+	    name=$${case%%:*}; before=$$([ $$name = untied ] && echo untied || echo placed); \
+	    ! CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/$$before.def \
+	        SPARES_AFTER=$(SPARES_BAD)/$$name.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_$$name.out 2>&1 || exit 1; \
+	    grep -q "^CHECK spare_cells FAIL .*$${case#*:}" $(BAD_DIR)/spares_$$name.out || exit 1; \
+	done
 	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
 	grep -q "^CHECK power_ratio FAIL cannot run: the idle run on the netlist mismatches" $(BAD_DIR)/power.out
 	@grep -h "^CHECK" $(BAD_DIR)/*.out

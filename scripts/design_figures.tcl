@@ -53,6 +53,10 @@ proc capture {args} {
 proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
 }
+# Spare gates and their tie cells for ECOs, which the functional figures leave out.
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
 proc physical_only {master} {
     expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
           || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
@@ -96,7 +100,7 @@ set stage [expr {$routed ? "routed" : "unrouted"}]
 if {$placed_def eq $final_def} {
     set stage "at placement before the tree"
 }
-lappend figures [format "utilization %.1f%% %s ([file tail $final_def]), planned %.0f%% at the floorplan" \
+lappend figures [format "utilization %.1f%% %s ([file tail $final_def]), planned %.0f%% at the floorplan, spares included" \
     $final_pct $stage $planned_utilization_pct]
 
 # CLOCK GATING
@@ -127,7 +131,7 @@ set flops 0
 set gated 0
 set sources [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [is_spare $inst]} continue
     incr flops
     set clock [[$inst findITerm CLK] getNet]
     if {$clock eq "NULL"} { cannot_run "flop [$inst getName] has no clock" }
@@ -139,21 +143,83 @@ if {$flops == 0} { cannot_run "no flops in $final_def" }
 set gated_pct [expr {100.0 * $gated / $flops}]
 if {$gated_pct < $min_gated_pct} { set ok 0 }
 set others [lmap {source count} $sources { if {$source eq "gate"} continue; string cat "$count from $source" }]
+set notes [expr {[llength $others] ? [list [join $others ", "]] : {}}]
+lappend notes "spares apart"
 lappend figures [format "clock gating %.1f%% of %d flops (limit %.0f%%; %s)" $gated_pct $flops $min_gated_pct \
-    [join $others ", "]]
+    [join $notes "; "]]
 
 # THRESHOLD VOLTAGE
 set cells 0
 set slvt 0
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" || [physical_only $master]} continue
+    if {[is_spare $inst]} {
+        lappend spares $inst
+        continue
+    }
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+if {$cells == 0} { cannot_run "no cells in $final_def" }
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 if {$slvt_pct > $max_slvt_pct} { set ok 0 }
-lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%)" $slvt_pct $cells $max_slvt_pct]
+lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%; %d spares apart)" $slvt_pct $cells $max_slvt_pct \
+    [llength $spares]]
+
+# SPARES
+# A group stands at the centre of its cells (spare_GROUP_...). Every point of the core outside the
+# macros, on a grid of one micron, is measured to the nearest group, as a wire would run.
+set groups {}
+set spare_area 0.0
+foreach inst $spares {
+    if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} { cannot_run "spare [$inst getName] names no group" }
+    set box [$inst getBBox]
+    dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+}
+if {![dict size $groups]} {
+    set ok 0
+    lappend figures "spares none, MISSED: no spare groups"
+} else {
+    set centres [lmap {group points} $groups {
+        list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+             [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    }]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    }
+    set core [$block getCoreArea]
+    lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+    set farthest 0.0
+    set far_point {}
+    for {set x [expr {$x0 + 0.5}]} {$x < $x1} {set x [expr {$x + 1.0}]} {
+        for {set y [expr {$y0 + 0.5}]} {$y < $y1} {set y [expr {$y + 1.0}]} {
+            set inside 0
+            foreach macro $macros {
+                lassign $macro a0 b0 a1 b1
+                if {$x > $a0 && $x < $a1 && $y > $b0 && $y < $b1} { set inside 1; break }
+            }
+            if {$inside} continue
+            set nearest Inf
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set far_point [list $x $y]
+            }
+        }
+    }
+    set missed [expr {$farthest > $spare_reach ? ", MISSED: reach" : ""}]
+    if {$missed ne ""} { set ok 0 }
+    lappend figures [format "spares %d cells in %d groups, %.1f um2; farthest point of the core %.1f um from a group at (%.1f, %.1f) (at most %.0f)%s" \
+        [llength $spares] [dict size $groups] $spare_area $farthest {*}$far_point $spare_reach $missed]
+}
 
 # CLOCK TREE
 # A tree exists when the clock port drives buffers or inverters only.
@@ -206,7 +272,7 @@ if {!$tree} {
     set sram_pins {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
+        if {[regexp {^(SDF|DFF)} $master] && ![is_spare $inst]} {
             lappend flop_pins [$inst getName]/CLK
         } elseif {[string match fakeram* $master]} {
             lappend sram_pins [$inst getName]/clk

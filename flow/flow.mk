@@ -91,6 +91,16 @@ flow-picture: $(FLOW_BUILD)/placed.png
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/10_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# FLOORPLAN PICTURE
+# The final layout from its DEF, without wires: macros with their halos, the columns, the spare
+# groups, standard cells in a light tone and the pins in the colour of their interface.
+.PHONY: flow-picture-floorplan
+flow-picture-floorplan: $(FLOW_BUILD)/floorplan.png
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/$(FLOW_FINAL).def $(FLOW_PLAN) flow/picture_floorplan.py flow/settings.tcl
+	$(KLAYOUT_PYTHON) flow/picture_floorplan.py $< $(FLOW_PLAN) $@ --settings flow/settings.tcl \
+	    --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
 # PARASITICS
 # Each routed stage is extracted in a session of its own, so that no saved database holds an
 # extraction.

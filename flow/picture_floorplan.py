@@ -146,6 +146,8 @@ def main():
     macro_count = 0
     missing = set()
     for name, master, x, y, orient in components:
+        if re.match(r"(FILLER|TAPCELL|DECAP)", master):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -153,8 +155,6 @@ def main():
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         shape = box(x, y, x + width, y + height)
-        if re.match(r"(FILLER|TAPCELL|DECAP)", master):
-            continue
         spare = re.match(r"spare_([a-z0-9]+)_", name)
         if spare:
             top.shapes(layer["spares"]).insert(shape)
@@ -167,8 +167,6 @@ def main():
             top.shapes(layer["cells"]).insert(shape)
     if missing:
         raise SystemExit(f"no LEF size for {' '.join(sorted(missing))}")
-    if not groups:
-        raise SystemExit(f"{args.def_file}: no spare cells")
     halo_x, halo_y = (round(value * 1000) for value in read_halo(args.settings))
     top.shapes(layer["halos"]).insert(macros.sized(halo_x, halo_y, 2) - macros)
     for group in groups.values():

@@ -516,6 +516,93 @@ Later netlists keep this outline. The floorplan check holds the
 utilization of the placed design, before the clock tree and repair, to 61
 to 63%.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates so that a logic fix after tape-out can be
+made by wiring them up in metal, with the base layers unchanged. They
+stand in groups spread over the core:
+
+- three groups in every column (the west strip, the six lanes, the centre
+  column and the east strip), centred at a sixth, a half and five sixths
+  of the core height (y = 29.6, 84.2 and 138.9 um), in the widest stretch
+  of the column that the macro halos leave free at that height. Where that
+  stretch is too narrow, as beside the lookup macro in the centre column,
+  the group moves towards the middle of the core until it fits,
+- one group for each of the tx, rx and cx interfaces, at the median
+  position of that interface's port registers, so that a fix on a port
+  path finds gates within reach of its budget. These stand near the
+  middle of the west and east edges, beside the strips' middle groups.
+
+The groups are lettered from the south (``lane0a``, ``lane0b``,
+``lane0c``) or named after their interface (``tx``, ``rx``, ``cx``), and
+each cell is named ``spare_GROUP_N``. Every group holds the same mix, in
+RVT, the threshold voltage that leaks least while a spare waits:
+
+=============  =====  ============================================
+Cell           Count  Use in an ECO
+=============  =====  ============================================
+INVx2          6      inversion, the select of a mux
+BUFx4          4      a repeater on a stretched wire
+NAND2x1        6      gating, and any function with the inverters
+NOR2x1         6      gating
+AOI21x1        2      gating with a term
+OAI21x1        2      gating with a term
+AOI22x1        2      a select of two terms, inverted
+OAI22x1        2      a select of two terms, inverted
+AO22x1         2      a mux with an inverter on the select
+XOR2x2         2      a parity or polarity fix
+TIEHIx1        1      tie-high cell of the group
+TIELOx1        1      tie-low cell of the group
+=============  =====  ============================================
+
+The kit has no MUX2 cell, so an AO22 with one of the group's inverters on
+the select serves as one. Every cell is one that the flow's dont_use list
+allows, which bars the kit's xp sizes. INVx2 and BUFx4 give an ECO some
+drive, and XOR2x2 is the smaller of the two XOR2 cells. The inputs of the
+NOR and OAI gates are tied to the group's tie-high cell and all other
+inputs to its tie-low cell. That turns off the series transistors
+of each gate together, which leaks least. Outputs stay open until an ECO
+uses them. The two tie cells also serve the ECO, which can tie an unused
+input of a gate that it takes to either level without a new cell.
+
+Count and area follow from the groups:
+
+- 34 gates and 2 tie cells a group, 13.068 um of row, 3.528 um2,
+- 30 groups, 1,080 cells (1,020 gates and 60 tie cells), 105.9 um2,
+- 1.0% of the 105,752 placed cells of layout R6, and 0.26% of the core,
+  which raises the utilization after scan stitching from 61.53% to 61.79%
+  (layout S1), within the 61 to 63% of the floorplan check.
+
+A point of a lane column lies at most half the column's 36.7 um across and
+a sixth of the core height along it from the nearest of its groups, about
+18 + 27 = 45 um in Manhattan distance. The limit is 50 um from every point
+of the core outside the macros to the centre of the nearest group. Layout
+S1 measured 41.5 um.
+
+The scan stitching stage sets the groups in after global placement, and the
+detailed placement legalises them with the rest (layout S1 moved no spare
+more than 6.7 um). Every spare and the two tie nets of its group carry
+dont_touch, so that repair, the clock tree stage and the ECO round never
+resize, buffer or remove them.
+
+There are no spare flops. The floorplan check and the scan shift check
+require every flop of the layout on a scan chain and count no flop apart,
+so a spare flop would either fail them or join a chain like a functional
+one. A dont_touch flop also stops the tree builder, and a flop left off the
+tree would fail the clock checks. A fix that needs a new register therefore
+needs new base layers.
+
+Two checks cover the spares. The design figures (``make check-figures``)
+give their count, their area and the distance above, and fail when the
+layout has no spare group or the distance exceeds 50 um. The SLVT share,
+the gating figure and the cell counts of that check leave the spares out.
+The spare check (``make check-spares``) holds the spares of the scan
+stitching stage to the settings (every group with its whole mix, placed,
+each input on its tie net) and compares each spare's master and nets with
+those of the final layout. Only their places may differ. Both run in
+``make own-checks``.
+
 Verification
 ------------
 

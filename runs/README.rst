@@ -155,6 +155,16 @@ clocks. Area is the standard-cell area without macros.
      - 105,752
      - 17,076 (standard cells, sign-off)
 
+   * - `spare_cells`_ S1, R6's netlist with 30 spare groups (1,080 cells)
+     - ECO after detailed routing; sign-off slack, electrical, structure and placement pass; own checks pass
+     - +10.8 (flow +10.1)
+     - 0
+     - +3.5 (FF)
+     - 25 edges in the congestion report
+     - 0
+     - 105,685
+     - 17,180 (standard cells, sign-off)
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _routing: routing.rst
@@ -163,5 +173,8 @@ clocks. Area is the standard-cell area without macros.
 .. _clock_tree: clock_tree.rst
 .. _signoff_r6: signoff_r6.rst
 .. _release_1_0: release_1_0.rst
+.. _spare_cells: spare_cells.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
+runs/floorplan.png is the floorplan picture of S1 (``make
+flow-picture-floorplan``).

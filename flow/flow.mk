@@ -44,7 +44,7 @@ $(eval $(call flow_stage,04_taps,$(FLOW_BUILD)/03_pins.odb))
 $(eval $(call flow_stage,05_power,$(FLOW_BUILD)/04_taps.odb))
 $(eval $(call flow_stage,06_scan_swap,$(FLOW_BUILD)/05_power.odb))
 $(eval $(call flow_stage,07_global_place,$(FLOW_BUILD)/06_scan_swap.odb $(FLOW_PLAN)))
-$(eval $(call flow_stage,08_scan_stitch,$(FLOW_BUILD)/07_global_place.odb))
+$(eval $(call flow_stage,08_scan_stitch,$(FLOW_BUILD)/07_global_place.odb $(FLOW_PLAN) flow/spares.tcl))
 $(eval $(call flow_stage,09_repair,$(FLOW_BUILD)/08_scan_stitch.odb))
 $(eval $(call flow_stage,10_detail_place,$(FLOW_BUILD)/09_repair.odb))
 $(eval $(call flow_stage,11_clock_tree,$(FLOW_BUILD)/10_detail_place.odb))
@@ -90,6 +90,16 @@ flow-congestion: $(FLOW_BUILD)/10_detail_place.odb
 flow-picture: $(FLOW_BUILD)/placed.png
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/10_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+# FLOORPLAN PICTURE
+# The final layout from its DEF, without wires: macros with their halos, the columns, the spare
+# groups, standard cells in a light tone and the pins in the colour of their interface.
+.PHONY: flow-picture-floorplan
+flow-picture-floorplan: $(FLOW_BUILD)/floorplan.png
+$(FLOW_BUILD)/floorplan.png: $(FLOW_BUILD)/$(FLOW_FINAL).def $(FLOW_PLAN) flow/picture_floorplan.py flow/settings.tcl
+	$(KLAYOUT_PYTHON) flow/picture_floorplan.py $< $(FLOW_PLAN) $@ --settings flow/settings.tcl \
+	    --lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # PARASITICS
 # Each routed stage is extracted in a session of its own, so that no saved database holds an

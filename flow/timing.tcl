@@ -13,6 +13,26 @@ source $platform/setRC.tcl
 read_spef $build_dir/$stage.spef
 read_sdc constraints/$mode.sdc
 
+# PARASITICS
+# The extraction comes from another session by way of the DEF, and a net that it misses by name is
+# timed on wire estimates without a word. Outputs that drive nothing have no wire and are let pass.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text]} { error "TIMING cannot read the annotation report" }
+set unannotated {}
+foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $name]] }
+    if {$net eq ""} { error "TIMING no net at unannotated driver $name" }
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads} { lappend unannotated [get_full_name $net] }
+}
+if {[llength $unannotated]} {
+    error "TIMING [llength $unannotated] nets with loads have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
 # FIGURES
 set reports $build_dir/reports
 set name ${stage}_${mode}_${corner}

@@ -7,8 +7,9 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # TIMING OF THE ROUTED LAYOUT
-# The parasitics are those that the routed layout gave in a session of their own, so that this
-# database never holds an extraction. They serve both corners.
+# The parasitics are those of the routed layout's own extraction session, the same extractor and
+# rules as sign-off's, so that this database never holds an extraction. The kit has one set of
+# rules, and they serve both corners.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 read_spef $build_dir/14_detail_route.spef
@@ -27,11 +28,15 @@ puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_
 
 # ECO ROUND
 # Fillers go, the repairs run on the extracted wires, new and resized cells are legalised with the
-# rest held in place, and only the nets that changed are routed again. Sign-off's own extraction
-# read setup up to 5 ps worse than this one, hence the margin.
-set eco_setup_margin 8
+# rest held in place, and only the nets that changed are routed again.
+set eco_setup_margin 5
 set eco_hold_margin 2
-if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $electrical > 0} {
+# The port budgets count from the register nearest the mean clock arrival. This timer and sign-off's
+# differ by hundredths of a picosecond there and can pick different registers: on R6, 189 lie within
+# 0.05 ps of the mean, with late arrivals 4.7 ps apart at SS. Setup is therefore repaired 2.5 ps
+# beyond the margin, so that a port path that reads better here still meets it at sign-off.
+set eco_setup_target [expr {$eco_setup_margin + 2.5}]
+if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_margin || $electrical > 0} {
     remove_fillers
     set block [ord::get_db_block]
     set before {}
@@ -41,7 +46,7 @@ if {$setup_worst < $eco_setup_margin || $hold_worst < $eco_hold_margin || $elect
     global_route -start_incremental
     repair_design
     layout_hook repair
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_target
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_cells

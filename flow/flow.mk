@@ -93,9 +93,9 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/10_detail_place.odb flow/picture.tcl
 
 # PARASITICS
 # Each routed stage is extracted from its DEF in an OpenROAD session of its own, the extractor that
-# sign-off uses. The layout tool's own extractor read the platform's rules with 5 to 16% more
-# capacitance on M2 to M5 and up to 10% less on M7, and the ECO then read setup at SS 4 ps better
-# than sign-off did.
+# sign-off uses. The layout tool's own extractor read the platform's rules with 6 to 16% more
+# capacitance on M2 to M5 and 4% less on M7, and the ECO then read setup at SS 4 ps better than
+# sign-off did.
 $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.def flow/extract.tcl
 	EXTRACT_STAGE=$* FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/$*_extract.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$*_extract.log; exit 1; }

@@ -154,6 +154,15 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 105,752
      - 17,076 (standard cells, sign-off)
+   * - `flow_correlation`_ R6's routed layout, ECO again on the extraction that sign-off uses, ECO margin 5 ps
+     - ECO after detailed routing; sign-off slack check only
+     - +8.9 (flow +7.0)
+     - 0
+     - +6.6 (FF)
+     - not read
+     - 0 (router)
+     - 105,769
+     -
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -163,5 +172,6 @@ clocks. Area is the standard-cell area without macros.
 .. _clock_tree: clock_tree.rst
 .. _signoff_r6: signoff_r6.rst
 .. _release_1_0: release_1_0.rst
+.. _flow_correlation: flow_correlation.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.

@@ -154,6 +154,15 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 105,752
      - 17,076 (standard cells, sign-off)
+   * - `flow_correlation`_ R6's routed layout, ECO again on the extraction that sign-off uses, ECO margin 5 ps
+     - ECO after detailed routing; sign-off slack check only
+     - +8.9 (flow +7.0)
+     - 0
+     - +6.6 (FF)
+     - not read
+     - 0 (router)
+     - 105,769
+     -
 
    * - `spare_cells`_ S1, R6's netlist with 30 spare groups (1,080 cells)
      - ECO after detailed routing; sign-off slack, electrical, structure and placement pass; own checks pass
@@ -174,6 +183,7 @@ clocks. Area is the standard-cell area without macros.
 .. _signoff_r6: signoff_r6.rst
 .. _release_1_0: release_1_0.rst
 .. _spare_cells: spare_cells.rst
+.. _flow_correlation: flow_correlation.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
 runs/floorplan.png is the floorplan picture of S1 (``make

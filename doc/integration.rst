@@ -396,3 +396,13 @@ Threshold-voltage mix
 SLVT cells are 22.1% of the 105,752 cells of layout R6 (design figures of
 the sign-off run), against the specification's limit of 28% for the radio
 unit's leakage budget.
+
+Spare cells
+-----------
+
+The block carries 30 groups of spare gates (1,080 cells, 105.9 um2) for a
+logic fix after tape-out in metal only. Their places, mix and ties are in
+the specification (Floorplan, Spare cells). The SoC needs to do nothing for
+them. A metal-only ECO of the block changes its GDS, netlist, SPEF and
+timing views, but not its LEF pins or obstructions, so the SoC floorplan
+stays valid. The block has no spare flops.

@@ -33,6 +33,21 @@ MUTANTS = {
              "      if (created_here | replaced_here)"),
         ],
     },
+    # Mutants of the same draw that the bench catches, on which the proofs of the groups must fail.
+    111: {
+        "change": "u_cfg.work_fill[1]: 'work_rvalid' stuck at 1 (caught by test=config)",
+        "edits": [
+            ("rtl/sic_cfg.sv", 589, "= work_rvalid && (work_target == 1'(s))",
+             "= ((s == 1) || work_rvalid) && (work_target == 1'(s))"),
+        ],
+    },
+    26: {
+        "change": "g_lane[5].u_lane.lms_value: bit 15 of the real sum stuck at 1 (caught by test=flood)",
+        "edits": [
+            ("rtl/sic_lane.sv", 657, "saturate_18({{2{delta_w[15]}}, delta_w[15:0]} + {delta_re[16], delta_re});",
+             "saturate_18(({{2{delta_w[15]}}, delta_w[15:0]} + {delta_re[16], delta_re}) | ((INDEX == 5) ? 18'h08000 : 18'h00000));"),
+        ],
+    },
     # An edit that the ports show, on which every proof must fail.
     "observable": {
         "change": "u_switch.ev_swap held low",

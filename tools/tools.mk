@@ -50,14 +50,14 @@ $(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
 	$(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
 	    --findings $(EQ_DIR)/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
-# eqcheck-NAME proves a netlist against the RTL. Every array index of the RTL stays inside its array,
+# equivalence-NAME proves a netlist against the RTL. Every array index of the RTL stays inside its array,
 # so the netlist has to agree whatever value an x of the reference holds.
-.PHONY: eqcheck equivalence
-eqcheck equivalence: eqcheck-synth eqcheck-routed
+.PHONY: equivalence
+equivalence: equivalence-synth equivalence-routed
 
 define eq_job
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
+.PHONY: equivalence-$(1)
+equivalence-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/in/hints && cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	$(PYTHON) tools/eq_netlist.py $(2) $(EQ_DIR)/in/$(1).v $(RTL_TOP) scan_out
 	{ echo "input_paths:"; \
@@ -80,12 +80,12 @@ eqcheck-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
 endef
 
 # MUTANT SURVIVORS
-# eqcheck-mutant-N proves survivor N of the sign-off's mutant draw equal to the RTL at the ports, from
+# equivalence-mutant-N proves survivor N of the sign-off's mutant draw equal to the RTL at the ports, from
 # the reset. The mutated RTL that scripts/mutant_rtl.py writes is the golden, and the synthesised
-# netlist of the unmutated RTL, which eqcheck-synth proves, is the candidate.
+# netlist of the unmutated RTL, which equivalence-synth proves, is the candidate.
 MUTANT_WALL ?= 1800
 
-eqcheck-mutant-%: $(SYNTH_NETLIST)
+equivalence-mutant-%: $(SYNTH_NETLIST)
 	@mkdir -p $(EQ_DIR)/in $(EQ_DIR)/mutant/$*
 	$(PYTHON) scripts/mutant_rtl.py $* . $(EQ_DIR)/mutant/$*/rtl > $(EQ_DIR)/mutant/$*/files.txt
 	cd $(EQ_DIR)/mutant/$*/rtl && $(GATESYN) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \

@@ -292,6 +292,18 @@ edges, met by the full switch itself. The Murphi model of the sequencer
 checks the bound for every spacing of up to three commands and every pass
 phase (see Verification).
 
+Known defect. The RTL of releases 1.0 and 1.1 gets one spacing wrong. A
+command at exactly c_B = S + 8 has its lookup word arrive in the edge in
+which the reload starts: the reload takes the first command's word, while
+the entry and, at the swap, the set take the second command's. The set is
+then valid with the first beam's coefficients. The bench run
+``late_lookup`` (second commands at S + 7, S + 9 and S + 8) shows it: 4 cx
+beats after the third swap differ from the model, and the first two
+scenarios pass. The spacing run has no command at S + 8, so the sign-off
+bench passes. The run stays out of ``make sim`` and the sign-off bench, is
+run by ``make sim-open`` and is listed in signoff/pending. Mending it needs
+an RTL change.
+
 Invalid lookup. A BEAM command whose lookup word is not good still writes
 back the outgoing set when that is due. At its swap the set becomes not
 valid: the estimate is zero (cx equals rx), LMS and a later write-back are

@@ -793,6 +793,43 @@ def run_spacing(case):
     case.status_read(start + 20)
 
 
+def run_late_lookup(case):
+    """A second BEAM command 7, 9 and 8 edges after the one that starts a full switch."""
+    words = {0x80: lut_exact(22), 0x81: lut_exact(23), 0x83: lut_exact(24), 0x84: lut_exact(25)}
+    edge = setup(case, case.ready, [22, 23, 24, 25], words)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0x84)
+    case.set_channel(edge + 36, words[0x84], 1)
+    start = case.traffic(edge + 40, 6, rate=22 * 256) + 22
+
+    # At 8 edges the replacing lookup lands in the edge in which the reload starts.
+    rotation = [0x80, 0x81, 0x83, 0x84]
+    rep = 0
+    active = 0x84
+    for number, offsets in enumerate([[0, 7], [0, 9], [0, 8]]):
+        serve = swap_edges(offsets)
+        ids = []
+        while len(ids) < len(offsets):
+            candidate = rotation[rep % 4]
+            rep += 1
+            if candidate != active and (not ids or candidate != ids[-1]):
+                ids.append(candidate)
+        active = ids[-1]
+        command = start + 30
+        probe_edge = command + serve[-1]
+        for offset, beam_id in zip(offsets, ids):
+            case.beam(command + offset, beam_id)
+        case.set_channel(command + 36, words[ids[-1]], 20 + rep)
+        probes = [(number * 4 + r, command + offsets[r]) for r in range(len(offsets)) if serve[r] == serve[-1]]
+        first = probe_edge - 3 * 22
+        start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+        start = max(start, command + max(serve) + 12)
+        case.work_read(start, 47)
+        start += 30
+    case.status_read(start + 20)
+
+
 def swap_edges(offsets):
     """Swap edge of the set that serves each command, relative to the first."""
     started = []
@@ -1079,6 +1116,8 @@ RUNS = {
     # cases of the lanes' two clock gates, which only the simulator bench runs
     "gating": (run_gating, 24, {}),
     "gating_reset": (run_gating_reset, 25, {}),
+    # a beam command 8 edges after a switch's command, which the RTL gets wrong (listed miss)
+    "late_lookup": (run_late_lookup, 29, {}),
 }
 
 

@@ -54,3 +54,20 @@ lanes:
 	    echo "LANES = $$lanes: stops, $$(grep -o 'LANES = [0-9] is not supported.*' $$log | head -1)"; \
 	  fi; \
 	done
+
+# LISTED MISSES
+# Runs that the RTL of this release fails, each listed in signoff/pending. They stay out of make sim
+# and the sign-off bench until the RTL is mended; the target fails while any of them fails.
+BENCH_OPEN_RUNS ?= +test=late_lookup
+
+.PHONY: sim-open
+sim-open: $(BENCH_DIR)/Vnatore_sic_tb
+	@status=0; \
+	for run in $(BENCH_OPEN_RUNS); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  echo "$$run: $${verdict:-no verdict}, $$(grep -c '^MISMATCH' $$log) mismatches"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

@@ -4,9 +4,9 @@ Integration notes
 These notes are for the SoC floorplan. The block is one flat level,
 ``natore_sic``, with one clock and one asynchronous reset. Its own timing is
 therefore flat already, and the SoC times it through the Liberty views
-below. Every figure here is of layout R6 as release 1.0 built it, from
+below. Every figure here is of the layout of release 1.1, from
 the whole sign-off run and the own checks of that release
-(runs/release_1_0.rst), unless its row names another run.
+(runs/release_1_1.rst), unless its row names another run.
 
 Views
 -----
@@ -125,10 +125,10 @@ The check fails when more than 0.0001 um2 of any layer from M1 to M7 is
 open outside the pins' openings, when an obstruction comes within a pin's
 clearance (the spacing alone, without the track), when M8 or M9 is
 obstructed over the whole block, or when KLayout cannot read the abstract.
-The figures are those of the abstract of layout R6 that this revision
-writes. Release 1.0's abstract followed the drawn shapes instead and left
-2,792 to 20,402 um2 open on each of M1 to M7, and its obstructions reached
-every pin. That abstract is written again from the layout as one of the
+The figures are those of the abstract that this revision writes, on
+layout R6 and again on release 1.1. Release 1.0's abstract followed the
+drawn shapes instead and left 2,792 to 20,402 um2 open on each of M1 to
+M7, and its obstructions reached every pin. That abstract is written again from the layout as one of the
 faulty cases of ``make check-handoff-bad``.
 
 Pins
@@ -136,7 +136,7 @@ Pins
 
 Every signal pin is a 0.084 x 0.024 um stub on the die edge, on M4 on the
 west and east edges and on M5 on the north and south edges. The counts and
-spans are read from the abstract LEF that ``make handoff`` writes for R6. A span
+spans are read from the abstract LEF that ``make handoff`` writes. A span
 gives the centres of the first and last pin, as y on the west and east
 edges and as x on the north and south edges.
 
@@ -212,8 +212,8 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. On layout R6 that mean is 296.8 ps at SS and
-170.4 ps at FF (design figures of the sign-off run), and the Liberty
+not from the ``clk`` pin. On release 1.1 that mean is 301.4 ps at SS and
+173.8 ps at FF (design figures of the sign-off run), and the Liberty
 models carry it. Every minimum delay is 0. Inputs are timed as driven by a
 BUFx4_ASAP7_75t_R and outputs into 5 fF, as the specification's limits
 give them.
@@ -277,7 +277,7 @@ Scan
 ----
 
 The netlist has 16 scan chains of SDFH flops, every one of the 19,386 flops
-of layout R6 in a chain. Chain k runs from ``scan_in[k]`` to
+of the layout in a chain. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]`` within the k-th sixteenth of the core from the west.
 Shift runs at 200 MHz with ``scan_en`` high (SDC ``natore_sic_shift.sdc``).
 The scan shift check of the sign-off run changes the inputs and reads the
@@ -332,11 +332,12 @@ SoC's own, so the SoC keeps the rest of the 3% per rail:
 ======  ========================  ====================
 Rail    Block (sign-off run)      Left to the SoC
 ======  ========================  ====================
-VDD     0.84% (5.85 mV)           2.16%
-VSS     0.69% (4.83 mV)           2.31%
+VDD     1.15% (8.07 mV)           1.85%
+VSS     1.20% (8.41 mV)           1.80%
 ======  ========================  ====================
 
-Both worst points are at a clock gate of lane 2 near (79.5, 21.7) um. A pin
+Both worst points are at a clock leaf buffer of the transmit reference
+unit near (22.7, 37.0) um. A pin
 shape that the SoC leaves unfed raises the block's drop above these
 figures.
 
@@ -344,7 +345,7 @@ Power
 -----
 
 Standard-cell power is reported at TT from testbench runs on the routed
-netlist of layout R6 with its extracted parasitics, over the window of each
+netlist of release 1.1 with its extracted parasitics, over the window of each
 run in which the stimulus is steady. Full load is the workload run. The
 share is that of the standard cells, as the specification's targets count
 it. The last column adds the 13 SRAMs at 3 mW each (39 mW), the
@@ -353,18 +354,18 @@ specification's assumption for them, so it is an estimate:
 =============  ============  =====================  ==========  =====  ====================
 Run            Streams       Window (ns)            Cells (mW)  Share  With SRAMs (mW)
 =============  ============  =====================  ==========  =====  ====================
-idle           none          271.5 to 3,234.3       1.65        4.0%   40.65 (estimate)
-partial        0 and 1       272.9 to 19,802.2      13.02       31.7%  52.02 (estimate)
-partial_02     0 and 2       272.9 to 19,802.2      14.22       34.6%  53.22 (estimate)
-partial_03     0 and 3       272.9 to 19,802.2      14.42       35.1%  53.42 (estimate)
-partial_12     1 and 2       272.9 to 19,802.2      13.24       32.3%  52.24 (estimate)
-partial_odd    1 and 3       272.9 to 19,802.2      14.40       35.1%  53.40 (estimate)
-partial_high   2 and 3       272.9 to 19,802.2      13.46       32.8%  52.46 (estimate)
-workload       0 to 3        473.7 to 107,498.9     41.06       100%   80.06 (estimate)
+idle           none          271.5 to 3,234.3       1.76        4.3%   40.76 (estimate)
+partial        0 and 1       272.9 to 19,802.2      13.13       31.8%  52.13 (estimate)
+partial_02     0 and 2       272.9 to 19,802.2      14.33       34.8%  53.33 (estimate)
+partial_03     0 and 3       272.9 to 19,802.2      14.52       35.2%  53.52 (estimate)
+partial_12     1 and 2       272.9 to 19,802.2      13.35       32.4%  52.35 (estimate)
+partial_odd    1 and 3       272.9 to 19,802.2      14.50       35.2%  53.50 (estimate)
+partial_high   2 and 3       272.9 to 19,802.2      13.56       32.9%  52.56 (estimate)
+workload       0 to 3        473.7 to 107,498.9     41.21       100%   80.21 (estimate)
 =============  ============  =====================  ==========  =====  ====================
 
-Every row is from the power check of the release run. Every pair is within the specification's 40% of full load,
-the highest at 35.1% (streams 0 and 3, and 1 and 3). Each lane clocks its
+Every row is from the power check of ``make signoff`` on release 1.1. Every pair is within the specification's 40% of full load,
+the highest at 35.2% (streams 0 and 3, and 1 and 3). Each lane clocks its
 datapath only in the slots of enabled streams and while its pipeline
 drains (specification, Clocks and gating), so the partial-load power depends little on which two
 streams the SoC enables. The SRAM clocks are gated with their units, so an
@@ -375,13 +376,13 @@ The sign-off run reports the whole block on the workload run at TT:
 ==========================  ==========  ==========================================
 Figure                      Value       Note
 ==========================  ==========  ==========================================
-total                       81.34 mW    estimate, includes the SRAMs below
+total                       81.93 mW    estimate, includes the SRAMs below
 SRAMs                       40.71 mW    estimate: 13 x 3 mW = 39 mW taken from the
                                         specification's assumption, plus 1.71 mW
                                         from the typical-only views
-clock network               14.21 mW
-leakage                     1.97 mW     estimate: 1.68 mW of it is the SRAM
-                                        views' leakage, 0.29 mW the cells'
+clock network               14.37 mW
+leakage                     2.00 mW     estimate: 1.68 mW of it is the SRAM
+                                        views' leakage, 0.32 mW the cells'
 ==========================  ==========  ==========================================
 
 The leakage split is read from the workload report of the sign-off run's
@@ -393,8 +394,8 @@ memories it uses.
 Threshold-voltage mix
 ---------------------
 
-SLVT cells are 22.1% of the 105,752 cells of layout R6 (design figures of
-the sign-off run), against the specification's limit of 28% for the radio
+SLVT cells are 25.4% of the 104,605 functional cells of release 1.1, the
+1,080 spare gates apart (design figures of ``make signoff``), against the specification's limit of 28% for the radio
 unit's leakage budget.
 
 Spare cells

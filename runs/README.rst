@@ -174,6 +174,16 @@ clocks. Area is the standard-cell area without macros.
      - 105,685
      - 17,180 (standard cells, sign-off)
 
+   * - `release_1_1`_ release 1.1, ``make signoff``, ``make handoff`` and ``make release`` from a clean checkout of c44fa28
+     - whole sign-off and release run; own checks and hand-off check pass; spares, sign-off's extraction in the ECO
+     - +10.8 (flow +10.3)
+     - 0
+     - +3.5 (FF)
+     - 25 edges in the congestion report
+     - 0
+     - 105,685 (1,080 spares)
+     - 17,180 (standard cells, sign-off)
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _routing: routing.rst
@@ -182,9 +192,11 @@ clocks. Area is the standard-cell area without macros.
 .. _clock_tree: clock_tree.rst
 .. _signoff_r6: signoff_r6.rst
 .. _release_1_0: release_1_0.rst
+.. _release_1_1: release_1_1.rst
 .. _spare_cells: spare_cells.rst
 .. _flow_correlation: flow_correlation.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
-runs/floorplan.png is the floorplan picture of S1 (``make
-flow-picture-floorplan``).
+runs/floorplan.png is the floorplan picture of release 1.1 (``make
+flow-picture-floorplan``), and runs/layout.png its routed layout (``make
+flow-picture-routed``); S1 is the same layout.

@@ -10,9 +10,8 @@ import mutant_rtl
 
 # A survivor is proved at the ports of the unit that holds it, or of a group of units joined as in
 # the top (tests/cases/mutant_units), under any inputs and from a start of zeros. Yosys builds a
-# miter of the unit and its mutant and ABC runs property-directed reachability on it. Only
+# miter of the unit and its mutant, and ABC searches it and then proves it (see prove). Only
 # "Property proved" passes.
-PDR_SECONDS = 900
 GROUPS = Path("tests/cases/mutant_units")
 
 # The model copies replace each unit clock gate by a load enable on clk, which is what an ICG with
@@ -45,10 +44,13 @@ endmodule
 """
 MACROS = {"fakeram_256x64": 64, "fakeram7_256x32": 32}
 
+# Registers get their zero start before any optimisation, since opt takes an undefined start as any
+# value and would fold a register that only ever sets itself into a constant.
 SCRIPT = """read_slang --top {top} --top {top}_mutant --ignore-assertions {sources}
 proc
 flatten -nocleanup
 memory_map
+setundef -init -zero
 opt_clean
 expose -evert {pins}
 setundef -undriven -expose
@@ -100,6 +102,39 @@ def trace(out):
     (out / "cex.txt").write_text("\n".join(lines) + "\n")
 
 
+# A bounded search runs first, since property-directed reachability finds a long counterexample
+# slowly, then the proof. Each is a frame count and a time limit in seconds, and &scorr merges the
+# registers that the two designs share before each.
+MITER_SEARCH = {"bmc_frames": 40, "bmc_seconds": 300, "pdr_seconds": 900}
+
+
+def abc(out, command, log):
+    result = subprocess.run(["yosys-abc", "-c", f"read_aiger miter.aig; strash; &get -n; &scorr; &put; {command}"],
+                            cwd=out, capture_output=True, text=True)
+    (out / log).write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        sys.exit(f"{out / log}: ABC exited with {result.returncode}")
+    return result.stdout.splitlines()
+
+
+def prove(out, search):
+    (out / "miter.cex").unlink(missing_ok=True)
+    verdict = "no verdict"
+    lines = abc(out, f"bmc3 -F {search['bmc_frames']} -T {search['bmc_seconds']}; write_cex -n miter.cex", "bmc.log")
+    found = [line.strip() for line in lines if "was asserted" in line]
+    if found:
+        verdict = found[-1]
+    else:
+        (out / "miter.cex").unlink(missing_ok=True)
+        lines = abc(out, f"print_stats; pdr -T {search['pdr_seconds']}; write_cex -n miter.cex", "pdr.log")
+        for line in lines:
+            if "Property proved" in line or "was asserted" in line or "UNDECIDED" in line:
+                verdict = line.strip()
+    if "was asserted" in verdict:
+        trace(out)
+    return verdict
+
+
 def main(number, top, root, out):
     design = json.loads((root / "design.json").read_text())
     rtl = {Path(name).stem: name for name in design["files"]}
@@ -148,18 +183,9 @@ def main(number, top, root, out):
         subprocess.run(["yosys", "-s", "miter.ys"], cwd=out, check=True, stdout=log, stderr=subprocess.STDOUT)
 
     # PROOF
-    (out / "miter.cex").unlink(missing_ok=True)
-    command = f"read_aiger miter.aig; strash; &get -n; &scorr; &put; print_stats; pdr -T {PDR_SECONDS}; write_cex -n miter.cex"
-    result = subprocess.run(["yosys-abc", "-c", command], cwd=out, capture_output=True, text=True)
-    (out / "pdr.log").write_text(result.stdout + result.stderr)
-    verdict = "no output"
-    for line in result.stdout.splitlines():
-        if "Property proved" in line or "was asserted" in line or "UNDECIDED" in line:
-            verdict = line.strip()
+    verdict = prove(out, MITER_SEARCH)
     print(f"mutant {number} in {top}: {verdict}")
-    if (out / "miter.cex").exists():
-        trace(out)
-    if result.returncode != 0 or "Property proved" not in verdict:
+    if "Property proved" not in verdict:
         sys.exit(1)
 
 

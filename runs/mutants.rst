@@ -88,7 +88,7 @@ Why no test catches them
 Proofs at the block's ports
 ---------------------------
 
-``make equivalence-mutant-N`` (named ``eqcheck-mutant-N`` when these jobs
+``make equivalence-mutant-N`` (under its earlier name when these jobs
 ran) proves the mutated RTL against the synthesised netlist of the
 unmutated RTL, from the reset (``rst_n`` low for eight edges, ``scan_en``
 held low), with the hints of that synthesis. The jobs below ran on the RTL of
@@ -105,15 +105,15 @@ were not repeated on 3eaad8a or 5cee651.
      - Job
      - Verdict of the equivalence checker
    * - 25
-     - ``make eqcheck-mutant-25``
+     - ``make equivalence-mutant-25``
      - left undecided after 1,500 s, its whole budget
    * - 90
-     - ``make eqcheck-mutant-90``
+     - ``make equivalence-mutant-90``
      - left undecided after 1,200 s: it found no relation between the
        registers within 1,103 s, and 65 compare points differ with the
        registers paired by name or behaviour
    * - 103
-     - ``make eqcheck-mutant-103``
+     - ``make equivalence-mutant-103``
      - left undecided after 900 s, its whole budget
    * - 108
      - the same job on commit d0cd3cd, with an unknown of the golden taken

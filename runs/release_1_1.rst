@@ -188,7 +188,10 @@ Not run, and open
   signoff/pending on main. The sign-off bench does not contain it, so it
   did not enter these runs.
 - The mutant survivor 103 is still undecided; survivors 90 and 108 are
-  proved at their units' ports (runs/mutants.rst).
+  proved at their units' ports (runs/mutants.rst). Those proofs, their
+  scripts and the record landed after c44fa28; they touch no file that
+  ``make signoff`` reads, and the sign-off's mutants check counts the
+  three as survivors either way (17 of 20 in control).
 - The SRAM views are typical only, so timing through the macros, power and
   IR drop are estimates, and IR drop is taken at the block's M9 pins, not at
   the SoC's bumps.

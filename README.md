@@ -16,8 +16,8 @@ macros, clocked at 1,350 MHz at the slow corner.
 empty HOME, beside the locked limits) built every stage to the GDS and
 ended with **SIGNOFF PASS** (28 checks passed, the lock check included),
 with every own check passing beside it. The hand-off views were built from
-the same build and the hand-off check passed; the sign-off command's
-release run is recorded in runs/release_1_1.rst. Every figure below comes
+the same build and the hand-off check passed, and the sign-off command's
+release run on that build passed as well (29 checks, runs/release_1_1.rst). Every figure below comes
 from those runs, on that commit. Against release 1.0, release 1.1 adds 30
 groups of spare gates for metal-only ECOs, times the ECO round on the
 parasitics that sign-off reads, writes an abstract LEF that closes M1 to M7
@@ -26,8 +26,8 @@ over the block, and stops elaboration at any lane count but six.
 **Known defect, open:** the RTL of releases 1.0 and 1.1 mishandles a BEAM
 command that arrives exactly 8 edges after the command that starts a full
 switch: the new set is marked valid with the earlier command's
-coefficients. The sign-off bench does not reach this case, so the sign-off
-passes. The bench run `late_lookup` (`make sim-open`) fails on it, and
+coefficients. The sign-off bench does not reach this case, so SIGNOFF
+PASS does not cover it. The bench run `late_lookup` (`make sim-open`) fails on it, and
 signoff/pending lists it on main since release 1.1. Mending it is an RTL
 change (specification, Beam switch).
 

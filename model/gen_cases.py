@@ -59,6 +59,7 @@ class Case:
         self.rx_level = None
         self.tx_level = 500
         self.markers = {}
+        self.scenarios = []
         self.stim.put(1, "rst", 0)
         self.stim.put(9, "rst", 1)
         self.ready = 12
@@ -853,6 +854,162 @@ def swap_edges(offsets):
     return [s["swap"] for s in serving]
 
 
+# SWEEPS
+# A second command at every edge after the command of a full switch, and a third after the command
+# of a queued one, then cache and lookup accesses at every edge around a switch. Offset 0 is the
+# switch alone, because the cfg port takes one beat per edge.
+
+SWEEP_WORDS = {0x80: lut_exact(22), 0x81: lut_exact(23), 0x82: lut_between(22, 23, 0x5555),
+               0x83: lut_exact(24), 0x84: lut_exact(25)}
+
+
+def sweep_start(case):
+    edge = setup(case, case.ready, [22, 23, 24, 25], SWEEP_WORDS)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0x84)
+    case.set_channel(edge + 36, SWEEP_WORDS[0x84], 1)
+    return case.traffic(edge + 40, 6, rate=22 * 256) + 22
+
+
+def command_sweep(case, scenarios, probed):
+    """Each scenario twice per swap edge that serves a probed command: rx beats at that edge, then
+    one edge earlier, so that both sides of every swap are checked against the model."""
+    start = sweep_start(case)
+    rotation = [0x80, 0x81, 0x82, 0x83]
+    rep = 0
+    active = 0x84
+    begin = start
+    for number, (label, offsets) in enumerate(scenarios):
+        serve = swap_edges(offsets)
+        roles = [r for r in probed if r < len(offsets)]
+        for swap in sorted({serve[r] for r in roles}):
+            for shift in (0, -1):
+                ids = []
+                while len(ids) < len(offsets):
+                    candidate = rotation[rep % len(rotation)]
+                    rep += 1
+                    if candidate != active and (not ids or candidate != ids[-1]):
+                        ids.append(candidate)
+                active = ids[-1]
+                command = start + 30
+                probe_edge = command + swap + shift
+                for offset, beam_id in zip(offsets, ids):
+                    case.beam(command + offset, beam_id)
+                case.set_channel(command + 36, SWEEP_WORDS[ids[-1]], 100 + rep)
+                probes = [(2 * number + roles.index(r), command + offsets[r]) for r in roles if serve[r] == swap]
+                first = probe_edge - 3 * 22
+                start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+                start = max(start, command + max(serve) + 12)
+                case.scenarios.append((f"offset {label} swap {swap}{shift:+d}", begin, start))
+                begin = start
+
+                # Each repetition ends on a fresh set of beam 25, loaded with write-back off, so that
+                # a wrong set stays out of the cache and the next repetition does not inherit it.
+                edge = case.enable(start, 0xF, 1, 0)
+                case.beam(edge + 2, 0x84)
+                case.set_channel(edge + 2 + 36, SWEEP_WORDS[0x84], 100 + rep)
+                case.enable(edge + 40, 0xF, 1, 1)
+                start = edge + 44
+                active = 0x84
+    case.status_read(start + 20)
+
+
+def run_sweep_full(case):
+    scenarios = [(0, [0])] + [(k, [0, k]) for k in range(1, 41)]
+    command_sweep(case, scenarios, probed=[0, 1])
+
+
+def run_sweep_queued(case, queued=11):
+    scenarios = [(0, [0, queued])] + [(k, [0, queued, queued + k]) for k in range(1, 41)]
+    command_sweep(case, scenarios, probed=[1, 2])
+
+
+def access_row(offset):
+    """The row that the switch has in hand at that offset, so that an access meets each step."""
+    if offset < 15:
+        return offset % 8
+    return min(7, (offset - 15) // 2)
+
+
+def run_sweep_access(case):
+    start = sweep_start(case)
+    beams = {0x80: 22, 0x81: 23, 0x84: 25}
+    active = 0x84
+    number = 0
+
+    def other(beam_id):
+        return 0x81 if beam_id == 0x80 else 0x80
+
+    # A COEF_WRITE or COEF_READ of the outgoing, the incoming or an unrelated beam that ends at each
+    # edge from four before the BEAM command of a full switch to two after its swap, and the same
+    # around a command that is queued 11 edges behind a full switch. The written taps are the cached
+    # ones negated and marked, so that a reload that takes them shows in cx.
+    for queued in (False, True):
+        for opcode in (sm.OP_COEF_WRITE, sm.OP_COEF_READ):
+            for target in ("outgoing", "incoming", "unrelated"):
+                for offset in range(-8 if queued else -4, 37):
+                    beats = 3 if opcode == sm.OP_COEF_WRITE else 1
+                    if offset - beats < 0 <= offset:
+                        continue
+                    command = start + 50
+                    if queued:
+                        first_id = other(active)
+                        beam_id = other(first_id)
+                        outgoing = beams[first_id]
+                        case.beam(command - 11, first_id)
+                    else:
+                        beam_id = other(active)
+                        outgoing = beams[active]
+                    case.beam(command, beam_id)
+                    case.set_channel(command + 36, SWEEP_WORDS[beam_id], 300 + number)
+                    beam = {"outgoing": outgoing, "incoming": beams[beam_id], "unrelated": 24 + (offset & 1)}[target]
+                    macro = offset % 6
+                    row = access_row(offset)
+                    if opcode == sm.OP_COEF_WRITE:
+                        taps = cached_beam(beam)
+                        low, high = (sm.tap_pack((-taps[t][0] + number, -taps[t][1] - number))
+                                     for t in sm.row_taps(macro, row))
+                        case.coef_write(command + offset - 2, beam, macro, row, low, high)
+                        case.coef_read(command + 70, beam, macro, row)
+                    else:
+                        case.coef_read(command + offset, beam, macro, row)
+                    start = case.traffic(command - 44, 9, rate=22 * 256) + 22
+                    kind = "write" if opcode == sm.OP_COEF_WRITE else "read"
+                    switch = "queued" if queued else "full"
+                    case.scenarios.append((f"{switch} {kind} {target} {offset:+d}", command - 50, start))
+                    active = beam_id
+                    number += 1
+
+    # LUT_WRITE of the commanded beam ID, and LUT_READ, at each edge around the command. The word
+    # alternates between two cached beams, so the set shows which word the switch took.
+    words = [lut_exact(24), lut_exact(25)]
+    current = 0
+    edge = case.lut_write(start + 10, 0x85, words[current])
+    start = edge + 20
+    for opcode in (sm.OP_LUT_WRITE, sm.OP_LUT_READ):
+        for offset in list(range(-6, 0)) + list(range(1, 13)):
+            beats = 2 if opcode == sm.OP_LUT_WRITE else 1
+            if offset - beats < 0 <= offset:
+                continue
+            command = start + 50
+            case.beam(command, 0x85)
+            taken = current
+            if opcode == sm.OP_LUT_WRITE:
+                current = 1 - current
+                case.lut_write(command + offset - 1, 0x85, words[current])
+                if offset < 0:
+                    taken = current
+            else:
+                case.lut_read(command + offset, 0x85)
+            case.set_channel(command + 36, words[taken], 300 + number)
+            start = case.traffic(command - 44, 9, rate=22 * 256) + 22
+            kind = "write" if opcode == sm.OP_LUT_WRITE else "read"
+            case.scenarios.append((f"lookup {kind} {offset:+d}", command - 50, start))
+            number += 1
+    case.status_read(start + 20)
+
+
 def run_reset(case):
     words = {0x90: lut_exact(26), 0x91: lut_exact(27, wb_en=0), 0x92: lut_exact(28)}
     edge = setup(case, case.ready, [26, 27, 28, 29], words)
@@ -1118,6 +1275,11 @@ RUNS = {
     "gating_reset": (run_gating_reset, 25, {}),
     # a beam command 8 edges after a switch's command, which the RTL gets wrong (listed miss)
     "late_lookup": (run_late_lookup, 29, {}),
+    # second and third commands at every edge after a full and a queued switch, and cache and
+    # lookup accesses at every edge around a switch
+    "sweep_full": (run_sweep_full, 30, {}),
+    "sweep_queued": (run_sweep_queued, 31, {}),
+    "sweep_access": (run_sweep_access, 32, {}),
 }
 
 
@@ -1180,6 +1342,9 @@ def write_case(case, model, folder):
     files = {"params.hex": [f"{p:08x}" for p in params], "stim.hex": stim_lines, "cx.hex": cx_lines,
              "probe.hex": probe_lines, "reply.hex": reply_lines, "switch.hex": switch_lines,
              "error.hex": error_lines}
+    # edges of each scenario of a sweep, which model/sweep_failures.py takes to place a mismatch
+    if case.scenarios:
+        files["scenarios.txt"] = [f"{begin} {end} {label}" for label, begin, end in case.scenarios]
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as out:
             out.write(banner)

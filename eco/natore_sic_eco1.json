@@ -52,7 +52,10 @@
       "+test=packet_reset",
       "+test=tx_gaps",
       "+test=partial_odd",
-      "+test=late_lookup"
+      "+test=late_lookup",
+      "+test=sweep_full",
+      "+test=sweep_queued",
+      "+test=sweep_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -68,7 +68,8 @@ sim-open: $(BENCH_DIR)/Vnatore_sic_tb
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	  echo "$$run: $${verdict:-no verdict}, $$(grep -c '^MISMATCH' $$log) mismatches"; \
+	  count=$$(grep -E '^run .* [0-9]+ mismatches$$' $$log | grep -oE '[0-9]+ mismatches$$' | cut -d ' ' -f 1); \
+	  echo "$$run: $${verdict:-no verdict}, $${count:-an unknown number of} mismatches"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status

@@ -302,7 +302,16 @@ beats after the third swap differ from the model, and the first two
 scenarios pass. The spacing run has no command at S + 8, so the sign-off
 bench passes. The run stays out of ``make sim`` and the sign-off bench, is
 run by ``make sim-open`` and is listed in signoff/pending. Mending it needs
-an RTL change.
+an RTL change. The run ``sweep_full`` fails at this offset alone.
+
+Second known defect. A command one edge before the swap of a queued switch
+is queued behind it as the rule above states, and swaps in at its own T
+with its beam ID and a valid set, but the pending bank is not reloaded. In
+the run ``sweep_queued`` the commands are at S, S + 11 (queued, swap at
+S + 44) and S + 43, and the set that swaps in at S + 60 holds the
+coefficients of the command at S. Every other spacing of that run passes.
+The RTL of releases 1.0 and 1.1 and the patched RTL of ECO 1 both fail it.
+The run is listed in signoff/pending, and mending it needs an RTL change.
 
 Invalid lookup. A BEAM command whose lookup word is not good still writes
 back the outgoing set when that is due. At its swap the set becomes not
@@ -641,6 +650,19 @@ Verification
 - The power check also counts the toggles of the operand registers' output
   nets in the idle window of the routed netlist, and takes the partial load
   on every pair of streams.
+- The switch sweeps send a second BEAM command at every edge from 1 to 40
+  after the command of a full switch (``sweep_full``), a third at every edge
+  from 1 to 40 after a command queued 11 edges behind a full switch
+  (``sweep_queued``), and one COEF_WRITE or COEF_READ of the outgoing, the
+  incoming or an unrelated beam at every edge from just before a switch's
+  command to just after its swap, with LUT_WRITE and LUT_READ of the
+  commanded ID around the command (``sweep_access``). Each command spacing
+  runs with an rx beat at every swap edge that serves one of its commands
+  and again one edge earlier. Every cx beat, reply and event is compared
+  with the model, and each repetition ends on a fresh set, so that a wrong
+  set does not carry into the next one. The sweeps run in ``make sim-open``
+  and in the bench of ECO 1 (``make sim-eco``), not in the sign-off bench of
+  the frozen design.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.
 

@@ -200,3 +200,7 @@ The power check of every stream pair on R6 is in runs/power_pairs.rst.
 runs/floorplan.png is the floorplan picture of release 1.1 (``make
 flow-picture-floorplan``), and runs/layout.png its routed layout (``make
 flow-picture-routed``); S1 is the same layout.
+
+The bench's sweep of command spacings and cache accesses around a beam
+switch, on the frozen and the patched RTL, is recorded in `Beam switch
+sweep <switch_sweep.rst>`_. It found a second defect of the switch.

@@ -238,6 +238,20 @@ reachability for up to 3,600 s.
      - ``bad`` at edge 95 (an extra write into the active bank, which the
        next pass reads), the failing input of this check
 
+Survivor 103 on the patched RTL
+-------------------------------
+
+We applied mutant 103 to the RTL of ECO 1 (the copy that ``make eco-rtl``
+patches in build/eco1/rtl), with ``scripts/mutant_rtl.py 103`` run on a copy
+of that folder under build/, and built the bench of ``make sim`` on it. The
+runs ``late_lookup``, ``sweep_full``, ``sweep_queued`` and ``sweep_access``
+gave the same log on the mutant as on the patched RTL: three pass on both,
+and ``sweep_queued`` fails on both with the same 110 mismatches, the defect
+of a command one edge before a queued swap (Beam switch sweep, Second
+defect). No run
+separates the mutant. The only way seen to show it is still a set that swaps
+in without its reload, which now fails the patched RTL as well.
+
 The late lookup
 ---------------
 

@@ -853,6 +853,176 @@ def swap_edges(offsets):
     return [s["swap"] for s in serving]
 
 
+# Runs that try to break the late-lookup fix. Each scenario lists (offset, beam ID) pairs from the
+# command that starts a full switch, and runs once for every swap edge that serves one of its
+# commands, with a probe at the edge before the swap and at the swap itself.
+
+REVIEW_WORDS = {
+    0xB0: lut_exact(22),
+    0xB1: lut_exact(23),
+    0xB2: lut_between(22, 23, 0x5555),
+    0xB3: lut_between(24, 25, 0x2000),
+    0xB4: lut_exact(24),
+    0xB5: lut_between(22, 25, 0x6000),
+    0xB6: lut_between(22, 23, 0x1000),
+    0xB7: lut_exact(25),
+    0xBC: sm.lut_word(11, 12, 0x3000, 0, 0, valid=0),
+    0xBD: lut_exact(24) ^ (1 << 29),
+    0xBE: sm.lut_word(11, 11, 0x9000, 0, 0),
+}
+REVIEW_BRIDGE = (0xB0, 0xB7)
+
+
+def review_setup(case):
+    edge = setup(case, case.ready, [22, 23, 24, 25], REVIEW_WORDS)
+    edge = case.enable(edge + 2, 0xF, 1, 1)
+    edge = case.step(edge, 4)
+    edge = case.beam(edge, 0xB4)
+    case.set_channel(edge + 36, REVIEW_WORDS[0xB4], 1)
+    return case.traffic(edge + 40, 6, rate=22 * 256) + 22, 0xB4
+
+
+def review_bridge(case, start, active, next_set):
+    """A full switch to a good beam that the probes can tell from the active set and the next one."""
+    words = REVIEW_WORDS
+    if words[next_set] != words[active] and (sm.lut_good(words[next_set]) or sm.lut_good(words[active])):
+        return start, active
+    bridge = next(b for b in REVIEW_BRIDGE if words[b] not in (words[active], words[next_set]))
+    case.beam(start, bridge)
+    case.set_channel(start + 36, words[bridge], 200 + start % 50)
+    start = case.traffic(start + 40, 3, rate=22 * 256) + 22
+    return start, bridge
+
+
+def review_scenarios(case, scenarios, start, active, taps=(0, 47, 95)):
+    group = 0
+    for scenario in scenarios:
+        offsets = [offset for offset, _ in scenario]
+        ids = [beam_id for _, beam_id in scenario]
+        serve = swap_edges(offsets)
+        next_set = [beam_id for beam_id, edge in zip(ids, serve) if edge == min(serve)][-1]
+        for served in sorted(set(serve)):
+            for shift in (-1, 0):
+                start, active = review_bridge(case, start, active, next_set)
+                command = start + 30
+                probe_edge = command + served + shift
+                for offset, beam_id in scenario:
+                    case.beam(command + offset, beam_id)
+                case.set_channel(command + 36, REVIEW_WORDS[ids[-1]], 20 + group)
+                probes = [(group % 128, command + offsets[r]) for r in range(len(offsets)) if serve[r] == served]
+                first = probe_edge - 3 * 22
+                start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+                start = max(start, command + max(serve) + 12)
+                for tap in taps:
+                    case.work_read(start, tap)
+                    start += 10
+                start += 20
+                active = ids[-1]
+                group += 1
+    case.status_read(start + 20)
+
+
+def run_review_spacing(case):
+    """Second commands 6 to 11 edges after a full switch's, with lookups that differ in slot or weight."""
+    start, active = review_setup(case)
+    scenarios = [[(0, 0xB2), (second, 0xB3)] for second in range(6, 12)]
+    scenarios += [[(0, 0xB3), (second, 0xB5)] for second in (7, 8, 9)]
+    # same slots, weight alone differs
+    scenarios += [[(0, 0xB2), (8, 0xB6)], [(0, 0xB6), (8, 0xB2)]]
+    # the replacement reloads beam 22 in the switch that writes the active set back to it
+    scenarios += [[(0, 0xB3), (8, 0xB0)], [(0, 0xB7), (8, 0xB2)]]
+    scenarios += [[(0, 0xB1), (8, 0xB5)], [(0, 0xB2), (8, 0xB5)]]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review_third(case):
+    """A third command around a second one at S + 8: replacing it, queued behind, at the swap."""
+    start, active = review_setup(case)
+    scenarios = [
+        [(0, 0xB2), (8, 0xB3), (9, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (10, 0xB5)],
+        [(0, 0xB2), (7, 0xB3), (8, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (11, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (12, 0xB6)],
+        [(0, 0xB2), (8, 0xB3), (11, 0xB5), (12, 0xB6)],
+        [(0, 0xB2), (8, 0xB3), (11, 0xB5), (31, 0xB6)],
+        [(0, 0xB2), (8, 0xB3), (11, 0xB5), (32, 0xB6)],
+        [(0, 0xB2), (8, 0xB3), (32, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (33, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (34, 0xB5)],
+        [(0, 0xB2), (8, 0xB3), (34, 0xB5), (42, 0xB6)],
+    ]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review_queued(case):
+    """Reload-only switches with replacements, up to the last edge before their reads start."""
+    start, active = review_setup(case)
+    scenarios = [
+        [(0, 0xB2), (11, 0xB3), (17, 0xB5)],
+        [(0, 0xB2), (11, 0xB3), (30, 0xB5)],
+        [(0, 0xB2), (11, 0xB3), (31, 0xB5)],
+        [(0, 0xB2), (11, 0xB3), (32, 0xB5)],
+        [(0, 0xB2), (20, 0xB3), (31, 0xB6)],
+        [(0, 0xB2), (11, 0xB3), (31, 0xB5), (32, 0xB6)],
+        [(0, 0xB2), (11, 0xB3), (32, 0xB5), (47, 0xB6)],
+        [(0, 0xB2), (11, 0xB3), (32, 0xB5), (48, 0xB6)],
+        [(0, 0xB2), (12, 0xB3), (32, 0xB5), (47, 0xB6), (48, 0xB7)],
+        [(0, 0xB2), (8, 0xB3), (11, 0xB5), (31, 0xB6), (32, 0xB7), (48, 0xB1)],
+    ]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review_invalid(case):
+    """Lookups that are not good at S + 8, and good ones that replace them, in full and queued switches."""
+    start, active = review_setup(case)
+    scenarios = [
+        [(0, 0xB2), (8, 0xBC)],
+        [(0, 0xB2), (8, 0xBD)],
+        [(0, 0xB2), (8, 0xBE)],
+        [(0, 0xBC), (8, 0xB3)],
+        [(0, 0xBD), (8, 0xB5)],
+        [(0, 0xBE), (8, 0xB6)],
+        [(0, 0xBC), (7, 0xB3)],
+        [(0, 0xBC), (9, 0xB3)],
+        [(0, 0xB2), (8, 0xBC), (9, 0xB3)],
+        [(0, 0xBC), (8, 0xB3), (10, 0xBD)],
+        [(0, 0xB2), (8, 0xBC), (11, 0xB3)],
+        [(0, 0xB2), (11, 0xBC), (31, 0xB3)],
+        [(0, 0xB2), (11, 0xB3), (31, 0xBD)],
+    ]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review_reset(case):
+    """A reset in each edge of a switch whose target is replaced at S + 8, then the same pair at once."""
+    start, active = review_setup(case)
+    words = REVIEW_WORDS
+    for phase in range(-2, 38):
+        # no write-back, so that a reset cannot leave a cached beam undefined
+        edge = case.enable(start, 0xF, 1, 0)
+        command = edge + 10
+        case.beam(command, 0xB2)
+        case.beam(command + 8, 0xB3)
+        ready = case.reset(command + phase)
+
+        # the first edge after the release takes a command, or a cache read ahead of one
+        if phase % 2:
+            edge = case.coef_read(ready, 23, phase % 6, phase % 8) + 1
+        else:
+            edge = ready
+        case.beam(edge, 0xB5)
+        case.beam(edge + 8, 0xB6)
+        case.set_channel(edge + 36, words[0xB6], 300 + phase)
+        probes = [(phase + 2, edge), (phase + 2, edge + 8)]
+        probe_edge = edge + 34 - (phase % 2)
+        first = probe_edge - 3 * 22
+        start = case.traffic(first, 7, rate=22 * 256, probes={probe_edge: probes}) + 22
+        case.work_read(start, 47)
+        start += 40
+    case.status_read(start + 20)
+
+
 def run_reset(case):
     words = {0x90: lut_exact(26), 0x91: lut_exact(27, wb_en=0), 0x92: lut_exact(28)}
     edge = setup(case, case.ready, [26, 27, 28, 29], words)
@@ -1118,6 +1288,12 @@ RUNS = {
     "gating_reset": (run_gating_reset, 25, {}),
     # a beam command 8 edges after a switch's command, which the RTL gets wrong (listed miss)
     "late_lookup": (run_late_lookup, 29, {}),
+    # cases against the late-lookup fix
+    "review_spacing": (run_review_spacing, 40, {}),
+    "review_third": (run_review_third, 41, {}),
+    "review_queued": (run_review_queued, 42, {}),
+    "review_invalid": (run_review_invalid, 43, {}),
+    "review_reset": (run_review_reset, 44, {}),
 }
 
 

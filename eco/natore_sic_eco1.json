@@ -52,7 +52,12 @@
       "+test=packet_reset",
       "+test=tx_gaps",
       "+test=partial_odd",
-      "+test=late_lookup"
+      "+test=late_lookup",
+      "+test=review_spacing",
+      "+test=review_third",
+      "+test=review_queued",
+      "+test=review_invalid",
+      "+test=review_reset"
     ]
   },
   "spec": "doc/plan.rst",

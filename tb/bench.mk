@@ -58,7 +58,8 @@ lanes:
 # LISTED MISSES
 # Runs that the RTL of this release fails, each listed in signoff/pending. They stay out of make sim
 # and the sign-off bench until the RTL is mended; the target fails while any of them fails.
-BENCH_OPEN_RUNS ?= +test=late_lookup
+BENCH_OPEN_RUNS ?= +test=late_lookup +test=review_spacing +test=review_third +test=review_queued \
+                   +test=review_invalid +test=review_reset
 
 .PHONY: sim-open
 sim-open: $(BENCH_DIR)/Vnatore_sic_tb

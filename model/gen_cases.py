@@ -1023,6 +1023,26 @@ def run_review_reset(case):
     case.status_read(start + 20)
 
 
+
+def run_review_reset_event(case):
+    """A reset 0 to 4 edges after a replacing command whose beam_replaced raise is the first since a clear."""
+    start, active = review_setup(case)
+    words = REVIEW_WORDS
+    for phase in range(8, 13):
+        edge = case.status_read(start, clear=1)
+        edge = case.enable(edge + 60, 0xF, 1, 0)
+        command = edge + 10
+        case.beam(command, 0xB2)
+        case.beam(command + 8, 0xB3)
+        ready = case.reset(command + phase)
+        case.beam(ready, 0xB5)
+        case.beam(ready + 8, 0xB6)
+        case.set_channel(ready + 36, words[0xB6], 400 + phase)
+        start = case.traffic(ready + 40, 4, rate=22 * 256) + 40
+        case.work_read(start, 47)
+        start += 40
+    case.status_read(start + 20)
+
 def run_reset(case):
     words = {0x90: lut_exact(26), 0x91: lut_exact(27, wb_en=0), 0x92: lut_exact(28)}
     edge = setup(case, case.ready, [26, 27, 28, 29], words)
@@ -1294,6 +1314,8 @@ RUNS = {
     "review_queued": (run_review_queued, 42, {}),
     "review_invalid": (run_review_invalid, 43, {}),
     "review_reset": (run_review_reset, 44, {}),
+    # fails on every RTL: the bench lets the event that the reset cut stand for the next one
+    "review_reset_event": (run_review_reset_event, 45, {}),
 }
 
 

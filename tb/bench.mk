@@ -56,10 +56,12 @@ lanes:
 	done
 
 # LISTED MISSES
-# Runs that the RTL of this release fails, each listed in signoff/pending. They stay out of make sim
-# and the sign-off bench until the RTL is mended; the target fails while any of them fails.
+# Runs that fail on the RTL of this release. late_lookup and the review runs fail through the late
+# lookup that signoff/pending lists. review_reset_event fails on every RTL, because the bench lets an
+# event that a reset cut stand for the next event with the same bits. They stay out of make sim and
+# the sign-off bench; the target fails while any of them fails.
 BENCH_OPEN_RUNS ?= +test=late_lookup +test=review_spacing +test=review_third +test=review_queued \
-                   +test=review_invalid +test=review_reset
+                   +test=review_invalid +test=review_reset +test=review_reset_event
 
 .PHONY: sim-open
 sim-open: $(BENCH_DIR)/Vnatore_sic_tb

@@ -753,9 +753,8 @@ contain that check.
        clear. The reset cuts the raise, and the model marks its event
        optional without a latest edge. The RTL sends the event of the next
        raise after the release, as specified. The bench matches it to the
-       cut optional event and then reports the expected one as missing. A
-       bench that fails on a raise cut by reset may hide nothing, but it
-       leaves this case unchecked.
+       cut optional event and then reports the expected one as missing.
+       The bench fails safe, but the case stays unchecked.
      - low
      - None in the RTL. The bench should match an optional event cut by a
        reset only up to edge s + 2, when the outputs fall. The bench was

@@ -55,7 +55,12 @@
       "+test=late_lookup",
       "+test=sweep_full",
       "+test=sweep_queued",
-      "+test=sweep_access"
+      "+test=sweep_access",
+      "+test=review_spacing",
+      "+test=review_third",
+      "+test=review_queued",
+      "+test=review_invalid",
+      "+test=review_reset"
     ]
   },
   "spec": "doc/plan.rst",

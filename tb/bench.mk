@@ -56,10 +56,15 @@ lanes:
 	done
 
 # LISTED MISSES
-# Runs that the RTL of this release fails, each listed in signoff/pending, and the switch sweeps that
-# find such failures. They stay out of make sim and the sign-off bench of the frozen design; the
-# target fails while any of them fails.
-BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access
+# Runs that fail on the RTL of this release, each listed in signoff/pending, and the switch sweeps
+# and review runs that look for such failures. late_lookup, sweep_full and the review runs fail
+# through the late lookup; sweep_queued through the queued switch after a queued one.
+# review_reset_event fails on every RTL, because the bench lets an event that a reset cut stand for
+# the next event with the same bits. They stay out of make sim and the sign-off bench of the frozen
+# design; the target fails while any of them fails.
+BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
+                   +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
+                   +test=review_reset +test=review_reset_event
 
 .PHONY: sim-open
 sim-open: $(BENCH_DIR)/Vnatore_sic_tb

@@ -10,6 +10,7 @@ CONFIG = signoff/natore_sic.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include tools/eco.mk
 include tb/bench.mk
 include scripts/checks.mk
 -include model/murphi/model.mk

@@ -1,6 +1,25 @@
 --- a/rtl/sic_switch.sv
 +++ b/rtl/sic_switch.sv
-@@ -323,11 +323,15 @@
+@@ -142,8 +142,17 @@
+ 
+   assign queue_gap = entry_full[newest] ? QUEUE_AFTER_FULL : QUEUE_AFTER_QUEUED;
+ 
++  // A command acted on in the edge after a reload-only switch swapped still waits the gap behind it,
++  // since that switch's engine reads for another 11 edges; the gap counts from the swap, one edge
++  // back.
++  logic after_queued_swap;
++
++  assign after_queued_swap = ev_swap & ~entry_full[~head];
++
+   always_comb begin
+-    if (!newest_valid)
++    if (!newest_valid && after_queued_swap)
++      queued_remaining = QUEUE_AFTER_QUEUED - 6'd1;
++    else if (!newest_valid)
+       queued_remaining = QUEUE_MINIMUM;
+     else if (entry_remaining[newest] + queue_gap > QUEUE_MINIMUM)
+       queued_remaining = entry_remaining[newest] + queue_gap;
+@@ -323,11 +332,15 @@
  
    for (genvar g = 0; g < 2; g++) begin : g_engine
      logic starts_here;

@@ -32,7 +32,7 @@
   "bench": {
     "top": "natore_sic_tb",
     "files": [
-      "tb/natore_sic_tb.sv"
+      "build/eco1/tb/natore_sic_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -47,20 +47,11 @@
       "+test=flood",
       "+test=cases",
       "+test=phase",
-      "+test=spacing",
+      "+test=switch",
       "+test=reset",
       "+test=packet_reset",
       "+test=tx_gaps",
-      "+test=partial_odd",
-      "+test=late_lookup",
-      "+test=sweep_full",
-      "+test=sweep_queued",
-      "+test=sweep_access",
-      "+test=review_spacing",
-      "+test=review_third",
-      "+test=review_queued",
-      "+test=review_invalid",
-      "+test=review_reset"
+      "+test=partial_odd"
     ]
   },
   "spec": "doc/plan.rst",

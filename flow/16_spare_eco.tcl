@@ -2,21 +2,31 @@ source flow/stage.tcl
 set clock_tree_built 1
 read_libraries {ss ff}
 read_db $build_dir/15_eco.odb
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The patch routes on M2 to M5 alone, so that the masks of M6 and up stay as release 1.1 has them.
+set eco_layers M2-M5
+set_routing_layers -signal $eco_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
 # FUNCTIONAL ECO 1
-# A lookup word that lands in the edge in which a reload engine starts is taken from the lookup,
-# not from the entry register that only holds it from that edge on. In the netlist each engine's
-# coefficient registers take either the lookup word or the head entry through one select net per
-# engine; the patch clears that select when the engine starts and the lookup lands on the head:
+# Two fixes of the beam-switch sequencer, each made of spare gates of the nearest group; no cell
+# is added, moved or resized.
+#
+# Late lookup. A lookup word that lands in the edge in which a reload engine starts is taken from
+# the lookup, not from the entry register that holds it only from that edge on. Each engine's
+# coefficient registers take either the lookup word or the head entry through one select net; the
+# patch clears that select when the engine starts and the lookup lands on the head:
 #     lands = loaded_0 & ~head | loaded_1 & head
 #     select_g = select_g & ~(starts_g & lands)
-# Five spare gates of the nearest group make it: AO22 for lands, and for each engine an inverter
-# of the old select and an AOI21 that drives the new one. No cell is added, moved or resized.
+# with an AO22, and for each engine an inverter and an AOI21.
+#
+# Command after a queued swap. A switch created in the edge after a reload-only switch swapped
+# counts 14 edges to its swap in place of 10, which sets bit 2 of its remaining count:
+#     after = ev_swap & (head ? ~valid_1 & ~full_0 : ~valid_0 & ~full_1)
+#     remaining_k[2] = remaining_k[2] | created_k & after
+# with four NOR2 and two NAND2 for after, and for each entry an inverter and two NAND2.
 
 # Instances by name, with the escapes of the netlist writer taken out.
 set inst_by_name {}
@@ -108,10 +118,23 @@ foreach iterm [$head_inverted getITerms] {
 if {$head eq ""} { error "ECO no inverter on [$head_inverted getName]" }
 puts "ECO head [$head getName], inverted [$head_inverted getName]"
 
+# Registers and enables of the second fix. Every QN output is the inverted register.
+foreach entry {0 1} {
+    set valid_inverted($entry) [pin_net [register "entry_valid\[$entry\]"] QN]
+    set full_inverted($entry) [pin_net [register "entry_full\[$entry\]"] QN]
+    set created($entry) [gate_enable [register "entry_full\[$entry\]"]]
+    set count_bit($entry) [register "entry_remaining\[[expr {6 * $entry + 2}]\]"]
+    set count_data($entry) [pin_net $count_bit($entry) D]
+    puts "ECO entry $entry: created [$created($entry) getName], remaining bit 2 data [$count_data($entry) getName]"
+}
+set swap_inverted [pin_net [register ev_swap] QN]
+
 # SPARE GROUP
 # The group nearest to the middle of the pins that the patch reaches.
 set points {}
-foreach net [list $select(0) $select(1) $starts(0) $starts(1) $loaded(0) $loaded(1) $head] {
+foreach net [list $select(0) $select(1) $starts(0) $starts(1) $loaded(0) $loaded(1) $head $created(0) $created(1) \
+        $count_data(0) $count_data(1) $valid_inverted(0) $valid_inverted(1) $full_inverted(0) $full_inverted(1) \
+        $swap_inverted] {
     foreach iterm [$net getITerms] {
         lappend points [$iterm getAvgXY]
     }
@@ -155,11 +178,13 @@ proc take_spare {kind} {
 # The spares' inputs leave their tie nets; every net whose pins change loses its wires.
 global_route -start_incremental
 set touched {}
+set losing {}
 proc wire {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lappend ::touched $old
+        lappend ::losing $old
         # the spares' tie nets are dont_touch
         $old setDoNotTouch 0
         $iterm disconnect
@@ -199,17 +224,63 @@ foreach engine {0 1} {
     wire $select_gate B $inverted
     wire $select_gate Y $new_select
 }
+
+# second fix: the count after a queued swap
+proc gate {kind name inputs} {
+    set inst [take_spare $kind]
+    $inst setDoNotTouch 0
+    set net [new_net eco1_$name]
+    foreach {pin input} $inputs {
+        wire $inst $pin $input
+    }
+    wire $inst Y $net
+    return $net
+}
+set pair(0) [gate NAND2x1 pair0_inverted [list A $valid_inverted(0) B $full_inverted(1)]]
+set pair(1) [gate NAND2x1 pair1_inverted [list A $valid_inverted(1) B $full_inverted(0)]]
+set head0 [gate NOR2x1 head0_pair [list A $pair(0) B $head]]
+set head1 [gate NOR2x1 head1_pair [list A $pair(1) B $head_inverted]]
+set either [gate NOR2x1 after_inverted_swap [list A $head0 B $head1]]
+set after [gate NOR2x1 after_queued_swap [list A $either B $swap_inverted]]
+foreach entry {0 1} {
+    set longer [gate NAND2x1 longer$entry [list A $created($entry) B $after]]
+    set old_data [gate INVx2 count${entry}_inverted [list A $count_data($entry)]]
+    set new_data [new_net eco1_count$entry]
+    wire $count_bit($entry) D $new_data
+    set inst [take_spare NAND2x1]
+    $inst setDoNotTouch 0
+    wire $inst A $old_data
+    wire $inst B $longer
+    wire $inst Y $new_data
+}
+
 foreach inst $used {
     $inst setDoNotTouch 1
     puts [format "ECO spare %s (%s) at %.3f %.3f um" [$inst getName] [master_of $inst] \
         {*}[lmap value [$inst getLocation] { expr {$value / double($dbu)} }]]
 }
+# A net that lost a pin is routed anew; one that only gained pins keeps its wires, and the router
+# adds the branch to the new pin. No net that is routed anew may have wires above the patch's layers.
 set touched [lsort -unique $touched]
-foreach net $touched {
+set losing [lsort -unique $losing]
+lassign [split $eco_layers -] - eco_top
+set eco_top_level [[[$block getTech] findLayer $eco_top] getRoutingLevel]
+foreach net $losing {
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > $eco_top_level} {
+            error "ECO [$net getName] has wires on [$layer getName] and would be routed anew"
+        }
+    }
+    odb::dbWire_destroy $wire
 }
 puts "ECO [llength $used] spare gates, [llength $touched] nets to route: [lsort [lmap net $touched { $net getName }]]"
+puts "ECO routed anew: [lsort [lmap net $losing { $net getName }]]"
 global_route -end_incremental
 
 # ROUTING

@@ -1440,6 +1440,15 @@ def run_gating_reset(case):
     case.status_read(edge + 20)
 
 
+def run_switch(case):
+    """The spacing run, late_lookup and the three sweeps one after another, as one run of the
+    bench, which has room for twelve. Each part starts from its own set-up once the one before has
+    drained."""
+    for part in (run_spacing, run_late_lookup, run_sweep_full, run_sweep_queued, run_sweep_access):
+        part(case)
+        case.ready = max(case.stim.events) + 200
+
+
 RUNS = {
     "workload": (run_workload, 11, {"symbol": SYMBOL}),
     "idle": (run_idle, 12, {}),
@@ -1471,6 +1480,8 @@ RUNS = {
     "sweep_queued": (run_sweep_queued, 31, {}),
     "sweep_access": (run_sweep_access, 32, {}),
     # cases against the late-lookup fix
+    # the ECO bench's switch run: spacing, late_lookup and the sweeps in one
+    "switch": (run_switch, 33, {}),
     "review_spacing": (run_review_spacing, 40, {}),
     "review_third": (run_review_third, 41, {}),
     "review_queued": (run_review_queued, 42, {}),

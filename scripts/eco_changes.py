@@ -89,26 +89,59 @@ def layer_shapes(routing):
 
 
 def via_layers(name):
-    """Cut layers of a via from its name, such as M2_M1 or VIA23: the via masks it draws."""
-    metals = re.findall(r"M(\d)", name)
-    if len(metals) >= 2:
-        low = min(int(m) for m in metals)
-        return [f"V{low}"]
+    """Masks that a via draws, from its name (VIA23 or M3_M2): its cut and the metals above and below."""
+    metals = [int(m) for m in re.findall(r"M(\d)", name)]
     match = re.match(r"VIA(\d)(\d)", name)
     if match:
-        return [f"V{min(int(match.group(1)), int(match.group(2)))}"]
-    return [name]
+        metals = [int(match.group(1)), int(match.group(2))]
+    if len(metals) != 2:
+        sys.exit(f"via {name}: layers not known from its name")
+    low, high = sorted(metals)
+    return [f"V{low}", f"M{low}", f"M{high}"]
+
+
+def geometry(routing):
+    """A net's shapes on each layer, with collinear wire segments merged, so that a segment split
+    at a new branch point reads as the same metal."""
+    lines = {}
+    others = set()
+    for key, count in layer_shapes(routing).items():
+        if key[1] == "wire" and len(key) == 3:
+            (x1, y1), (x2, y2) = key[2]
+            x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+            if y1 == y2:
+                line = (key[0], "h", y1)
+                span = (min(x1, x2), max(x1, x2))
+            else:
+                line = (key[0], "v", x1)
+                span = (min(y1, y2), max(y1, y2))
+            lines.setdefault(line, []).append(span)
+        else:
+            others.add(key)
+    merged = set()
+    for line, spans in lines.items():
+        spans.sort()
+        low, high = spans[0]
+        for a, b in spans[1:]:
+            if a <= high:
+                high = max(high, b)
+            else:
+                merged.add((line, low, high))
+                low, high = a, b
+        merged.add((line, low, high))
+    return merged | others
 
 
 def masks(old, new):
+    """Layers on which the two routings of a net differ: metals by name, vias by their cut layer."""
     changed = set()
-    difference = (layer_shapes(old) - layer_shapes(new)) + (layer_shapes(new) - layer_shapes(old))
-    for key in difference:
-        name, kind = key[0], key[1]
-        if kind == "wire":
-            changed.add(name)
+    for key in geometry(old) ^ geometry(new):
+        if isinstance(key[0], tuple):
+            changed.add(key[0][0])
+        elif key[1] == "wire":
+            changed.add(key[0])
         else:
-            changed.update(via_layers(name))
+            changed.update(via_layers(key[0]))
     return changed
 
 
@@ -135,8 +168,10 @@ def main():
     rewired = sorted(n for n in set(old_nets) & set(new_nets) if old_nets[n][0] != new_nets[n][0])
     rerouted = sorted(n for n in set(old_nets) & set(new_nets) if old_nets[n][1] != new_nets[n][1])
     layers = set()
+    by_net = {}
     for name in rerouted:
-        layers |= masks(old_nets[name][1], new_nets[name][1])
+        by_net[name] = sorted(masks(old_nets[name][1], new_nets[name][1]))
+        layers |= set(by_net[name])
     for name in nets_added:
         layers |= masks("", new_nets[name][1])
     for name in nets_removed:
@@ -151,9 +186,11 @@ def main():
         "nets_rerouted": sorted(set(rerouted) | set(nets_added)),
         "layers_changed": sorted(layers, key=lambda n: (n[0], int(n[1:]) if n[1:].isdigit() else 0)),
         "special_nets_changed": len(special_changed), "pins_changed": pins_changed,
-        "outline_changed": outline_changed,
+        "outline_changed": outline_changed, "layers_by_net": by_net,
     }
     for key, value in result.items():
+        if key == "layers_by_net":
+            continue
         shown = value if not isinstance(value, list) else f"{len(value)}  {' '.join(value)}"
         print(f"ECO {key}: {shown}")
     if args.json:

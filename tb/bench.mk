@@ -19,9 +19,11 @@ BENCH_RUNS   := $(shell python3 -c "import json; print(' '.join(p.replace(' ', '
 
 .PHONY: sim
 
-$(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) tb/natore_sic_tb.sv
+BENCH_TB ?= tb/natore_sic_tb.sv
+
+$(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) $(BENCH_DEFINES) \
-	  --top-module natore_sic_tb -Mdir $(BENCH_DIR) $(BENCH_MODELS) $(BENCH_RTL) tb/natore_sic_tb.sv
+	  --top-module natore_sic_tb -Mdir $(BENCH_DIR) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 sim: $(BENCH_DIR)/Vnatore_sic_tb
 	@status=0; \
@@ -80,11 +82,15 @@ sim-open: $(BENCH_DIR)/Vnatore_sic_tb
 	exit $$status
 
 # ECO BENCH
-# Every run of the ECO's design file, with the power and gating runs of make sim, on the patched copy
-# of the RTL. It fails on any failing run.
+# Every run of the ECO's design file, the parts of its switch run and the review runs one by one,
+# and the power and gating runs of make sim, on the patched copy of the RTL and bench. It fails on
+# any failing run. review_reset_event stays out: it fails through the bench on every RTL.
 ECO_BENCH_DIR ?= build/bench_eco1
-ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))")
+ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))") \
+    +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
+    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset
 
 .PHONY: sim-eco
 sim-eco: $(ECO_BUILD)/rtl.done
-	@$(MAKE) --no-print-directory sim BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+	@$(MAKE) --no-print-directory sim BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_BUILD)/tb/natore_sic_tb.sv \
+	    BENCH_RUNS="$(ECO_BENCH_RUNS)"

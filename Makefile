@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/natore_sic.toml
+CONFIG = signoff/natore_sic_eco1.toml
+RELEASE_1_1_CONFIG = signoff/natore_sic.toml
 
 include tools/tools.mk
 include flow/flow.mk
@@ -52,7 +53,7 @@ check-floorplan: flow-check
 picture: flow-picture
 
 early: flow-place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
+	$(SIGNOFF) run $(RELEASE_1_1_CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
 
 # CI
 # make sim builds the bench with its operand-hold checks, which reach inside the design and so stay

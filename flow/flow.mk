@@ -4,7 +4,9 @@
 
 FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 FLOW_PLAN = $(FLOW_BUILD)/floorplan.tcl
-FLOW_FINAL = 15_eco
+# The last stage is the functional ECO of release 1.2 (flow/eco.mk) on the routed database of
+# release 1.1, which 15_eco makes.
+FLOW_FINAL = 16_spare_eco
 REPORTS = $(FLOW_BUILD)/reports
 HANDOFF = build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -206,5 +208,7 @@ $(HANDOFF)/natore_sic_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
 
 # EQUIVALENCE OF THE NETLISTS
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
-$(eval $(call eq_job,routed,$(FLOW_BUILD)/$(FLOW_FINAL).v))
-$(FLOW_BUILD)/$(FLOW_FINAL).v: $(FLOW_BUILD)/$(FLOW_FINAL).odb
+# equivalence-routed proves release 1.1's routed netlist, from which the ECO starts, against the
+# frozen RTL; the ECO's own proofs are in tools/eco.mk.
+$(eval $(call eq_job,routed,$(FLOW_BUILD)/15_eco.v))
+$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;

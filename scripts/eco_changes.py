@@ -173,7 +173,8 @@ def main():
         by_net[name] = sorted(masks(old_nets[name][1], new_nets[name][1]))
         layers |= set(by_net[name])
     for name in nets_added:
-        layers |= masks("", new_nets[name][1])
+        by_net[name] = sorted(masks("", new_nets[name][1]))
+        layers |= set(by_net[name])
     for name in nets_removed:
         layers |= masks(old_nets[name][1], "")
     special_changed = sorted(set(start["SPECIALNETS"]) ^ set(final["SPECIALNETS"]))

@@ -292,26 +292,39 @@ edges, met by the full switch itself. The Murphi model of the sequencer
 checks the bound for every spacing of up to three commands and every pass
 phase (see Verification).
 
-Known defect. The RTL of releases 1.0 and 1.1 gets one spacing wrong. A
-command at exactly c_B = S + 8 has its lookup word arrive in the edge in
-which the reload starts: the reload takes the first command's word, while
-the entry and, at the swap, the set take the second command's. The set is
-then valid with the first beam's coefficients. The bench run
-``late_lookup`` (second commands at S + 7, S + 9 and S + 8) shows it: 4 cx
-beats after the third swap differ from the model, and the first two
-scenarios pass. The spacing run has no command at S + 8, so the sign-off
-bench passes. The run stays out of ``make sim`` and the sign-off bench, is
-run by ``make sim-open`` and is listed in signoff/pending. Mending it needs
-an RTL change. The run ``sweep_full`` fails at this offset alone.
+Defects of releases 1.0 and 1.1. The RTL of both releases breaks the rules
+above at two spacings. ECO 1 (release 1.2) mends both in metal on the
+release 1.1 layout. The frozen RTL in rtl/ keeps them, and the patch
+eco/eco1_switch.patch holds the fix.
 
-Second known defect. A command one edge before the swap of a queued switch
-is queued behind it as the rule above states, and swaps in at its own T
-with its beam ID and a valid set, but the pending bank is not reloaded. In
-the run ``sweep_queued`` the commands are at S, S + 11 (queued, swap at
-S + 44) and S + 43, and the set that swaps in at S + 60 holds the
-coefficients of the command at S. Every other spacing of that run passes.
-The RTL of releases 1.0 and 1.1 and the patched RTL of ECO 1 both fail it.
-The run is listed in signoff/pending, and mending it needs an RTL change.
+- *Late lookup.* A command is acted on two edges after it is taken, and
+  its lookup word arrives three edges after that, at c_B + 5. A full
+  switch's reload engine starts at S + 13 and copies the head entry's slot
+  numbers, weight and good flag. A word that lands after the start goes to
+  both the entry and the engine that serves it. At c_B = S + 8 the word
+  lands in the start edge itself. The entry takes it, but the engine
+  copies the entry's old contents, and the flag that the engine has
+  started is only set in that edge. The reload then reads the first
+  command's rows, and the set swaps in valid with the second command's
+  beam ID. At S + 7 the entry holds the word a cycle before the start, and
+  at S + 9 and S + 10 the engine has started and follows it. The fix has
+  the engine take the lookup word when it lands in the start edge on the
+  entry that starts.
+- *Command after a queued swap.* A command at T_B - 1, where T_B is the
+  swap of a reload-only switch, is acted on at T_B + 1, when no entry is
+  valid any more. The RTL then made a queued switch with the minimum count,
+  T = c + 13 = T_B + 12, the gap that follows a full switch. A reload-only
+  switch's engine reads until T_B + 11, however, so the new switch's start
+  window (T - 7 and T - 6) fell while that engine was busy. The start was
+  never allowed, and the set swapped in at T with nothing reloaded. The fix
+  counts 14 edges from the edge after a reload-only switch's swap, so T =
+  T_B + 16 as the rule above states, and the reads start at T_B + 9, after
+  that engine's last read.
+
+The bench runs ``late_lookup``, ``sweep_full`` and ``sweep_queued`` fail
+on the frozen RTL at these spacings alone (see the switch sweep record), and pass
+on the patched RTL. Release 1.1's database, from which the ECO starts,
+still has both defects.
 
 Invalid lookup. A BEAM command whose lookup word is not good still writes
 back the outgoing set when that is due. At its swap the set becomes not
@@ -662,7 +675,11 @@ Verification
   with the model, and each repetition ends on a fresh set, so that a wrong
   set does not carry into the next one. The sweeps run in ``make sim-open``
   and in the bench of ECO 1 (``make sim-eco``), not in the sign-off bench of
-  the frozen design.
+  the frozen design. The sign-off bench of ECO 1 holds at most twelve runs,
+  so its run ``switch`` chains ``spacing``, ``late_lookup`` and the three
+  sweeps, each from its own set-up, in place of ``spacing``. It has 440
+  probes and 1,851 switch events, so the bench copy of ECO 1 has deeper
+  tables for them (eco/eco1_bench.patch).
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.
 

@@ -12,6 +12,24 @@ foreach name {SPARES_BEFORE SPARES_AFTER} {
 set before_def $::env(SPARES_BEFORE)
 set after_def $::env(SPARES_AFTER)
 
+# SPARES IN USE
+# An ECO names the spares that it wires, one a line; each must be in use in the last layout and no
+# other spare may be.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file isfile $::env(SPARES_USED)]} { cannot_run "SPARES_USED names no file" }
+    set file [open $::env(SPARES_USED)]
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {![regexp {^spare_[a-z0-9]+_[0-9]+$} $line]} { cannot_run "$::env(SPARES_USED) line $number cannot be read" }
+        lappend used $line
+    }
+    close $file
+}
+
 # EXPECTED GROUPS
 # Names and mix as the flow makes them: column groups lettered from the south, port groups after
 # their interface, and in each the tie cells and the gates numbered in the order of the mix.
@@ -128,7 +146,12 @@ dict for {net members} $before_nets {
 
 # UNCHANGED
 # The last layout has the same spares, masters and nets as the first; only their places may move.
+# A spare in use keeps its master, drives a net of the logic and has every input on a net; its
+# pins may leave their tie nets, and nothing else may.
 set moved 0.0
+foreach name $used {
+    if {![dict exists $before_cells $name]} { lappend faults "$name is named in use but is no spare" }
+}
 dict for {name cell} $before_cells {
     if {![dict exists $after_cells $name]} {
         lappend faults "$name is gone from [file tail $after_def]"
@@ -138,7 +161,15 @@ dict for {name cell} $before_cells {
     lassign [dict get $after_cells $name] after_master status after_x after_y after_pins
     if {$after_master ne $master} { lappend faults "$name is $after_master, was $master" }
     if {$status ni {PLACED LOCKED FIXED FIRM}} { lappend faults "$name is $status in [file tail $after_def]" }
-    if {$after_pins ne $pins} { lappend faults "$name pins $after_pins, were $pins" }
+    if {$name in $used} {
+        dict for {pin item} $after_pins {
+            lassign $item direction net
+            if {$net eq ""} { lappend faults "$name/$pin is on no net in [file tail $after_def]" }
+            if {$direction eq "out" && [string match spare_* $net]} { lappend faults "$name/$pin drives $net" }
+        }
+    } elseif {$after_pins ne $pins} {
+        lappend faults "$name pins $after_pins, were $pins"
+    }
     set moved [expr {max($moved, (abs($after_x - $x) + abs($after_y - $y)) / double($dbu))}]
 }
 dict for {name cell} $after_cells {
@@ -147,17 +178,23 @@ dict for {name cell} $after_cells {
 dict for {net members} $before_nets {
     if {![dict exists $after_nets $net]} {
         lappend faults "$net is gone from [file tail $after_def]"
-    } elseif {[dict get $after_nets $net] ne $members} {
-        lappend faults "$net joins [dict get $after_nets $net], joined $members"
+        continue
+    }
+    set after_members [dict get $after_nets $net]
+    set left [lmap member $members { expr {$member in $after_members ? [continue] : $member} }]
+    set left [lmap member $left { expr {[lindex [split $member /] 0] in $used ? [continue] : $member} }]
+    set joined [lmap member $after_members { expr {$member in $members ? [continue] : $member} }]
+    if {[llength $left] || [llength $joined]} {
+        lappend faults "$net joins $after_members, joined $members"
     }
 }
 
 set gates [llength [lmap name [dict keys $before_cells] { expr {[string match *_tie* $name] ? [continue] : $name} }]]
-set summary [format "%d groups, %d cells (%d gates, %d tie cells) in %s, moved at most %.1f um in %s" \
+set summary [format "%d groups, %d cells (%d gates, %d tie cells) in %s, moved at most %.1f um in %s, %d in use as named" \
     [dict size $groups] [dict size $before_cells] $gates [expr {[dict size $before_cells] - $gates}] \
-    [file tail $before_def] $moved [file tail $after_def]]
+    [file tail $before_def] $moved [file tail $after_def] [llength $used]]
 if {[llength $faults]} {
     puts "CHECK $check FAIL [llength $faults] faults ([join [lrange $faults 0 5] {; }]); $summary"
     exit 1
 }
-puts "CHECK $check PASS $summary, every one placed and tied, with the same master and nets in both"
+puts "CHECK $check PASS $summary; every other one placed and tied, with the same master and nets in both"

@@ -20,10 +20,13 @@ CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECK_DEF:.def=.v))
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/10_detail_place.def
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-CHECK_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/natore_sic.v
+# The reset from X runs the ECO's RTL and its routed netlist.
+CHECK_DESIGN ?= eco/natore_sic_eco1.json
+CHECK_SYNTH_NETLIST ?= $(CHECK_NETLIST)
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/08_scan_stitch.def
+CHECK_SPARES_USED ?= eco/eco1_spares.txt
 
-export CHECKS_DIR
+export CHECKS_DIR CHECK_DESIGN
 
 .PHONY: check-scan check-xprop check-figures check-power check-spares own-checks
 
@@ -50,7 +53,7 @@ endef
 check-scan: $(CHECK_NETLIST)
 	$(call run_check,scan_shift,$(TCLSH) scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHECK_CHAINS))
 
-check-xprop:
+check-xprop: $(CHECK_SYNTH_NETLIST)
 	$(call run_check,xprop_reset,$(TCLSH) scripts/xprop_reset.tcl $(CHECK_SYNTH_NETLIST))
 
 check-figures:
@@ -60,10 +63,11 @@ check-figures:
 check-power: $(CHECK_NETLIST)
 	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 
-# The spares as the scan stitching stage left them, against the last layout.
+# The spares as the scan stitching stage left them, against the last layout, in which the ECO may
+# use those that its list names.
 check-spares:
 	$(call run_check,spare_cells,SPARES_BEFORE=$(CHECK_SPARES_DEF) SPARES_AFTER=$(CHECK_DEF) \
-	    $(CHECK_STA_RUN) scripts/check_spares.tcl)
+	    SPARES_USED=$(CHECK_SPARES_USED) $(CHECK_STA_RUN) scripts/check_spares.tcl)
 
 # ALL
 # Every check runs whatever the others give; the summary counts a check that could not run apart.
@@ -119,7 +123,7 @@ checks-bad: $(BAD_NETLIST)
 	grep -q "^CHECK design_figures FAIL .*; spares none, MISSED: no spare groups;" $(BAD_DIR)/figures.out
 	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/spares_far.def FIGURES_DEF=$(BAD)/spares_far.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_spares.out 2>&1
-	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart); spares 4 cells in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
+	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart, 0 spares in use counted); spares 4 cells left in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
 	CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
 	    SPARES_AFTER=$(SPARES_BAD)/legalised.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_good.out 2>&1
 	grep -q "^CHECK spare_cells PASS 1 groups, 5 cells " $(BAD_DIR)/spares_good.out
@@ -130,6 +134,17 @@ checks-bad: $(BAD_NETLIST)
 	        SPARES_AFTER=$(SPARES_BAD)/$$name.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_$$name.out 2>&1 || exit 1; \
 	    grep -q "^CHECK spare_cells FAIL .*$${case#*:}" $(BAD_DIR)/spares_$$name.out || exit 1; \
 	done
+	CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
+	    SPARES_AFTER=$(SPARES_BAD)/eco_used.def SPARES_USED=$(SPARES_BAD)/eco_spares.txt \
+	    $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_eco.out 2>&1
+	grep -q "^CHECK spare_cells PASS .*1 in use as named" $(BAD_DIR)/spares_eco.out
+	! CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
+	    SPARES_AFTER=$(SPARES_BAD)/eco_used.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_eco_unnamed.out 2>&1
+	grep -q "^CHECK spare_cells FAIL .*spare_lane0a_1 pins A {in a}" $(BAD_DIR)/spares_eco_unnamed.out
+	! CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
+	    SPARES_AFTER=$(SPARES_BAD)/eco_used.def SPARES_USED=$(SPARES_BAD)/eco_spares_unused.txt \
+	    $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_eco_unused.out 2>&1
+	grep -q "^CHECK spare_cells FAIL .*spare_lane0a_0/Y is on no net" $(BAD_DIR)/spares_eco_unused.out
 	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
 	grep -q "^CHECK power_ratio FAIL cannot run: the idle run on the netlist mismatches" $(BAD_DIR)/power.out
 	@grep -h "^CHECK" $(BAD_DIR)/*.out

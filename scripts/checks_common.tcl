@@ -71,9 +71,12 @@ proc sram_models {} {
     return $models
 }
 
+# The design file names the RTL: CHECK_DESIGN, or design.json of the frozen design.
 proc rtl_files {} {
     package require json
-    set design [::json::json2dict [read_text design.json]]
+    set file [expr {[info exists ::env(CHECK_DESIGN)] && $::env(CHECK_DESIGN) ne "" ? $::env(CHECK_DESIGN) : "design.json"}]
+    need_file $file
+    set design [::json::json2dict [read_text $file]]
     set files [dict get $design files]
     foreach file $files { need_file $file }
     return $files

@@ -53,9 +53,19 @@ proc capture {args} {
 proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
 }
-# Spare gates and their tie cells for ECOs, which the functional figures leave out.
+# Spare gates and their tie cells for ECOs, which the functional figures leave out. A spare gate
+# that an ECO has wired, with a pin on a net other than its group's tie nets, counts as logic.
 proc is_spare {inst} {
-    string match spare_* [$inst getName]
+    if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> group]} { return 0 }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$net getName] ni [list spare_${group}_high spare_${group}_low]} { return 0 }
+    }
+    return 1
+}
+proc is_used_spare {inst} {
+    expr {[string match spare_* [$inst getName]] && ![is_spare $inst]}
 }
 proc physical_only {master} {
     expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
@@ -152,6 +162,7 @@ lappend figures [format "clock gating %.1f%% of %d flops (limit %.0f%%; %s)" $ga
 set cells 0
 set slvt 0
 set spares {}
+set used_spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" || [physical_only $master]} continue
@@ -159,14 +170,15 @@ foreach inst [$block getInsts] {
         lappend spares $inst
         continue
     }
+    if {[is_used_spare $inst]} { incr used_spares }
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 if {$cells == 0} { cannot_run "no cells in $final_def" }
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 if {$slvt_pct > $max_slvt_pct} { set ok 0 }
-lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%; %d spares apart)" $slvt_pct $cells $max_slvt_pct \
-    [llength $spares]]
+lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%; %d spares apart, %d spares in use counted)" $slvt_pct \
+    $cells $max_slvt_pct [llength $spares] $used_spares]
 
 # SPARES
 # A group stands at the centre of its cells (spare_GROUP_...). Every point of the core outside the
@@ -217,7 +229,7 @@ if {![dict size $groups]} {
     }
     set missed [expr {$farthest > $spare_reach ? ", MISSED: reach" : ""}]
     if {$missed ne ""} { set ok 0 }
-    lappend figures [format "spares %d cells in %d groups, %.1f um2; farthest point of the core %.1f um from a group at (%.1f, %.1f) (at most %.0f)%s" \
+    lappend figures [format "spares %d cells left in %d groups, %.1f um2; farthest point of the core %.1f um from a group at (%.1f, %.1f) (at most %.0f)%s" \
         [llength $spares] [dict size $groups] $spare_area $farthest {*}$far_point $spare_reach $missed]
 }
 

@@ -23,6 +23,7 @@ help:
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make bench       sign-off groups lock, design and bench"
 	@echo "make sim         every bench run in the simulator, with the SRAM models of tb/"
+	@echo "make sim-eco     every bench run of ECO 1 on its patched RTL"
 	@echo "make place       synthesis and layout up to detailed placement"
 	@echo "make early       sign-off --early on the placed design"
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
@@ -36,14 +37,14 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # FUNCTION
-bench:
+bench: $(ECO_BUILD)/rtl.done
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: $(ECO_BUILD)/rtl.done
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
 # Bench, coverage and mutants in one run, as CI takes them.
-function:
+function: $(ECO_BUILD)/rtl.done
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # LAYOUT
@@ -57,10 +58,12 @@ early: flow-place
 
 # CI
 # make sim builds the bench with its operand-hold checks, which reach inside the design and so stay
-# out of the sign-off bench. The layout runs through detailed routing and its ECO; flow-judge fails
-# on any finding of the routed layout that signoff/pending does not list. The equivalence proofs
-# take the synthesized netlist and the last routed one.
-ci: function sim lanes flow-judge flow-judge-bad check-floorplan early equivalence
+# out of the sign-off bench; make sim-eco runs every bench run of ECO 1 on its patched RTL. The
+# function groups run on ECO 1's configuration. The layout runs through detailed routing, the
+# repair round of release 1.1 and the functional ECO of release 1.2; flow-judge fails on any finding
+# of that layout that signoff/pending does not list. The equivalence proofs take the frozen RTL's
+# synthesized and routed netlists, and the patched RTL's synthesized netlist and the ECO's layout.
+ci: function sim sim-eco lanes flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 # The whole sign-off run, recorded in runs/signoff.csv, and beside it the project's own checks on the
@@ -68,7 +71,7 @@ ci: function sim lanes flow-judge flow-judge-bad check-floorplan early equivalen
 # other gives. Four sign-off cores and the own checks fit the machine's memory together.
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff-run
-signoff: flow-gds flow-results
+signoff: flow-gds flow-results $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks
 
 signoff-run:
@@ -77,5 +80,5 @@ signoff-run:
 # RELEASE
 # The sign-off command's release bars on the same built layout, after make signoff: every check runs
 # and nothing may stand in signoff/pending.
-release: flow-gds flow-results
+release: flow-gds flow-results $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release

@@ -161,6 +161,21 @@ HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(TCLSH)
 check-handoff:
 	$(call run_check,handoff,$(HANDOFF_CHECK))
 
+# The abstract of the last layout against release 1.1's, which the same session writes from 15_eco:
+# a metal-only ECO leaves pins and obstructions as they were. The release 1.0 abstract must differ.
+HANDOFF_1_1 = $(CHECKS_DIR)/handoff_1_1
+
+$(HANDOFF_1_1)/natore_sic.lef: $(FLOW_BUILD)/15_eco.odb flow/handoff.tcl flow/abstract_lef.tcl
+	@mkdir -p $(@D)
+	HANDOFF_STAGE=15_eco HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_DIR=$(HANDOFF_1_1) \
+	    $(LAYOUT_RUN) -log $(HANDOFF_1_1)/abstract.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_1_1)/abstract.log; exit 1; }
+
+.PHONY: check-abstract
+check-abstract: $(HANDOFF)/natore_sic.lef $(HANDOFF_1_1)/natore_sic.lef $(HANDOFF_BAD_DIR)/release_1_0.lef
+	$(PYTHON) scripts/compare_abstract.py $(HANDOFF)/natore_sic.lef $(HANDOFF_1_1)/natore_sic.lef
+	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF)/natore_sic.lef $(HANDOFF_BAD_DIR)/release_1_0.lef
+
 # The release 1.0 abstract is written again from the final layout, as that release wrote it: its
 # gzip is over 1 MB, too large to keep in the repository.
 $(HANDOFF_BAD_DIR)/release_1_0.lef: $(FLOW_BUILD)/$(FLOW_FINAL).odb $(HANDOFF_BAD)/release_1_0.tcl

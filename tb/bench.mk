@@ -58,12 +58,11 @@ lanes:
 	done
 
 # LISTED MISSES
-# Runs that fail on the RTL of this release, each listed in signoff/pending, and the switch sweeps
-# and review runs that look for such failures. late_lookup, sweep_full and the review runs fail
-# through the late lookup; sweep_queued through the queued switch after a queued one.
-# review_reset_event fails on every RTL, because the bench lets an event that a reset cut stand for
-# the next event with the same bits. They stay out of make sim and the sign-off bench of the frozen
-# design; the target fails while any of them fails.
+# Runs that fail on the frozen RTL of release 1.1, which release 1.2 mends by ECO 1 (specification,
+# Beam switch): late_lookup, sweep_full and the review runs through the late lookup, sweep_queued
+# through the command after a queued swap. review_reset_event fails through a fault of the frozen
+# bench (design review, E1). They stay out of make sim and the sign-off bench of the frozen design,
+# and the target fails while any of them fails; make sim-eco runs them on the ECO's RTL and bench.
 BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
                    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
                    +test=review_reset +test=review_reset_event

@@ -94,3 +94,26 @@ ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', 
 sim-eco: $(ECO_BUILD)/rtl.done
 	@$(MAKE) --no-print-directory sim BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_BUILD)/tb/natore_sic_tb.sv \
 	    BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# ECO BENCH ON FAULTY CASES
+# Hand-made copies of review_reset_event with one expected event removed or made mandatory. The
+# target passes only when the ECO's bench fails on each of them with the mismatch named here.
+ECO_BAD_RUNS = "bench_bad_event:event f0000040 before its cause at edge 1422" \
+               "bench_bad_cut_event:error event due from edge 1144 not sent before the reset at edge 1145"
+
+.PHONY: sim-eco-bad
+sim-eco-bad: $(ECO_BUILD)/rtl.done
+	@$(MAKE) -s --no-print-directory $(ECO_BENCH_DIR)/Vnatore_sic_tb BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" \
+	    BENCH_TB=$(ECO_BUILD)/tb/natore_sic_tb.sv
+	@status=0; \
+	for item in $(ECO_BAD_RUNS); do \
+	  name=$${item%%:*}; reason=$${item#*:}; log=$(ECO_BENCH_DIR)/bad_$$name.log; \
+	  $(ECO_BENCH_DIR)/Vnatore_sic_tb +test=$$name +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "^MISMATCH edge [0-9]*: $$reason" $$log; then \
+	    echo "$$name: BENCH FAIL as expected ($$reason)"; \
+	  else \
+	    echo "$$name: $${verdict:-no verdict}, expected BENCH FAIL with '$$reason'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -61,9 +61,9 @@ lanes:
 # Runs that fail on the RTL of this release, each listed in signoff/pending, and the switch sweeps
 # and review runs that look for such failures. late_lookup, sweep_full and the review runs fail
 # through the late lookup; sweep_queued through the queued switch after a queued one.
-# review_reset_event fails on every RTL, because the bench lets an event that a reset cut stand for
-# the next event with the same bits. They stay out of make sim and the sign-off bench of the frozen
-# design; the target fails while any of them fails.
+# review_reset_event also fails through the frozen bench, which lets an event that a reset cut stand
+# for the next event with the same bits; the ECO's bench mends that. They stay out of make sim and
+# the sign-off bench of the frozen design; the target fails while any of them fails.
 BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
                    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
                    +test=review_reset +test=review_reset_event
@@ -84,11 +84,12 @@ sim-open: $(BENCH_DIR)/Vnatore_sic_tb
 # ECO BENCH
 # Every run of the ECO's design file, the parts of its switch run and the review runs one by one,
 # and the power and gating runs of make sim, on the patched copy of the RTL and bench. It fails on
-# any failing run. review_reset_event stays out: it fails through the bench on every RTL.
+# any failing run.
 ECO_BENCH_DIR ?= build/bench_eco1
 ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))") \
     +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
-    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset
+    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset \
+    +test=review_reset_event
 
 .PHONY: sim-eco
 sim-eco: $(ECO_BUILD)/rtl.done

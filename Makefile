@@ -63,7 +63,7 @@ early: flow-place
 # repair round of release 1.1 and the functional ECO of release 1.2; flow-judge fails on any finding
 # of that layout that signoff/pending does not list. The equivalence proofs take the frozen RTL's
 # synthesized and routed netlists, and the patched RTL's synthesized netlist and the ECO's layout.
-ci: function sim sim-eco lanes flow-judge flow-judge-bad check-floorplan early equivalence
+ci: function sim sim-eco sim-eco-bad lanes flow-judge flow-judge-bad check-floorplan early equivalence
 
 # SIGN-OFF
 # The whole sign-off run, recorded in runs/signoff.csv, and beside it the project's own checks on the

@@ -677,9 +677,11 @@ Verification
   and in the bench of ECO 1 (``make sim-eco``), not in the sign-off bench of
   the frozen design. The sign-off bench of ECO 1 holds at most twelve runs,
   so its run ``switch`` chains ``spacing``, ``late_lookup`` and the three
-  sweeps, each from its own set-up, in place of ``spacing``. It has 440
-  probes and 1,851 switch events, so the bench copy of ECO 1 has deeper
-  tables for them (eco/eco1_bench.patch).
+  sweeps, each from its own set-up, in place of ``spacing``, with the
+  probe groups of its parts numbered afresh. It has 440 probes in 211
+  groups and 1,851 switch events, so the bench copy of ECO 1 has larger
+  tables for them (eco/eco1_bench.patch). On the frozen RTL the run fails
+  with 368 mismatches.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.
 

@@ -1,6 +1,6 @@
 --- a/tb/natore_sic_tb.sv
 +++ b/tb/natore_sic_tb.sv
-@@ -5,9 +5,9 @@
+@@ -5,11 +5,11 @@
  
    localparam int STIM_DEPTH  = 1 << 16;
    localparam int CX_DEPTH    = 1 << 15;
@@ -10,8 +10,11 @@
 -  localparam int EVENT_DEPTH = 1024;
 +  localparam int EVENT_DEPTH = 4096;      // and 1,851 switch events
    localparam int MAX_REPORTS = 40;        // default of +max_reports
-   localparam int MAX_GROUPS  = 128;
+-  localparam int MAX_GROUPS  = 128;
++  localparam int MAX_GROUPS  = 256;      // the switch run of ECO 1 has 211 probe groups
    localparam int NO_FIGURE   = 999;
+ 
+   localparam logic [3:0] KIND_RST = 4'd1;
 @@ -258,8 +258,8 @@
        end
        line = error_exp[error_index];

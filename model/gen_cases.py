@@ -1444,9 +1444,19 @@ def run_switch(case):
     """The spacing run, late_lookup and the three sweeps one after another, as one run of the
     bench, which has room for twelve. Each part starts from its own set-up once the one before has
     drained."""
+    groups = {}
     for part in (run_spacing, run_late_lookup, run_sweep_full, run_sweep_queued, run_sweep_access):
+        first = case.ready
         part(case)
+        # Probe groups are numbered afresh, so that no two parts share one in the latency figure.
+        for edge in sorted(e for e in case.stim.events if e >= first):
+            slot = case.stim.events[edge]
+            if "probe" in slot:
+                slot["probe"] = [(groups.setdefault((part.__name__, group), len(groups)), command)
+                                 for group, command in slot["probe"]]
         case.ready = max(case.stim.events) + 200
+    if len(groups) > 255:
+        raise ValueError(f"switch run: {len(groups)} probe groups, more than the case format holds")
 
 
 RUNS = {

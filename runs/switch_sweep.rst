@@ -44,18 +44,23 @@ through ``model/sweep_failures.py``:
 
    * - Run
      - Frozen RTL
-     - Patched RTL (ECO 1)
+     - First patch (late lookup alone)
+     - ECO 1 (both fixes)
    * - ``late_lookup``
      - FAIL at S + 8, 4 cx beats
      - PASS
+     - PASS
    * - ``sweep_full``
      - FAIL at S + 8 only, 7 cx beats (4 and 3 in its two repetitions)
+     - PASS
      - PASS
    * - ``sweep_queued``
      - FAIL at queued + 32 (S + 43) only, 14 cx beats and 96 operand-hold
        reports
      - FAIL at queued + 32 only, the same 110 mismatches
+     - PASS
    * - ``sweep_access``
+     - PASS
      - PASS
      - PASS
 
@@ -91,9 +96,11 @@ case built the same way with LMS off and no rx traffic, in which every tap
 was read back by WORK_READ after the swap (run once, not kept in
 tests/cases), returned all 96 taps of the first command's beam (22) instead
 of the third command's (24). The third switch therefore reloads nothing,
-and the bank that the first command filled swaps in as the new set. The
-RTL is frozen, so the case stays in the run, and signoff/pending lists it.
-The ECO's patch does not touch this path.
+and the bank that the first command filled swaps in as the new set. The first
+patch of ECO 1 did not touch this path. The cause, a count of 10 edges to
+the swap where the engine of the queued switch still reads, is written in
+the specification (Beam switch, Defects of releases 1.0 and 1.1), and the
+second fix of ECO 1 counts 14. The case stays in the run.
 
 In the last repetition of that offset, the bench of ``make sim`` also
 reports 96 changes of the lanes' LMS operands in passes that the
@@ -104,12 +111,13 @@ alone on the patched RTL.
 ECO bench
 ---------
 
-``make sim-eco`` runs every run of the ECO's design file and the power and
-gating runs of ``make sim`` on the patched copy. It fails, on
-``sweep_queued`` alone, with the other 21 runs passing. Pointed at the
-frozen RTL (``make sim-eco ECO_BENCH_DIR=build/bench_eco_frozen
-ECO_RTL_FILES=...`` with the files of design.json) it fails on
-``late_lookup``, ``sweep_full`` and ``sweep_queued``.
+``make sim-eco`` runs every run of the ECO's design file, the parts of its
+``switch`` run and the review runs one by one, and the power and gating
+runs of ``make sim``, on the patched copy with both fixes. Every run passed
+(29 runs, after the bench fix of E1). With the first patch alone it failed
+on ``sweep_queued``. The ECO's sign-off bench holds twelve runs, so
+``spacing``, ``late_lookup`` and the three sweeps run there as one run,
+``switch``, which fails on the frozen RTL with 368 mismatches.
 
 The access sweep passes on both designs. To see that it can fail, its case
 was generated once with a model in which every cache access runs in the
@@ -125,17 +133,11 @@ on it equals that of the patched RTL, so no run separates the mutant.
 Not run, and open
 -----------------
 
-- ``sweep_queued`` fails on the frozen and the patched RTL. The defect needs
-  an RTL change.
-- The ECO's design file now names 16 bench runs. The sign-off allows
-  twelve, so the ECO's own sign-off bench cannot pass its design check as
-  it stands. It was not run, because the ECO has no sign-off configuration
-  yet.
-- The sweeps were not run on a netlist, and not in the sign-off's
-  ``bench`` check on the ECO.
+- The sweeps were not run on a netlist. The sign-off's gate simulation of
+  ECO 1 runs them inside ``switch``.
 - The queued sweep uses one spacing of the queued command (S + 11). Other
   queued spacings, and a third command against a replacing one, are
-  covered only where the ``spacing`` run has them.
+  covered only where ``spacing`` and the review runs have them.
 - The access sweep places one access per switch, as the host must. Two
   accesses in one switch (``access_drop``) are left to ``cases`` and
   ``config``.

@@ -1200,6 +1200,147 @@ def run_review_reset_event(case):
         start += 40
     case.status_read(start + 20)
 
+# Runs that try to break the fix of a command one edge before a queued swap. Offsets count from
+# the command of a full switch, which swaps at 34. A command at 11 queues a reload-only switch that
+# swaps at 44, and one at 32 queues a second that swaps at 60.
+
+def run_review2_swap(case):
+    """A command at each edge from three before to two after the swap of a full switch, of a
+    reload-only switch behind it, of one behind that, and of one queued with the minimum count."""
+    start, active = review_setup(case)
+    scenarios = [[(0, 0xB2), (34 + k, 0xB3)] for k in range(-3, 3)]
+    scenarios += [[(0, 0xB2), (11, 0xB3), (44 + k, 0xB5)] for k in range(-3, 3)]
+    scenarios += [[(0, 0xB2), (11, 0xB3), (32, 0xB5), (60 + k, 0xB6)] for k in range(-3, 3)]
+    # queued one edge before the full swap, so that it swaps at 46
+    scenarios += [[(0, 0xB2), (33, 0xB3), (46 + k, 0xB5)] for k in range(-3, 3)]
+    # one edge before each of two queued swaps in a row
+    scenarios += [[(0, 0xB2), (11, 0xB3), (43, 0xB5), (59, 0xB6)],
+                  [(0, 0xB2), (11, 0xB3), (43, 0xB5), (59, 0xB6), (75, 0xB7)]]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review2_fourth(case):
+    """A command after the one at 43, replacing it up to 47 and queued behind it from 48, and
+    lookups that are not good in the queued switches."""
+    start, active = review_setup(case)
+    scenarios = [[(0, 0xB2), (11, 0xB3), (43, 0xB5), (43 + k, 0xB6)] for k in range(1, 7)]
+    scenarios += [[(0, 0xB2), (11, 0xB3), (32, 0xB5), (59, 0xB6), (59 + k, 0xB7)] for k in (1, 3, 4, 5)]
+    scenarios += [
+        [(0, 0xB2), (11, 0xB3), (43, 0xBC)],
+        [(0, 0xB2), (11, 0xB3), (43, 0xBD), (47, 0xB5)],
+        [(0, 0xB2), (11, 0xB3), (43, 0xB5), (47, 0xBE)],
+        [(0, 0xB2), (11, 0xBC), (43, 0xB5)],
+        [(0, 0xB2), (11, 0xB3), (43, 0xBC), (48, 0xB5)],
+        [(0, 0xB2), (11, 0xBD), (43, 0xB5), (59, 0xBE)],
+        [(0, 0xBC), (11, 0xB3), (43, 0xB5)],
+    ]
+    review_scenarios(case, scenarios, start, active)
+
+
+def run_review2_access(case, fourth=False):
+    """A COEF_WRITE or COEF_READ ending at each edge from the queued command at 11 to past the swap
+    at 60 of the switch queued at 43, to the beam that each of the three switches loads, the one
+    written back and one that nothing uses; or, with fourth, behind a fourth command at 48."""
+    start, active = review_setup(case)
+    words = REVIEW_WORDS
+    beams = {0xB0: 22, 0xB1: 23, 0xB4: 24, 0xB7: 25}
+    number = 0
+    offsets = [12, 16, 20, 24, 28, 32, 36] + list(range(38, 66))
+    for opcode in (sm.OP_COEF_WRITE, sm.OP_COEF_READ) if not fourth else ():
+        for target in ("outgoing", "full", "queued", "last", "unrelated"):
+            for offset in offsets:
+                beats = 3 if opcode == sm.OP_COEF_WRITE else 1
+                if any(offset - beats < edge <= offset for edge in (0, 11, 43)):
+                    continue
+                command = start + 50
+                ids = [b for b in beams if b != active][number % 3:] + [b for b in beams if b != active][:number % 3]
+                for edge, beam_id in zip((0, 11, 43), ids):
+                    case.beam(command + edge, beam_id)
+                case.set_channel(command + 60, words[ids[2]], 500 + number)
+                loaded = {"outgoing": beams[active], "full": beams[ids[0]], "queued": beams[ids[1]],
+                          "last": beams[ids[2]], "unrelated": 26 + (offset & 1)}
+                beam = loaded[target]
+                macro = offset % 6
+                row = offset % 8
+                if opcode == sm.OP_COEF_WRITE:
+                    taps = cached_beam(beam)
+                    low, high = (sm.tap_pack((-taps[t][0] + number, -taps[t][1] - number))
+                                 for t in sm.row_taps(macro, row))
+                    case.coef_write(command + offset - 2, beam, macro, row, low, high)
+                    case.coef_read(command + 110, beam, macro, row)
+                else:
+                    case.coef_read(command + offset, beam, macro, row)
+                start = case.traffic(command - 20, 10, rate=22 * 256) + 22
+                start = max(start, command + 130)
+                kind = "write" if opcode == sm.OP_COEF_WRITE else "read"
+                case.scenarios.append((f"{kind} {target} {offset:+d}", command - 50, start))
+                active = ids[2]
+                number += 1
+
+    # A fourth command at 48 queues behind the one at 43, so that an access sent after it waits
+    # for three switches, the first of which ends its reads at 55.
+    for opcode in (sm.OP_COEF_WRITE, sm.OP_COEF_READ) if fourth else ():
+        for target in ("last", "fourth"):
+            for offset in range(49, 61):
+                beats = 3 if opcode == sm.OP_COEF_WRITE else 1
+                if offset - beats < 48:
+                    continue
+                command = start + 50
+                ids = [b for b in beams if b != active][number % 3:] + [b for b in beams if b != active][:number % 3]
+                ids.append(ids[0])
+                for edge, beam_id in zip((0, 11, 43, 48), ids):
+                    case.beam(command + edge, beam_id)
+                case.set_channel(command + 76, words[ids[3]], 500 + number)
+                beam = beams[ids[2]] if target == "last" else beams[ids[3]]
+                macro = offset % 6
+                row = offset % 8
+                if opcode == sm.OP_COEF_WRITE:
+                    taps = cached_beam(beam)
+                    low, high = (sm.tap_pack((-taps[t][0] + number, -taps[t][1] - number))
+                                 for t in sm.row_taps(macro, row))
+                    case.coef_write(command + offset - 2, beam, macro, row, low, high)
+                    case.coef_read(command + 130, beam, macro, row)
+                else:
+                    case.coef_read(command + offset, beam, macro, row)
+                start = case.traffic(command - 20, 11, rate=22 * 256) + 22
+                start = max(start, command + 150)
+                kind = "write" if opcode == sm.OP_COEF_WRITE else "read"
+                case.scenarios.append((f"{kind} {target} behind four {offset:+d}", command - 50, start))
+                active = ids[3]
+                number += 1
+    case.status_read(start + 20)
+
+
+def run_review2_reset(case):
+    """A reset at each edge from three before the queued swap at 44 to two after the swap at 60 of
+    the switch queued at 43, then the same three commands from the first edge after the release,
+    or from one edge later behind a COEF_READ."""
+    start, active = review_setup(case)
+    words = REVIEW_WORDS
+    for phase in range(41, 63):
+        # no write-back, so that a reset cannot leave a cached beam undefined
+        edge = case.enable(start, 0xF, 1, 0)
+        command = edge + 10
+        for offset, beam_id in ((0, 0xB2), (11, 0xB3), (43, 0xB5)):
+            if offset < phase:
+                case.beam(command + offset, beam_id)
+        ready = case.reset(command + phase)
+
+        if phase % 2:
+            edge = case.coef_read(ready, 23, phase % 6, phase % 8) + 1
+        else:
+            edge = ready
+        for offset, beam_id in ((0, 0xB6), (11, 0xB7), (43, 0xB0)):
+            case.beam(edge + offset, beam_id)
+        case.set_channel(edge + 60, words[0xB0], 600 + phase)
+        probes = [(phase, edge + 43)]
+        probe_edge = edge + 60 - (phase % 2)
+        start = case.traffic(probe_edge - 44, 5, rate=22 * 256, probes={probe_edge: probes}) + 22
+        case.work_read(start, 47)
+        start += 40
+    case.status_read(start + 20)
+
+
 def run_reset(case):
     words = {0x90: lut_exact(26), 0x91: lut_exact(27, wb_en=0), 0x92: lut_exact(28)}
     edge = setup(case, case.ready, [26, 27, 28, 29], words)
@@ -1489,6 +1630,12 @@ RUNS = {
     "review_reset": (run_review_reset, 44, {}),
     # fails on every RTL: the bench lets the event that the reset cut stand for the next one
     "review_reset_event": (run_review_reset_event, 45, {}),
+    # cases against the fix of a command one edge before a queued swap
+    "review2_swap": (run_review2_swap, 46, {}),
+    "review2_fourth": (run_review2_fourth, 47, {}),
+    "review2_access": (run_review2_access, 48, {}),
+    "review2_access_four": (run_review2_access, 50, {"fourth": True}),
+    "review2_reset": (run_review2_reset, 49, {}),
 }
 
 

@@ -59,14 +59,17 @@ lanes:
 
 # LISTED MISSES
 # Runs that fail on the RTL of this release, each listed in signoff/pending, and the switch sweeps
-# and review runs that look for such failures. late_lookup, sweep_full and the review runs fail
-# through the late lookup; sweep_queued through the queued switch after a queued one.
+# and review runs that look for such failures. late_lookup, sweep_full and the review_ runs fail
+# through the late lookup; sweep_queued and the review2_ runs through the queued switch after a
+# queued one.
 # review_reset_event fails on every RTL, because the bench lets an event that a reset cut stand for
 # the next event with the same bits. They stay out of make sim and the sign-off bench of the frozen
 # design; the target fails while any of them fails.
 BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
                    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
-                   +test=review_reset +test=review_reset_event
+                   +test=review_reset +test=review_reset_event \
+                   +test=review2_swap +test=review2_fourth +test=review2_access +test=review2_access_four \
+                   +test=review2_reset
 
 .PHONY: sim-open
 sim-open: $(BENCH_DIR)/Vnatore_sic_tb
@@ -88,7 +91,8 @@ sim-open: $(BENCH_DIR)/Vnatore_sic_tb
 ECO_BENCH_DIR ?= build/bench_eco1
 ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))") \
     +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
-    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset
+    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset \
+    +test=review2_swap +test=review2_fourth +test=review2_access +test=review2_access_four +test=review2_reset
 
 .PHONY: sim-eco
 sim-eco: $(ECO_BUILD)/rtl.done

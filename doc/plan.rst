@@ -318,8 +318,9 @@ eco/eco1_switch.patch holds the fix.
   window (T - 7 and T - 6) fell while that engine was busy. The start was
   never allowed, and the set swapped in at T with nothing reloaded. The fix
   counts 14 edges from the edge after a reload-only switch's swap, so T =
-  T_B + 16 as the rule above states, and the reads start at T_B + 9, after
-  that engine's last read.
+  T_B + 16 as the rule above states. The new switch's engine then starts at
+  T_B + 9 and reads from T_B + 13, after that engine's last read at
+  T_B + 11, with T_B + 12 free for a waiting cache access.
 
 The bench runs ``late_lookup``, ``sweep_full`` and ``sweep_queued`` fail
 on the frozen RTL at these spacings alone (see the switch sweep record), and pass

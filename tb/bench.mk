@@ -59,13 +59,16 @@ lanes:
 
 # LISTED MISSES
 # Runs that fail on the frozen RTL of release 1.1, which release 1.2 mends by ECO 1 (specification,
-# Beam switch): late_lookup, sweep_full and the review runs through the late lookup, sweep_queued
-# through the command after a queued swap. review_reset_event fails through a fault of the frozen
-# bench (design review, E1). They stay out of make sim and the sign-off bench of the frozen design,
-# and the target fails while any of them fails; make sim-eco runs them on the ECO's RTL and bench.
+# Beam switch): late_lookup, sweep_full and the review_ runs through the late lookup, sweep_queued
+# and the review2_ runs through the command after a queued swap. review_reset_event also fails
+# through a fault of the frozen bench (design review, E1). They stay out of make sim and the sign-off
+# bench of the frozen design, and the target fails while any of them fails; make sim-eco runs them on
+# the ECO's RTL and bench.
 BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
                    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
-                   +test=review_reset +test=review_reset_event
+                   +test=review_reset +test=review_reset_event \
+                   +test=review2_swap +test=review2_fourth +test=review2_access +test=review2_access_four \
+                   +test=review2_reset
 
 .PHONY: sim-open
 sim-open: $(BENCH_DIR)/Vnatore_sic_tb
@@ -88,7 +91,8 @@ ECO_BENCH_DIR ?= build/bench_eco1
 ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))") \
     +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
     +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset \
-    +test=review_reset_event
+    +test=review_reset_event +test=review2_swap +test=review2_fourth +test=review2_access \
+    +test=review2_access_four +test=review2_reset
 
 .PHONY: sim-eco
 sim-eco: $(ECO_BUILD)/rtl.done

@@ -827,7 +827,9 @@ scenario.
 
 The frozen RTL fails every run through the late lookup, since each run
 contains at least one replacement at 8 edges whose set is used. The six
-runs that pass on the patched RTL are in the bench of ECO 1.
+runs that pass on the patched RTL run in the simulator bench of ECO 1
+(``make sim-eco``). Its sign-off bench, full at twelve runs, holds the
+spacing cases in its run ``switch``.
 
 Command after a queued swap
 ---------------------------

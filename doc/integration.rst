@@ -8,6 +8,32 @@ below. Every figure here is of the layout of release 1.1, from
 the whole sign-off run and the own checks of that release
 (runs/release_1_1.rst), unless its row names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with a functional ECO in metal (ECO 1, two
+fixes of the beam-switch sequencer; specification, Beam switch). It rewires
+21 spare gates of release 1.1's layout and routes 42 nets on M1 to M5. No
+cell is added, removed, moved or resized, the clock tree is that of release
+1.1, and the ports, pins and outline are unchanged. For the SoC this
+means:
+
+==============================  ==============================================
+Item                            Release 1.2 against release 1.1
+==============================  ==============================================
+Masks that change               M1 to M5 and the cuts V1 to V4
+Masks that stay                 base layers, M6 to M9, V5 to V8 and the pads
+GDS                             take again (the masks above)
+LEF                             unchanged, byte for byte
+Netlist                         take again (21 spare gates wired)
+SPEF                            take again
+Liberty at SS and FF            take again (regenerated; the hand-off check
+                                gives the same port and clock figures as on
+                                release 1.1)
+SDC of both modes               take again (the port budgets' reference
+                                register is chosen anew)
+==============================  ==============================================
+
 Views
 -----
 

@@ -644,6 +644,13 @@ each input on its tie net) and compares each spare's master and nets with
 those of the final layout. Only their places may differ. Both run in
 ``make own-checks``.
 
+ECO 1 (release 1.2) wires 21 spares: 20 of group ``eastb`` and one
+inverter of group ``cx``, the two groups nearest the beam-switch sequencer
+(eco/eco1_spares.txt names them). The spare check allows exactly those to
+leave their tie nets, each with the same master and place, driving a net
+of the logic. The design figures count them with the logic, and give the
+count, area and reach of the 1,059 spares left.
+
 Verification
 ------------
 

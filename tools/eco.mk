@@ -22,13 +22,12 @@ $(EQ_DIR)/in/ref_$(ECO_NAME).v: $(ECO_BUILD)/rtl.done
 	    > $(EQ_DIR)/ref_$(ECO_NAME).log 2>&1 || { tail -20 $(EQ_DIR)/ref_$(ECO_NAME).log; exit 1; }
 
 # equivalence-eco1-NAME proves a netlist against the patched RTL, as equivalence-NAME does against
-# the frozen RTL. With mode "reset" it compares at the ports from the reset: the release's netlist
-# then shows the registers and outputs whose function the patch changes.
+# the frozen RTL, with the hints of the synthesis named last.
 define eco_eq_job
 .PHONY: equivalence-$(ECO_NAME)-$(1)
 equivalence-$(ECO_NAME)-$(1): $(EQ_DIR)/in/ref_$(ECO_NAME).v $(2) $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(EQ_DIR)/in
-	rm -rf $(EQ_DIR)/in/hints_$(ECO_NAME) && cp -r $(ECO_SYNTH_DIR)/hints $(EQ_DIR)/in/hints_$(ECO_NAME)
+	rm -rf $(EQ_DIR)/in/hints_$(ECO_NAME)_$(1) && cp -r $(4)/hints $(EQ_DIR)/in/hints_$(ECO_NAME)_$(1)
 	$(PYTHON) tools/eq_netlist.py $(2) $(EQ_DIR)/in/$(ECO_NAME)_$(1).v $(RTL_TOP) scan_out
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref_$(ECO_NAME).v', 'in/ref_$(ECO_NAME).v.boxes']"; \
@@ -40,7 +39,7 @@ equivalence-$(ECO_NAME)-$(1): $(EQ_DIR)/in/ref_$(ECO_NAME).v $(2) $(ECO_SYNTH_NE
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/hints_$(ECO_NAME)']"; \
+	  echo "hints: ['in/hints_$(ECO_NAME)_$(1)']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL)"; \
 	  echo "report_json: $(ECO_NAME)_$(1).json"; \
@@ -49,9 +48,10 @@ equivalence-$(ECO_NAME)-$(1): $(EQ_DIR)/in/ref_$(ECO_NAME).v $(2) $(ECO_SYNTH_NE
 	    if [ $$$$status -ne 0 ]; then echo "eqcheck $(ECO_NAME)_$(1): exit $$$$status, not proved"; exit 1; fi
 endef
 
-$(eval $(call eco_eq_job,synth,$(ECO_SYNTH_NETLIST),replace))
+$(eval $(call eco_eq_job,synth,$(ECO_SYNTH_NETLIST),replace,$(ECO_SYNTH_DIR)))
 
-# The release's routed netlist against the patched RTL: this one is expected to fail, and its
-# report lists the registers whose next state the patch changes.
-$(eval $(call eco_eq_job,release,$(FLOW_BUILD)/15_eco.v,replace))
-$(eval $(call eco_eq_job,routed,$(FLOW_BUILD)/16_spare_eco.v,replace))
+# The release's routed netlist against the patched RTL, with the release's own hints so that its
+# registers pair by name: this one is expected to fail, and its report lists the registers whose
+# next state the patch changes.
+$(eval $(call eco_eq_job,release,$(FLOW_BUILD)/15_eco.v,replace,$(SYNTH_DIR)))
+$(eval $(call eco_eq_job,routed,$(FLOW_BUILD)/16_spare_eco.v,replace,$(ECO_SYNTH_DIR)))

@@ -241,16 +241,23 @@ reachability for up to 3,600 s.
 Survivor 103 on the patched RTL
 -------------------------------
 
-We applied mutant 103 to the RTL of ECO 1 (the copy that ``make eco-rtl``
-patches in build/eco1/rtl), with ``scripts/mutant_rtl.py 103`` run on a copy
-of that folder under build/, and built the bench of ``make sim`` on it. The
-runs ``late_lookup``, ``sweep_full``, ``sweep_queued`` and ``sweep_access``
-gave the same log on the mutant as on the patched RTL: three pass on both,
-and ``sweep_queued`` fails on both with the same 110 mismatches, the defect
-of a command one edge before a queued swap (Beam switch sweep, Second
-defect). No run
-separates the mutant. The only way seen to show it is still a set that swaps
-in without its reload, which now fails the patched RTL as well.
+We applied mutant 103 to the RTL of ECO 1 with the late-lookup fix alone
+(the copy that ``make eco-rtl`` patched in build/eco1/rtl at the time), with
+``scripts/mutant_rtl.py 103`` run on a copy of that folder under build/, and
+built the bench of ``make sim`` on it. The runs ``late_lookup``,
+``sweep_full``, ``sweep_queued`` and ``sweep_access`` gave the same log on
+the mutant as on that RTL: three passed on both, and ``sweep_queued``
+failed on both with the same 110 mismatches, the defect of a command one
+edge before a queued swap that the second fix of ECO 1 mends.
+
+The mutant check of sign-off then ran on the configuration of ECO 1, with
+both fixes and its bench, whose run ``switch`` holds ``late_lookup`` and
+the sweeps (``signoff run signoff/natore_sic_eco1.toml --only
+lock,design,bench,coverage,mutants``): it passed with the same three
+survivors, 90, 103 and 108. No run separates mutant 103 on the patched RTL
+either. Its extra write goes to the bank that the next switch reloads
+before any pass reads it, and the only case seen to expose it, a set that
+swaps in without its reload, no longer occurs on the patched RTL.
 
 The late lookup
 ---------------
@@ -293,17 +300,18 @@ a WORK_READ), run on the unmutated RTL in the simulator, gave:
      - none
 
 The bench's ``spacing`` run uses offsets 1, 10, 11, 12 and more, but not 8,
-so the sign-off bench passes. This case is not in ``tests/cases``, because
-it fails on the frozen RTL.
+so the sign-off bench of the frozen design passes. The run ``late_lookup``
+(``tests/cases/late_lookup``) now holds the case, and the sign-off bench of
+ECO 1 runs it within ``switch``.
 
 Open
 ----
 
-- The late lookup is a defect of the unmutated design against the plan: a
-  replacing BEAM command exactly eight edges after the command of a full
-  switch reloads the pending bank from the first command's lookup word.
-  The RTL is frozen, so it is listed here and not fixed. The failing bench
-  case above is not in the repository.
+- The late lookup is a defect of the unmutated design of releases 1.0 and
+  1.1 against the plan: a replacing BEAM command exactly eight edges after
+  the command of a full switch reloads the pending bank from the first
+  command's lookup word. ECO 1 (release 1.2) mends it; the frozen RTL keeps
+  it.
 - Survivor 103 is seen at the ports only through that defect: with it, the
   unmutated design already fails the bench case, so no bench run can catch
   the mutant while every run passes without it. Outside it, the checker
@@ -312,7 +320,8 @@ Open
   its three attempts: the equivalence checker at the block's ports
   (undecided), the miters of two groups (a difference with free tokens and
   row requests, undecided with their sources) and the unread-write checker
-  (undecided).
+  (undecided). On ECO 1, whose RTL no longer has the defect, the sign-off's
+  mutant check leaves it a survivor too.
 - Survivor 90 has a proof at the ports of the configuration unit and the
   cache, and 108 at the switch sequencer's. Both start from zeros, not from
   every power-up followed by a reset, and neither is the equivalence

@@ -130,8 +130,11 @@ $(REPORTS)/$(FLOW_FINAL)_checks.txt: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/checks
 	CHECK_STAGE=$(FLOW_FINAL) $(LAYOUT_RUN) -log $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log flow/checks.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log; exit 1; }
 
+# The last stage is an ECO, so setup at SS keeps the ECO margin of flow/15_eco.tcl.
+JUDGE_SETUP_MARGIN = 5
 flow-judge: $(FLOW_RESULTS)
-	$(PYTHON) flow/judge.py --pending signoff/pending --stage $(FLOW_FINAL) --reports $(REPORTS) $(TIMING_CASES)
+	$(PYTHON) flow/judge.py --pending signoff/pending --stage $(FLOW_FINAL) --reports $(REPORTS) \
+	    --setup-margin $(JUDGE_SETUP_MARGIN) $(TIMING_CASES)
 
 # The judge on made-up reports: one listed miss passes, every other finding fails, and so does a
 # report that is missing.
@@ -146,6 +149,11 @@ flow-judge-bad:
 	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
 	    --reports tests/cases/judge_bad func_ff > $(FLOW_BUILD)/judge_missing.log 2>&1
 	@grep -q "no timing report" $(FLOW_BUILD)/judge_missing.log
+	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 16_spare_eco \
+	    --reports tests/cases/judge_margin --setup-margin $(JUDGE_SETUP_MARGIN) func_ss > $(FLOW_BUILD)/judge_margin.log 2>&1
+	@cat $(FLOW_BUILD)/judge_margin.log
+	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_margin.log) -eq 1
+	@grep -q "^FAIL .*eco_setup_margin .*setup 3.4 ps at SS, under the margin of 5.0 ps" $(FLOW_BUILD)/judge_margin.log
 
 # GDS
 # The DEF is streamed from a folder in which the KLayout technology's relative LEF paths resolve,

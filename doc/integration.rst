@@ -4,9 +4,9 @@ Integration notes
 These notes are for the SoC floorplan. The block is one flat level,
 ``natore_sic``, with one clock and one asynchronous reset. Its own timing is
 therefore flat already, and the SoC times it through the Liberty views
-below. Every figure here is of the layout of release 1.1, from
+below. Every figure here is of the layout of release 1.2, from
 the whole sign-off run and the own checks of that release
-(runs/release_1_1.rst), unless its row names another run.
+(runs/release_1_2.rst), unless its row names another run.
 
 Release 1.2
 -----------
@@ -152,7 +152,7 @@ open outside the pins' openings, when an obstruction comes within a pin's
 clearance (the spacing alone, without the track), when M8 or M9 is
 obstructed over the whole block, or when KLayout cannot read the abstract.
 The figures are those of the abstract that this revision writes, on
-layout R6 and again on release 1.1. Release 1.0's abstract followed the
+layout R6 and again on releases 1.1 and 1.2. Release 1.0's abstract followed the
 drawn shapes instead and left 2,792 to 20,402 um2 open on each of M1 to
 M7, and its obstructions reached every pin. That abstract is written again from the layout as one of the
 faulty cases of ``make check-handoff-bad``.
@@ -238,7 +238,7 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. On release 1.1 that mean is 301.4 ps at SS and
+not from the ``clk`` pin. On release 1.2 that mean is 301.4 ps at SS and
 173.8 ps at FF (design figures of the sign-off run), and the Liberty
 models carry it. Every minimum delay is 0. Inputs are timed as driven by a
 BUFx4_ASAP7_75t_R and outputs into 5 fF, as the specification's limits
@@ -371,7 +371,7 @@ Power
 -----
 
 Standard-cell power is reported at TT from testbench runs on the routed
-netlist of release 1.1 with its extracted parasitics, over the window of each
+netlist of release 1.2 with its extracted parasitics, over the window of each
 run in which the stimulus is steady. Full load is the workload run. The
 share is that of the standard cells, as the specification's targets count
 it. The last column adds the 13 SRAMs at 3 mW each (39 mW), the
@@ -390,7 +390,8 @@ partial_high   2 and 3       272.9 to 19,802.2      13.56       32.9%  52.56 (es
 workload       0 to 3        473.7 to 107,498.9     41.21       100%   80.21 (estimate)
 =============  ============  =====================  ==========  =====  ====================
 
-Every row is from the power check of ``make signoff`` on release 1.1. Every pair is within the specification's 40% of full load,
+Every row is from the power check of ``make signoff`` on release 1.2, and
+equals release 1.1's. Every pair is within the specification's 40% of full load,
 the highest at 35.2% (streams 0 and 3, and 1 and 3). Each lane clocks its
 datapath only in the slots of enabled streams and while its pipeline
 drains (specification, Clocks and gating), so the partial-load power depends little on which two
@@ -420,9 +421,10 @@ memories it uses.
 Threshold-voltage mix
 ---------------------
 
-SLVT cells are 25.4% of the 104,605 functional cells of release 1.1, the
-1,080 spare gates apart (design figures of ``make signoff``), against the specification's limit of 28% for the radio
-unit's leakage budget.
+SLVT cells are 25.4% of the 104,626 functional cells of release 1.2, with
+the 21 spare gates that ECO 1 wired and without the 1,059 left (design
+figures of ``make signoff``), against the specification's limit of 28% for
+the radio unit's leakage budget.
 
 Spare cells
 -----------
@@ -432,4 +434,7 @@ logic fix after tape-out in metal only. Their places, mix and ties are in
 the specification (Floorplan, Spare cells). The SoC needs to do nothing for
 them. A metal-only ECO of the block changes its GDS, netlist, SPEF and
 timing views, but not its LEF pins or obstructions, so the SoC floorplan
-stays valid. The block has no spare flops.
+stays valid, as release 1.2 shows (see Release 1.2). ECO 1 uses 21 of the
+spares, 20 of group ``eastb`` and one of group ``cx``; 1,059 are left, and
+every point of the core is still within 41.5 um of a group. The block has
+no spare flops.

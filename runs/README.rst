@@ -184,6 +184,26 @@ clocks. Area is the standard-cell area without macros.
      - 105,685 (1,080 spares)
      - 17,180 (standard cells, sign-off)
 
+   * - `release_1_2`_ ECO 1 on release 1.1's database, development build: sign-off of ``natore_sic_eco1`` without ``--record``
+     - whole sign-off: 29 checks pass, frozen among them; record fails for want of a recorded row; own checks pass
+     - +7.9 (flow +7.0)
+     - 0
+     - +3.5 (FF)
+     -
+     - 0
+     - 105,685 (21 spares in use)
+     - 17,180 (standard cells, sign-off)
+
+   * - `release_1_2`_ release 1.2, ``make signoff``, ``make handoff`` and ``make release`` from a clean checkout of 3c9363d
+     - whole sign-off (29 checks, frozen among them) and release run (30 checks) pass; own checks, hand-off check and abstract comparison pass
+     - +7.9 (flow +7.0)
+     - 0
+     - +3.5 (FF)
+     -
+     - 0
+     - 105,685 (21 spares in use)
+     - 17,180 (standard cells, sign-off)
+
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
 .. _routing: routing.rst
@@ -193,14 +213,17 @@ clocks. Area is the standard-cell area without macros.
 .. _signoff_r6: signoff_r6.rst
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
+.. _release_1_2: release_1_2.rst
 .. _spare_cells: spare_cells.rst
 .. _flow_correlation: flow_correlation.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
-runs/floorplan.png is the floorplan picture of release 1.1 (``make
+runs/floorplan.png is the floorplan picture of release 1.2 (``make
 flow-picture-floorplan``), and runs/layout.png its routed layout (``make
-flow-picture-routed``); S1 is the same layout.
+flow-picture-routed``). At this scale both equal release 1.1's, whose
+layout S1 is.
 
 The bench's sweep of command spacings and cache accesses around a beam
 switch, on the frozen and the patched RTL, is recorded in `Beam switch
-sweep <switch_sweep.rst>`_. It found a second defect of the switch.
+sweep <switch_sweep.rst>`_. It found a second defect of the switch, which
+ECO 1 mends with the first.

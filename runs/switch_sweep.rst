@@ -114,7 +114,7 @@ ECO bench
 ``make sim-eco`` runs every run of the ECO's design file, the parts of its
 ``switch`` run and the review runs one by one, and the power and gating
 runs of ``make sim``, on the patched copy with both fixes. Every run passed
-(29 runs, after the bench fix of E1). With the first patch alone it failed
+(34 runs, with the bench fix of E1 and the review runs of both fixes). With the first patch alone it failed
 on ``sweep_queued``. The ECO's sign-off bench holds twelve runs, so
 ``spacing``, ``late_lookup`` and the three sweeps run there as one run,
 ``switch``, which fails on the frozen RTL with 368 mismatches.

@@ -331,12 +331,12 @@ Not run, and open
 -----------------
 
 - ``make ci`` was not run on the clean clone of 3c9363d. CI's script
-  (``.ci/run``) ran on clean clones of 7cea4a1 and 88f98a7, the latter
-  holding every file that ``make ci`` reads at 3c9363d and an extra package
-  in the script, with an empty HOME, and ended with exit status 0 in 21 and
-  16 minutes, beside other runs.
+  (``.ci/run``) ran on a clean clone of 46641d0, which holds every file
+  that ``make ci`` reads at 3c9363d, one more package in the script and the
+  records of this release, with an empty HOME, and ended with exit status
+  0 in 22 minutes.
 - The equivalence proofs (``make equivalence``) ran on the development
-  build of the same inputs, and in those CI runs, not on the release clone:
+  build of the same inputs, and in that CI run, not on the release clone:
   the frozen RTL against its synthesized netlist and release 1.1's routed
   one, and the patched RTL against its synthesized netlist and the ECO's
   routed one, all proved.

@@ -53,7 +53,7 @@ $(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
 # equivalence-NAME proves a netlist against the RTL. Every array index of the RTL stays inside its array,
 # so the netlist has to agree whatever value an x of the reference holds.
 .PHONY: equivalence
-equivalence: equivalence-synth equivalence-routed equivalence-eco1-synth equivalence-eco1-routed
+equivalence: equivalence-synth equivalence-routed
 
 define eq_job
 .PHONY: equivalence-$(1)

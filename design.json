@@ -47,7 +47,7 @@
       "+test=flood",
       "+test=cases",
       "+test=phase",
-      "+test=spacing",
+      "+test=switch",
       "+test=reset",
       "+test=packet_reset",
       "+test=tx_gaps",

@@ -966,3 +966,9 @@ The five runs are in ``make sim-open`` for the frozen RTL and in ``make
 sim-eco``, which passed every run on the patched RTL. They were not added
 to the sign-off bench of ECO 1, which is full, and no netlist of the ECO
 was simulated with them.
+
+From release 2.0 the fix of ECO 1 is in the RTL and the bench is that of
+release 1.2, with E1 mended. The review runs of both fixes, the switch
+sweeps and ``spacing`` run in ``make sim``, and the faulty cases of E1 in
+``make sim-bad``. The RTL of releases 1.0 and 1.1 is no longer built on
+main, so the failing column above stands on the runs of release 1.2.

@@ -292,40 +292,30 @@ edges, met by the full switch itself. The Murphi model of the sequencer
 checks the bound for every spacing of up to three commands and every pass
 phase (see Verification).
 
-Defects of releases 1.0 and 1.1. The RTL of both releases breaks the rules
-above at two spacings. ECO 1 (release 1.2) mends both in metal on the
-release 1.1 layout. The frozen RTL in rtl/ keeps them, and the patch
-eco/eco1_switch.patch holds the fix.
+Lookup and reload start. A command is acted on two edges after it is
+taken, and its lookup word arrives three edges after that, at c_B + 5. A
+full switch's reload engine starts at S + 13 and copies the head entry's
+slot numbers, weight and good flag. A word that lands after the start goes
+to both the entry and the engine that serves it. A word that lands in the
+start edge itself (c_B = S + 8) is taken by the starting engine straight
+from the lookup, since the entry holds it only from that edge on.
 
-- *Late lookup.* A command is acted on two edges after it is taken, and
-  its lookup word arrives three edges after that, at c_B + 5. A full
-  switch's reload engine starts at S + 13 and copies the head entry's slot
-  numbers, weight and good flag. A word that lands after the start goes to
-  both the entry and the engine that serves it. At c_B = S + 8 the word
-  lands in the start edge itself. The entry takes it, but the engine
-  copies the entry's old contents, and the flag that the engine has
-  started is only set in that edge. The reload then reads the first
-  command's rows, and the set swaps in valid with the second command's
-  beam ID. At S + 7 the entry holds the word a cycle before the start, and
-  at S + 9 and S + 10 the engine has started and follows it. The fix has
-  the engine take the lookup word when it lands in the start edge on the
-  entry that starts.
-- *Command after a queued swap.* A command at T_B - 1, where T_B is the
-  swap of a reload-only switch, is acted on at T_B + 1, when no entry is
-  valid any more. The RTL then made a queued switch with the minimum count,
-  T = c + 13 = T_B + 12, the gap that follows a full switch. A reload-only
-  switch's engine reads until T_B + 11, however, so the new switch's start
-  window (T - 7 and T - 6) fell while that engine was busy. The start was
-  never allowed, and the set swapped in at T with nothing reloaded. The fix
-  counts 14 edges from the edge after a reload-only switch's swap, so T =
-  T_B + 16 as the rule above states. The new switch's engine then starts at
-  T_B + 9 and reads from T_B + 13, after that engine's last read at
-  T_B + 11, with T_B + 12 free for a waiting cache access.
+Command after a queued swap. A command at T_B - 1, where T_B is the swap
+of a reload-only switch, is acted on at T_B + 1, when no entry is valid any
+more. Its gap still counts from that swap, 14 edges from the edge after it,
+so T = T_B + 16 as the rule above states. Its engine then starts at
+T_B + 9 and reads from T_B + 13, after the last read of the engine ahead at
+T_B + 11, with T_B + 12 free for a waiting cache access.
 
-The bench runs ``late_lookup``, ``sweep_full`` and ``sweep_queued`` fail
-on the frozen RTL at these spacings alone (see the switch sweep record), and pass
-on the patched RTL. Release 1.1's database, from which the ECO starts,
-still has both defects.
+History. The RTL of releases 1.0 and 1.1 broke both rules: at c_B = S + 8
+the engine copied the entry's old word, so the set swapped in valid with
+the first command's rows and the second command's beam ID, and a command at
+T_B - 1 got the gap of a full switch (T = T_B + 12), so its set swapped in
+with nothing reloaded. Release 1.2 mended both by a metal ECO on spare
+gates of release 1.1's layout. From release 2.0 the RTL holds the fix. The
+bench runs ``late_lookup``, ``sweep_full`` and ``sweep_queued`` fail on the
+RTL of releases 1.0 and 1.1 at these spacings alone (see the switch sweep
+record).
 
 Invalid lookup. A BEAM command whose lookup word is not good still writes
 back the outgoing set when that is due. At its swap the set becomes not
@@ -644,12 +634,10 @@ each input on its tie net) and compares each spare's master and nets with
 those of the final layout. Only their places may differ. Both run in
 ``make own-checks``.
 
-ECO 1 (release 1.2) wires 21 spares: 20 of group ``eastb`` and one
-inverter of group ``cx``, the two groups nearest the beam-switch sequencer
-(eco/eco1_spares.txt names them). The spare check allows exactly those to
-leave their tie nets, each with the same master and place, driving a net
-of the logic. The design figures count them with the logic, and give the
-count, area and reach of the 1,059 spares left.
+Release 1.2's functional ECO wired 21 spares of groups ``eastb`` and
+``cx``. From release 2.0 the fix is in the RTL and every spare is unused
+again, so the spare check holds every spare to its tie nets. A later metal
+ECO names the spares it uses in a list that the check reads.
 
 Verification
 ------------
@@ -681,15 +669,12 @@ Verification
   runs with an rx beat at every swap edge that serves one of its commands
   and again one edge earlier. Every cx beat, reply and event is compared
   with the model, and each repetition ends on a fresh set, so that a wrong
-  set does not carry into the next one. The sweeps run in ``make sim-open``
-  and in the bench of ECO 1 (``make sim-eco``), not in the sign-off bench of
-  the frozen design. The sign-off bench of ECO 1 holds at most twelve runs,
-  so its run ``switch`` chains ``spacing``, ``late_lookup`` and the three
-  sweeps, each from its own set-up, in place of ``spacing``, with the
-  probe groups of its parts numbered afresh. It has 440 probes in 211
-  groups and 1,851 switch events, so the bench copy of ECO 1 has larger
-  tables for them (eco/eco1_bench.patch). On the frozen RTL the run fails
-  with 368 mismatches.
+  set does not carry into the next one. The sweeps and the review runs run
+  in ``make sim``. The sign-off bench holds at most twelve runs, so its run
+  ``switch`` chains ``spacing``, ``late_lookup`` and the three sweeps, each
+  from its own set-up, with the probe groups of its parts numbered afresh.
+  It has 440 probes in 211 groups and 1,851 switch events. On the RTL of
+  releases 1.0 and 1.1 the run fails with 368 mismatches.
 - Two Murphi models (``make model``) check the bank-macro protocol and the
   switch sequencer.
 

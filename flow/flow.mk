@@ -4,9 +4,8 @@
 
 FLOW_COMMON = flow/settings.tcl flow/stage.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 FLOW_PLAN = $(FLOW_BUILD)/floorplan.tcl
-# The last stage is the functional ECO of release 1.2 (flow/eco.mk) on the routed database of
-# release 1.1, which 15_eco makes.
-FLOW_FINAL = 16_spare_eco
+# The last stage is the repair round on the routed database.
+FLOW_FINAL = 15_eco
 REPORTS = $(FLOW_BUILD)/reports
 HANDOFF = build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -114,7 +113,7 @@ $(FLOW_BUILD)/%.spef: $(FLOW_BUILD)/%.def flow/extract.tcl
 
 # RESULTS OF THE ROUTED LAYOUT
 # Timing in each mode at each corner, one session each, and the placement, supply and routing
-# checks; flow-judge holds them to zero, but for what signoff/pending lists.
+# checks; flow-judge holds them to zero, but for what tb/pending lists.
 TIMING_CASES = func_ss func_ff shift_ss shift_ff
 FLOW_RESULTS = $(foreach case,$(TIMING_CASES),$(REPORTS)/$(FLOW_FINAL)_$(case)_timing.txt) \
     $(REPORTS)/$(FLOW_FINAL)_checks.txt
@@ -130,14 +129,15 @@ $(REPORTS)/$(FLOW_FINAL)_checks.txt: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/checks
 	CHECK_STAGE=$(FLOW_FINAL) $(LAYOUT_RUN) -log $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log flow/checks.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log; exit 1; }
 
-# The last stage is an ECO, so setup at SS keeps the ECO margin of flow/15_eco.tcl.
+# Setup at SS keeps the margin of flow/15_eco.tcl for later metal ECOs.
 JUDGE_SETUP_MARGIN = 5
+PENDING = tb/pending
 flow-judge: $(FLOW_RESULTS)
-	$(PYTHON) flow/judge.py --pending signoff/pending --stage $(FLOW_FINAL) --reports $(REPORTS) \
+	$(PYTHON) flow/judge.py --pending $(PENDING) --stage $(FLOW_FINAL) --reports $(REPORTS) \
 	    --setup-margin $(JUDGE_SETUP_MARGIN) $(TIMING_CASES)
 
 # The judge on made-up reports: one listed miss passes, every other finding fails, and so does a
-# report that is missing.
+# report that is missing. The same miss fails under the locked list alone, whose row names no check.
 .PHONY: flow-judge-bad
 flow-judge-bad:
 	@mkdir -p $(FLOW_BUILD)
@@ -146,14 +146,18 @@ flow-judge-bad:
 	@cat $(FLOW_BUILD)/judge_bad.log
 	@grep -q "^PENDING  natore_sic:slack:setup/func/SS" $(FLOW_BUILD)/judge_bad.log
 	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_bad.log) -eq 8
+	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending_locked --stage 15_eco \
+	    --reports tests/cases/judge_bad func_ss shift_ss > $(FLOW_BUILD)/judge_unlisted.log 2>&1
+	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_unlisted.log) -eq 9
+	@grep -q "^FAIL  *natore_sic:slack:setup/func/SS" $(FLOW_BUILD)/judge_unlisted.log
 	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
 	    --reports tests/cases/judge_bad func_ff > $(FLOW_BUILD)/judge_missing.log 2>&1
 	@grep -q "no timing report" $(FLOW_BUILD)/judge_missing.log
-	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 16_spare_eco \
+	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
 	    --reports tests/cases/judge_margin --setup-margin $(JUDGE_SETUP_MARGIN) func_ss > $(FLOW_BUILD)/judge_margin.log 2>&1
 	@cat $(FLOW_BUILD)/judge_margin.log
 	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_margin.log) -eq 1
-	@grep -q "^FAIL .*eco_setup_margin .*setup 3.4 ps at SS, under the margin of 5.0 ps" $(FLOW_BUILD)/judge_margin.log
+	@grep -q "^FAIL .*setup_margin .*setup 3.4 ps at SS, under the margin of 5.0 ps" $(FLOW_BUILD)/judge_margin.log
 
 # GDS
 # The DEF is streamed from a folder in which the KLayout technology's relative LEF paths resolve,
@@ -216,7 +220,5 @@ $(HANDOFF)/natore_sic_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
 
 # EQUIVALENCE OF THE NETLISTS
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
-# equivalence-routed proves release 1.1's routed netlist, from which the ECO starts, against the
-# frozen RTL; the ECO's own proofs are in tools/eco.mk.
-$(eval $(call eq_job,routed,$(FLOW_BUILD)/15_eco.v))
+$(eval $(call eq_job,routed,$(FLOW_BUILD)/$(FLOW_FINAL).v))
 $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;

@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--setup-margin", type=float, default=None,
-                        help="ps of setup that mode func must keep at SS, as after an ECO")
+                        help="ps of setup that mode func must keep at SS for later metal ECOs")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
     rows = read_pending(args.pending)
@@ -75,9 +75,9 @@ def main():
             if figures[f"{side}_wns"] < 0:
                 findings.append((f"{DESIGN}:slack:{side}/{mode}/{CORNERS[corner]}",
                                  f"{figures[side + '_wns']:.1f} ps, total {figures[side + '_tns']:.1f} ps"))
-        # The ECO margin is the project's own bar; its key has no colon.
+        # The margin for later metal ECOs is the project's own bar; its key has no colon.
         if args.setup_margin is not None and case == "func_ss" and 0 <= figures["setup_wns"] < args.setup_margin:
-            findings.append(("eco_setup_margin", f"setup {figures['setup_wns']:.1f} ps at SS, under the margin of "
+            findings.append(("setup_margin", f"setup {figures['setup_wns']:.1f} ps at SS, under the margin of "
                                                  f"{args.setup_margin:.1f} ps"))
         if "port_clock_worst" not in figures:
             sys.exit(f"FAIL {path} has no port_clock_worst")

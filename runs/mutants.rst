@@ -259,6 +259,29 @@ either. Its extra write goes to the bank that the next switch reloads
 before any pass reads it, and the only case seen to expose it, a set that
 swaps in without its reload, no longer occurs on the patched RTL.
 
+Draw on the RTL of release 2.0
+------------------------------
+
+With the fix of ECO 1 in rtl/ and release 1.2's bench in tb/, the function
+groups ran again (``make function``, that is ``signoff run
+signoff/natore_sic.toml --only lock,design,bench,coverage,mutants``, 172 s
+for the mutants group). The group passed with 2 of 2 items, set aside 94
+by the RAM rule, and left the same three survivors of the control draw::
+
+  PASS  mutants      2 of 2 items passed, 172 s
+    note: survivor 90 (control): rtl/sic_cfg.sv:588: 'slot_opcode[s] == OP_COEF_READ'
+          stuck at 1, in the logic of u_cfg.coef_fill
+    note: survivor 103 (control): rtl/sic_lane.sv:274: '~lms_bank' stuck at 1 ...
+    note: survivor 108 (control): rtl/sic_switch.sv:234: u_switch.g_entry[0].created_here
+          inverted as the condition of 'if (created_here) begin'
+
+Survivor 108 moved by the nine lines that the fix adds ahead of it, and
+``scripts/mutant_rtl.py`` holds its edits and the observable edit at the
+new lines (each of the six edits applies to the current RTL). The
+judgements above stand: each survivor changes the same logic as before,
+and no RTL change since touches it. The equivalence jobs of the survivors
+were not run again on this RTL.
+
 The late lookup
 ---------------
 

@@ -13,18 +13,17 @@ FLOW_BUILD ?= build/flow
 TCLSH ?= tclsh
 
 # INPUTS
-# By default the last layout stage, with its extraction once it has one. The utilization before the
+# By default the final layout stage, with its extraction once it has one. The utilization before the
 # tree is taken on the detailed placement.
-CHECK_DEF ?= $(lastword $(sort $(wildcard $(FLOW_BUILD)/[0-9][0-9]_*.def)))
+CHECK_DEF ?= $(FLOW_BUILD)/$(or $(FLOW_FINAL),15_eco).def
 CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECK_DEF:.def=.v))
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/10_detail_place.def
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-# The reset from X runs the ECO's RTL and its routed netlist.
-CHECK_DESIGN ?= eco/natore_sic_eco1.json
+CHECK_DESIGN ?= design.json
 CHECK_SYNTH_NETLIST ?= $(CHECK_NETLIST)
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/08_scan_stitch.def
-CHECK_SPARES_USED ?= eco/eco1_spares.txt
+CHECK_SPARES_USED ?=
 
 export CHECKS_DIR CHECK_DESIGN
 
@@ -63,7 +62,7 @@ check-figures:
 check-power: $(CHECK_NETLIST)
 	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 
-# The spares as the scan stitching stage left them, against the last layout, in which the ECO may
+# The spares as the scan stitching stage left them, against the last layout, in which a metal ECO may
 # use those that its list names.
 check-spares:
 	$(call run_check,spare_cells,SPARES_BEFORE=$(CHECK_SPARES_DEF) SPARES_AFTER=$(CHECK_DEF) \
@@ -161,19 +160,16 @@ HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(TCLSH)
 check-handoff:
 	$(call run_check,handoff,$(HANDOFF_CHECK))
 
-# The abstract of the last layout against release 1.1's, which the same session writes from 15_eco:
-# a metal-only ECO leaves pins and obstructions as they were. The release 1.0 abstract must differ.
-HANDOFF_1_1 = $(CHECKS_DIR)/handoff_1_1
+# The abstract of the last layout against release 1.2's, which make release-build writes from that
+# release's commit: the respin keeps its pins and obstructions. The release 1.0 abstract must differ.
+RELEASE_1_2_LEF = build/releases/1.2/build/handoff/natore_sic.lef
 
-$(HANDOFF_1_1)/natore_sic.lef: $(FLOW_BUILD)/15_eco.odb flow/handoff.tcl flow/abstract_lef.tcl
-	@mkdir -p $(@D)
-	HANDOFF_STAGE=15_eco HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_DIR=$(HANDOFF_1_1) \
-	    $(LAYOUT_RUN) -log $(HANDOFF_1_1)/abstract.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_1_1)/abstract.log; exit 1; }
+$(RELEASE_1_2_LEF):
+	$(MAKE) --no-print-directory release-build RELEASE=1.2
 
 .PHONY: check-abstract
-check-abstract: $(HANDOFF)/natore_sic.lef $(HANDOFF_1_1)/natore_sic.lef $(HANDOFF_BAD_DIR)/release_1_0.lef
-	$(PYTHON) scripts/compare_abstract.py $(HANDOFF)/natore_sic.lef $(HANDOFF_1_1)/natore_sic.lef
+check-abstract: $(HANDOFF)/natore_sic.lef $(RELEASE_1_2_LEF) $(HANDOFF_BAD_DIR)/release_1_0.lef
+	$(PYTHON) scripts/compare_abstract.py $(HANDOFF)/natore_sic.lef $(RELEASE_1_2_LEF)
 	! $(PYTHON) scripts/compare_abstract.py $(HANDOFF)/natore_sic.lef $(HANDOFF_BAD_DIR)/release_1_0.lef
 
 # The release 1.0 abstract is written again from the final layout, as that release wrote it: its

@@ -25,9 +25,9 @@ MUTANTS = {
     108: {
         "change": "u_switch.entry_out_slot[0] loads when g_entry[0].created_here is low instead of high",
         "edits": [
-            ("rtl/sic_switch.sv", 232, "entry_out_slot[k] <= active_wb_parity",
+            ("rtl/sic_switch.sv", 241, "entry_out_slot[k] <= active_wb_parity",
              "if (k != 0) entry_out_slot[k] <= active_wb_parity"),
-            ("rtl/sic_switch.sv", 237, "if (created_here | replaced_here)",
+            ("rtl/sic_switch.sv", 246, "if (created_here | replaced_here)",
              "if (k == 0 && !created_here)\n"
              "        entry_out_slot[k] <= active_wb_parity ? active_odd_slot : active_even_slot;\n"
              "      if (created_here | replaced_here)"),
@@ -52,7 +52,7 @@ MUTANTS = {
     "observable": {
         "change": "u_switch.ev_swap held low",
         "edits": [
-            ("rtl/sic_switch.sv", 271, "ev_swap <= head_swaps;", "ev_swap <= 1'b0;"),
+            ("rtl/sic_switch.sv", 280, "ev_swap <= head_swaps;", "ev_swap <= 1'b0;"),
         ],
     },
 }

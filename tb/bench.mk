@@ -1,6 +1,7 @@
 # TESTBENCH
 # Runs every bench run of design.json in the simulator, the partial-load cases that only the power
-# check takes, and the lane clock gating cases, for which the sign-off bench has no room. The SRAMs
+# check takes, and the lane clock gating, beam switch sweep and review cases, for which the sign-off
+# bench has no room. The SRAMs
 # use the behavioural models of tb/, because the kit's models OR each write into the word.
 # OPERAND_HOLD adds the checks that the lanes' multiplier operands hold still in cycles without
 # work and that an idle lane's gated clocks stop. They reach inside the design, so the sign-off
@@ -12,6 +13,10 @@ BENCH_JOBS   ?= 4
 BENCH_DEFINES ?= +define+OPERAND_HOLD
 BENCH_POWER_RUNS ?= +test=partial_high +test=partial_02 +test=partial_03 +test=partial_12
 BENCH_GATING_RUNS ?= +test=gating +test=gating_reset
+BENCH_SWITCH_RUNS ?= +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
+                     +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
+                     +test=review_reset +test=review_reset_event +test=review2_swap +test=review2_fourth \
+                     +test=review2_access +test=review2_access_four +test=review2_reset
 BENCH_MODELS := tb/fakeram_256x64_sim.v tb/fakeram7_256x32_sim.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -27,7 +32,7 @@ $(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 sim: $(BENCH_DIR)/Vnatore_sic_tb
 	@status=0; \
-	for run in $(BENCH_RUNS) $(BENCH_POWER_RUNS) $(BENCH_GATING_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_POWER_RUNS) $(BENCH_GATING_RUNS) $(BENCH_SWITCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
@@ -57,62 +62,18 @@ lanes:
 	  fi; \
 	done
 
-# LISTED MISSES
-# Runs that fail on the frozen RTL of release 1.1, which release 1.2 mends by ECO 1 (specification,
-# Beam switch): late_lookup, sweep_full and the review_ runs through the late lookup, sweep_queued
-# and the review2_ runs through the command after a queued swap. review_reset_event also fails
-# through a fault of the frozen bench (design review, E1). They stay out of make sim and the sign-off
-# bench of the frozen design, and the target fails while any of them fails; make sim-eco runs them on
-# the ECO's RTL and bench.
-BENCH_OPEN_RUNS ?= +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
-                   +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
-                   +test=review_reset +test=review_reset_event \
-                   +test=review2_swap +test=review2_fourth +test=review2_access +test=review2_access_four \
-                   +test=review2_reset
-
-.PHONY: sim-open
-sim-open: $(BENCH_DIR)/Vnatore_sic_tb
-	@status=0; \
-	for run in $(BENCH_OPEN_RUNS); do \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	  count=$$(grep -E '^run .* [0-9]+ mismatches$$' $$log | grep -oE '[0-9]+ mismatches$$' | cut -d ' ' -f 1); \
-	  echo "$$run: $${verdict:-no verdict}, $${count:-an unknown number of} mismatches"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; \
-	exit $$status
-
-# ECO BENCH
-# Every run of the ECO's design file, the parts of its switch run and the review runs one by one,
-# and the power and gating runs of make sim, on the patched copy of the RTL and bench. It fails on
-# any failing run.
-ECO_BENCH_DIR ?= build/bench_eco1
-ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',') for p in json.load(open('$(ECO_DESIGN_JSON)'))['bench']['plusargs']))") \
-    +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
-    +test=review_spacing +test=review_third +test=review_queued +test=review_invalid +test=review_reset \
-    +test=review_reset_event +test=review2_swap +test=review2_fourth +test=review2_access \
-    +test=review2_access_four +test=review2_reset
-
-.PHONY: sim-eco
-sim-eco: $(ECO_BUILD)/rtl.done
-	@$(MAKE) --no-print-directory sim BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_BUILD)/tb/natore_sic_tb.sv \
-	    BENCH_RUNS="$(ECO_BENCH_RUNS)"
-
-# ECO BENCH ON FAULTY CASES
+# BENCH ON FAULTY CASES
 # Hand-made copies of review_reset_event with one expected event removed or made mandatory. The
-# target passes only when the ECO's bench fails on each of them with the mismatch named here.
-ECO_BAD_RUNS = "bench_bad_event:event f0000040 before its cause at edge 1422" \
-               "bench_bad_cut_event:error event due from edge 1144 not sent before the reset at edge 1145"
+# target passes only when the bench fails on each of them with the mismatch named here.
+BENCH_BAD_RUNS = "bench_bad_event:event f0000040 before its cause at edge 1422" \
+                 "bench_bad_cut_event:error event due from edge 1144 not sent before the reset at edge 1145"
 
-.PHONY: sim-eco-bad
-sim-eco-bad: $(ECO_BUILD)/rtl.done
-	@$(MAKE) -s --no-print-directory $(ECO_BENCH_DIR)/Vnatore_sic_tb BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL="$(ECO_RTL_FILES)" \
-	    BENCH_TB=$(ECO_BUILD)/tb/natore_sic_tb.sv
+.PHONY: sim-bad
+sim-bad: $(BENCH_DIR)/Vnatore_sic_tb
 	@status=0; \
-	for item in $(ECO_BAD_RUNS); do \
-	  name=$${item%%:*}; reason=$${item#*:}; log=$(ECO_BENCH_DIR)/bad_$$name.log; \
-	  $(ECO_BENCH_DIR)/Vnatore_sic_tb +test=$$name +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	for item in $(BENCH_BAD_RUNS); do \
+	  name=$${item%%:*}; reason=$${item#*:}; log=$(BENCH_DIR)/bad_$$name.log; \
+	  $(BENCH_DIR)/Vnatore_sic_tb +test=$$name +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  if [ "$$verdict" = "BENCH FAIL" ] && grep -q "^MISMATCH edge [0-9]*: $$reason" $$log; then \
 	    echo "$$name: BENCH FAIL as expected ($$reason)"; \

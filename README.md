@@ -14,25 +14,22 @@ macros, clocked at 1,350 MHz at the slow corner.
 **Release 1.2 is commit 3c9363d** (tag v1.2) and is the current release.
 It is release 1.1's routed layout with a functional ECO in metal, ECO 1,
 which mends two defects of the beam-switch sequencer (specification, Beam
-switch, Defects of releases 1.0 and 1.1): a BEAM command exactly 8 edges
-after the command that starts a full switch, and a command one edge before
-the swap of a queued switch. The fix is a patch of the frozen RTL
-(eco/eco1_switch.patch) that make applies to a copy. The layout stage
-`flow/16_spare_eco.tcl` makes it of 21 spare gates on the routed database
-of release 1.1 and routes 42 nets on M1 to M5. No cell is added, moved or
-resized, and M6 to M9 with their vias, the base layers, the pins and the
-clock tree are those of release 1.1. `make signoff` from a clean checkout
-of that commit (empty build folder, empty HOME, beside the locked limits)
-rebuilt release 1.1's database and the ECO and signed off the ECO's
-configuration, `natore_sic_eco1`: **SIGNOFF PASS** (29 checks passed,
-the frozen check among them), with every own check passing beside it. The
-hand-off check and the release run passed on the same build
-(runs/release_1_2.rst). Every figure below comes from those runs, on that
-commit.
+switch, History): a BEAM command exactly 8 edges after the command that
+starts a full switch, and a command one edge before the swap of a queued
+switch. 21 spare gates make the fix on the routed database of release 1.1,
+with 42 nets routed on M1 to M5. `make signoff` from a clean checkout of
+that commit signed off its configuration, `natore_sic_eco1`: **SIGNOFF
+PASS** (29 checks passed, the frozen check among them), with every own
+check passing beside it. The hand-off check and the release run passed on
+the same build (runs/release_1_2.rst). Every figure below comes from those
+runs, on that commit.
 
-Release 1.1's database, from which the ECO starts, and the frozen RTL in
-rtl/ still have both defects. The bench runs `late_lookup`, `sweep_full`
-and `sweep_queued` fail on them (`make sim-open`).
+**Main is release 2.0 in progress**, an all-layer respin of release 1.2's
+function for lower power at the same clock, outline and pins. The fix of ECO 1 is in rtl/sic_switch.sv, and tb/
+is release 1.2's bench, which the sign-off command holds locked with its
+cases. The ECO's patches, its configuration and its layout stage live in
+release 1.2's commit, which `make release-build RELEASE=1.2` rebuilds
+(Releases, below). The open items of main are in tb/pending.
 
 Only SIGNOFF PASS of the machine's `signoff` command counts as signed off.
 
@@ -59,7 +56,7 @@ Only SIGNOFF PASS of the machine's `signoff` command counts as signed off.
 | Partial-load power, streams 1 and 2 | at most 40% of full load | 32.4% (13.35 mW) | power check, runs/release_1_2.rst |
 | Partial-load power, streams 1 and 3 | at most 40% of full load | 35.2% (14.50 mW) | power check, runs/release_1_2.rst |
 | Partial-load power, streams 2 and 3 | at most 40% of full load | 32.9% (13.56 mW) | power check, runs/release_1_2.rst |
-| Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | power check, runs/release_1_2.rst; `make sim`, `make sim-eco` |
+| Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | power check, runs/release_1_2.rst; `make sim` |
 | ECO 1: cells added, removed, moved, resized (goals) | 0 each | 0, 0, 0, 0 | sign-off, runs/release_1_2.rst |
 | ECO 1: nets rerouted (goal) | at most 42 | 42 | sign-off, runs/release_1_2.rst |
 | ECO 1: frozen against release 1.1 | unchanged | ports, pins, pin order, outline, base layers, placement, clock tree, M6 to M9 and V5 to V8 unchanged | sign-off, runs/release_1_2.rst |
@@ -100,36 +97,34 @@ check-abstract`).
   estimates from typical-only views.
 - Only L = 6 lanes is built; elaboration stops at any other count
   (`make lanes`).
-- The frozen bench (tb/) keeps a fault in its matching of events that a
-  reset cuts (design review, E1); the bench copy of ECO 1 mends it.
+- The bench of releases 1.0 and 1.1 kept a fault in its matching of
+  events that a reset cuts (design review, E1); release 1.2's bench, which
+  tb/ now holds, mends it.
 
-**RTL freeze.** The RTL in rtl/ is frozen at commit bc07ddd, with only the
-lane-count stop of release 1.1 (commit 6180ed2) after it, whose netlist is
-byte for byte that of bc07ddd. The changes after the first freeze
-(26f3004) were the lanes' datapath gates (the partial-load power miss on
-streams 2 and 3), indices kept in range and outputs that nothing read
-removed (review findings). Release 1.2 leaves rtl/ and the layout scripts
-of release 1.1 as they are, so that make rebuilds release 1.1's database.
-Its fix is the patch eco/eco1_switch.patch, which make applies to a copy in
-build/eco1/, with the bench change eco/eco1_bench.patch.
+**RTL.** The RTL of releases 1.0 and 1.1 was frozen at commit bc07ddd,
+with only the lane-count stop of release 1.1 (commit 6180ed2) after it.
+Release 1.2 left rtl/ as it was and applied its fix as a patch to a copy.
+From release 2.0 the fix is in rtl/sic_switch.sv, because the bench runs
+`late_lookup`, `sweep_full` and `sweep_queued` fail on the frozen RTL.
+Every other RTL change of release 2.0 is named in its record with the
+power report that called for it.
 
 ## Use
 
 ```
 make ci          # what CI runs (the test command)
-make sim         # every bench run in the simulator, frozen RTL
-make sim-eco     # every bench run of ECO 1 on its patched RTL and bench
+make sim         # every bench run in the simulator, with the sweeps and review runs
+make sim-bad     # the bench on faulty cases, which it must fail
 make place       # synthesis and layout up to detailed placement
 make model       # Murphi models (needs the Debian package rumur)
 make own-checks  # scan shift, reset from X, design figures, power ratios
 make signoff     # the whole sign-off run and the own checks
-make sim-open    # the runs that fail on the frozen RTL of release 1.1
 make lanes       # elaboration at L = 3 to 7: only 6 may pass
 make release     # the sign-off command's release run, after make signoff
 make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 make check-handoff  # the hand-off views against each other and the flat block
-make check-abstract # the abstract against release 1.1's
-make equivalence    # the frozen and the patched RTL against their netlists
+make equivalence    # the RTL against its synthesized and routed netlists
+make release-build RELEASE=1.2  # an old release's layout and views from its commit
 ```
 
 The project needs the machine's tools: `signoff` (the sign-off command), a
@@ -155,8 +150,14 @@ OpenROAD, Verilator, KLayout, Python 3 and the ASAP7 platform under
 | 1.1 | c44fa28 | v1.1 | runs/release_1_1.rst |
 | 1.2 | 3c9363d | v1.2 | runs/release_1_2.rst |
 
-Release 1.2 is current. Releases 1.0 and 1.1 stay buildable from their
-commits (`git checkout e7034bd` or `c44fa28`, or their tags where the clone
-keeps tags) with `make signoff`. Both carry the two switch defects that
-release 1.2 mends, and release 1.2's ECO starts from release 1.1's routed
-database, which make rebuilds from the frozen scripts.
+Release 1.2 is current. Old releases rebuild to their layout, hand-off
+views and DEF hash from their commits: `make release-build RELEASE=1.2`
+exports the commit with git into build/releases/1.2/, runs that commit's
+own make for its final layout, GDS and views in a build folder of its own,
+and compares the final DEF's SHA-256 with the record (flow/releases.mk
+holds the table). Release 1.2 rebuilt so in 275 s, with its ECO DEF
+`a4e95368...` and release 1.1's DEF `b8ccf6d7...` as recorded. Release
+1.0's record names only the first digits of its DEF's hash, so its rebuild
+cannot pass the comparison. The old sign-off is not run: the lock now holds
+release 1.2's bench and a tb/pending that the old commits do not match, so
+their verdicts stand on their records.

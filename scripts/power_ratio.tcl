@@ -155,8 +155,8 @@ for {set first 0} {$first < [llength $runs]} {incr first 4} {
 }
 foreach run $runs {
     set line [lindex [tagged $report($run) POWER] end]
-    set pattern {^POWER (\S+) cells_mw (\S+) macro_mw (\S+) nets (\d+) matched (\d+) unknown_pct (\S+) window_ns (\S+) parasitics (.+)$}
-    if {![regexp $pattern $line -> - cells($run) - nets matched unknown - parasitics]} {
+    set pattern {^POWER (\S+) cells_mw (\S+) clock_mw (\S+) macro_mw (\S+) nets (\d+) matched (\d+) unknown_pct (\S+) window_ns (\S+) parasitics (.+)$}
+    if {![regexp $pattern $line -> - cells($run) clock($run) - nets matched unknown - parasitics]} {
         cannot_run "no power line in $report($run)"
     }
     if {$matched < 0.95 * $nets} { cannot_run "the $run activity names $matched of $nets nets" }
@@ -173,8 +173,12 @@ foreach run [lrange $runs 0 end-1] {
     if {$share > $limit} { set ok 0 }
     lappend parts [format "%s %.1f%% (%.3f mW, limit %.0f%%)" $run $share $cells($run) $limit]
 }
-set figure [format "%s of full load %.3f mW; %s; standard cells at TT, %s parasitics, [file tail $def]" \
-    [join $parts ", "] $cells(workload) $operand_figure $parasitics]
+# FULL LOAD
+# Release 2.0 holds full-load standard-cell power to its own bound (specification, Power respin).
+set full_load_limit 37.0
+if {$cells(workload) > $full_load_limit} { set ok 0 }
+set figure [format "%s of full load %.3f mW (limit %.1f mW, clock network %.3f mW); %s; standard cells at TT, %s parasitics, [file tail $def]" \
+    [join $parts ", "] $cells(workload) $full_load_limit $clock(workload) $operand_figure $parasitics]
 foreach run $runs {
     puts [format "%-12s window %s, nets unknown %.2f%% of the time" $run $window($run) $unknown_pct($run)]
 }

@@ -97,12 +97,12 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-foreach group {Macro Pad Total} {
+foreach group {Clock Macro Pad Total} {
     if {![dict exists $rows $group] || ![string is double -strict [dict get $rows $group]]} {
         cannot_run "no $group row in $table"
     }
 }
 set cells [expr {[dict get $rows Total] - [dict get $rows Macro] - [dict get $rows Pad]}]
-puts [format "POWER %s cells_mw %.4f macro_mw %.4f nets %d matched %d unknown_pct %.2f window_ns %.1f parasitics %s" \
-    $::env(POWER_RUN) [expr {1e3 * $cells}] [expr {1e3 * [dict get $rows Macro]}] $nets $matched \
+puts [format "POWER %s cells_mw %.4f clock_mw %.4f macro_mw %.4f nets %d matched %d unknown_pct %.2f window_ns %.1f parasitics %s" \
+    $::env(POWER_RUN) [expr {1e3 * $cells}] [expr {1e3 * [dict get $rows Clock]}] [expr {1e3 * [dict get $rows Macro]}] $nets $matched \
     [expr {100.0 * $unknown_time / ($duration * max($matched, 1))}] [expr {1e9 * $seconds}] $parasitics]

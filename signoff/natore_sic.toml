@@ -44,3 +44,12 @@ reason = "scan flops and chains are added in the layout; the RTL has the scan po
 workload = "test=workload"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
+
+# TARGETS OF RELEASE 2.0
+# Full-load standard-cell power at TT at most 37.0 mW, 10% under release 1.2's 41.21 mW
+# (specification, Power respin). The command's power_mw adds the SRAMs: 3.0 mW each from the
+# limits, 39.0 mW for the 13 macros, and the leakage and pin power of their own views, 1.71 mW in
+# release 1.2's report (macro_power_mw 40.71 of power_mw 81.93). 37.0 + 40.71 = 77.71 mW.
+[[goal]]
+figure = "power_mw"
+max = 77.71

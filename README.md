@@ -31,6 +31,19 @@ cases. The ECO's patches, its configuration and its layout stage live in
 release 1.2's commit, which `make release-build RELEASE=1.2` rebuilds
 (Releases, below). The open items of main are in tb/pending.
 
+Release 2.0 is not signed off. On main the folded RTL's layout (the flow
+of release 1.2 unchanged) gives 39.54 mW of full-load standard-cell power
+at TT, of which 13.48 mW is the clock network (power check on the routed
+15_eco layout, extracted parasitics), against the target of 37.0 mW. Its
+flow judge passes with setup +18.4 ps at SS. Three attempts did not lower
+it: twice the clock spacing with a looser slew aim lost the setup margin
+(setup 0.0 ps at SS), and power recovery at global route and on the routed
+layout changed no cell and added 551 and 116 hold buffers. The miss stands
+in tb/pending. `make equivalence` proves the synthesized netlist; the
+routed netlist's proof (`make equivalence-routed`) was left undecided
+twice and is open. No whole sign-off, hand-off or release run was made on
+main.
+
 Only SIGNOFF PASS of the machine's `signoff` command counts as signed off.
 
 | Target | Limit | Measured | Run |
@@ -123,7 +136,7 @@ make lanes       # elaboration at L = 3 to 7: only 6 may pass
 make release     # the sign-off command's release run, after make signoff
 make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 make check-handoff  # the hand-off views against each other and the flat block
-make equivalence    # the RTL against its synthesized and routed netlists
+make equivalence    # the RTL against its synthesized netlist (the routed proof is open)
 make release-build RELEASE=1.2  # an old release's layout and views from its commit
 ```
 

@@ -79,6 +79,118 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# CLOCK GATE MERGE
+# Synthesis gives each enable one gate for every five or six registers (3,162 gates for 379
+# enables). A gate's clock pin takes 2.19 fF, four and a half times a register's, and switches at
+# every edge of its unit's clock whatever its own enable: in release 1.2 the gates took 6.33 of
+# 41.21 mW at full load, besides the leaf buffers that drive them. The gates of one enable (same
+# enable, clock and test enable) are merged here into one gate for each cluster of their registers.
+# The test enable counts by its source, since scan_en reaches the gates through hundreds of
+# buffers. Clusters halve along their longer side until they hold at most $gate_merge_sinks
+# registers within $gate_merge_span um, which a gate drives without a buffer behind it, and the
+# kept gate stands at their centre. Gates that the RTL instantiates, those whose output clocks an
+# SRAM and those whose enable comes from an input port stay as they are. A port gate's enable has
+# the port's budget alone, and a merged one, nearer the root, missed it by 27.6 ps.
+
+# The net behind a chain of buffers and inverters, with the chain's polarity, or the input port
+# that drives it.
+proc source_of {net} {
+    set inverted 0
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} { return [list port [[lindex [$net getBTerms] 0] getName] $inverted] }
+        set driver [driver_of $net]
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} { return [list net [$net getName] $inverted] }
+        if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc merge_clock_gates {max_sinks max_span skip_nets} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set groups [dict create]
+    set before 0
+    foreach inst [find_instances ICG*] {
+        if {![string match {*clockgate$*} [$inst getName]]} continue
+        incr before
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {[$gclk getName] in $skip_nets} continue
+        set enable [[$inst findITerm ENA] getNet]
+        if {[lindex [source_of $enable] 0] eq "port"} continue
+        set key [list [$enable getName] [[[$inst findITerm CLK] getNet] getName] [source_of [[$inst findITerm SE] getNet]]]
+        dict lappend groups $key $inst
+    }
+    set removed 0
+    set largest 0
+    foreach {key gates} $groups {
+        if {[llength $gates] < 2} continue
+        set sinks {}
+        foreach gate $gates {
+            foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$pin isOutputSignal]} continue
+                lassign [$pin getAvgXY] found x y
+                lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+        set clusters [split_sinks $sinks $max_sinks $max_span]
+        if {[llength $clusters] >= [llength $gates]} continue
+        set free $gates
+        foreach cluster $clusters {
+            set cx 0.0
+            set cy 0.0
+            foreach sink $cluster {
+                set cx [expr {$cx + [lindex $sink 1]}]
+                set cy [expr {$cy + [lindex $sink 2]}]
+            }
+            set cx [expr {$cx / [llength $cluster]}]
+            set cy [expr {$cy / [llength $cluster]}]
+            # the free gate nearest the centre serves the cluster
+            set best ""
+            foreach gate $free {
+                lassign [$gate getLocation] gx gy
+                set d [expr {abs($gx / double($dbu) - $cx) + abs($gy / double($dbu) - $cy)}]
+                if {$best eq "" || $d < $best} { lassign [list $d $gate] best kept }
+            }
+            set free [lsearch -all -inline -not -exact $free $kept]
+            set net [[$kept findITerm GCLK] getNet]
+            foreach sink $cluster {
+                set pin [lindex $sink 0]
+                if {[$pin getNet] ne $net} {
+                    $pin disconnect
+                    $pin connect $net
+                }
+            }
+            $kept setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+            $kept setPlacementStatus PLACED
+            set largest [expr {max($largest, [llength $cluster])}]
+        }
+        foreach gate $free {
+            set net [[$gate findITerm GCLK] getNet]
+            if {[llength [$net getITerms]] > 1} { error "CLOCK GATE [$gate getName] still drives registers" }
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts [format "CLOCK GATES merged: %d synthesized gates, %d removed, %d left, largest cluster %d registers" \
+        $before $removed [expr {$before - $removed}] $largest]
+}
+proc split_sinks {sinks max_sinks max_span} {
+    set xs [lmap s $sinks { lindex $s 1 }]
+    set ys [lmap s $sinks { lindex $s 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max_sinks && max($dx, $dy) <= $max_span} {
+        return [list $sinks]
+    }
+    if {[llength $sinks] < 2} { return [list $sinks] }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1] $max_sinks $max_span] \
+                   [split_sinks [lrange $sorted $half end] $max_sinks $max_span]]
+}
+merge_clock_gates $gate_merge_sinks $gate_merge_span [lmap item $sram_clocks { [lindex $item 1] getName }]
+
 # PORT CLOCK GATES
 # A gate whose enable is an input port, through buffers alone, sits above its registers in the tree,
 # so the enable has the port's budget less the gate's own branch. The SLVT gate of the same size

@@ -100,6 +100,8 @@ set clock_slew 62                ;# aim at SS, so that the typical corner stays 
 set clock_sink_slew 66           ;# 70 and 75 ps left 63.5 ps at TT on 7 pins (first whole sign-off run)
 set clock_skew 50                ;# ps at SS, the skew target of the specification
 set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_merge_sinks 20          ;# registers behind one merged clock gate, at most
+set gate_merge_span 25           ;# um, the longer side of a merged gate's registers, at most
 set port_clock_limit 30         ;# port registers within this of the mean arrival, every corner
 set port_clock_window 22         ;# what the tree stage aims at, for routing to come
 set port_clock_buffer BUFx2_ASAP7_75t_L

@@ -53,3 +53,14 @@ to_ns = "window_to_ns"
 [[goal]]
 figure = "power_mw"
 max = 77.71
+
+# No more leakage than release 1.2 (specification, Power): 1.999 mW in its report, of which 1.676 mW
+# is the SRAMs' own and 0.323 mW the standard cells'. The SRAMs are unchanged.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.999
+
+# Setup at SS keeps 5 ps for later metal ECOs (specification, Power).
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.005

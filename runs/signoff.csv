@@ -17,21 +17,3 @@ natore_sic,stream_msps,84.375
 natore_sic,synth_cells,95142
 natore_sic,timed_endpoints,86043
 natore_sic,wire_length_um,868714
-natore_sic_eco1,bench_sample_cycles,16
-natore_sic_eco1,bench_switch_cycles,34
-natore_sic_eco1,bench_window_from_ns,473.7
-natore_sic_eco1,bench_window_to_ns,107499
-natore_sic_eco1,cell_area_um2,17180.5
-natore_sic_eco1,core_area_um2,40493.7
-natore_sic_eco1,die_area_um2,42287.1
-natore_sic_eco1,excepted_endpoints,4
-natore_sic_eco1,exceptions,6
-natore_sic_eco1,hold_slack_ns,0.003474
-natore_sic_eco1,max_delays_ns,11.4814
-natore_sic_eco1,period_ns,0.7407
-natore_sic_eco1,power_mw,81.9307
-natore_sic_eco1,setup_slack_ns,0.007858
-natore_sic_eco1,stream_msps,84.375
-natore_sic_eco1,synth_cells,94807
-natore_sic_eco1,timed_endpoints,86043
-natore_sic_eco1,wire_length_um,869065

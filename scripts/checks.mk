@@ -27,7 +27,7 @@ CHECK_SPARES_USED ?=
 
 export CHECKS_DIR CHECK_DESIGN
 
-.PHONY: check-scan check-xprop check-figures check-power check-spares own-checks
+.PHONY: check-scan check-xprop check-figures check-power check-spares own-checks power-breakdown
 
 # NETLIST OF A LAYOUT
 $(CHECKS_DIR)/%.v: $(FLOW_BUILD)/%.def scripts/write_netlist.tcl
@@ -61,6 +61,28 @@ check-figures:
 
 check-power: $(CHECK_NETLIST)
 	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
+
+# POWER BREAKDOWN
+# The power check's runs by group: clock network, registers, logic by unit and the nets that switch
+# most. It reads the activity and windows of the last check-power and runs side by side, one thread
+# a run. A report, not a check: it exits non-zero when its groups miss report_power's total.
+BREAKDOWN_RUNS ?= workload idle partial partial_03
+BREAKDOWN_DIR = $(CHECKS_DIR)/breakdown
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@grep -q "^CHECK power_ratio " $(CHECKS_DIR)/power_ratio.out || { echo "no power check in $(CHECKS_DIR)"; exit 2; }
+	@for run in $(BREAKDOWN_RUNS); do \
+	    window=$$(sed -n "s/^$$run  *window \([0-9.]*\) to \([0-9.]*\) ns.*/\1 \2/p" $(CHECKS_DIR)/power_ratio.out); \
+	    [ -n "$$window" ] || { echo "no window of $$run in $(CHECKS_DIR)/power_ratio.out"; exit 2; }; \
+	    set -- $$window; \
+	    POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SAIF=$(CHECKS_DIR)/power_$$run.saif \
+	    POWER_SCOPE=natore_sic_tb/dut POWER_RUN=$$run POWER_OUT=$(BREAKDOWN_DIR) POWER_FROM_NS=$$1 POWER_TO_NS=$$2 \
+	        $(CHECK_POWER_RUN) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/$$run.log 2>&1 & \
+	 done; \
+	 status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	 for run in $(BREAKDOWN_RUNS); do grep -h "^BREAKDOWN CHECK\|^BREAKDOWN ERROR" $(BREAKDOWN_DIR)/$$run.log \
+	    || { echo "BREAKDOWN ERROR $$run: no result line"; status=2; }; done; exit $$status
 
 # The spares as the scan stitching stage left them, against the last layout, in which a metal ECO may
 # use those that its list names.

@@ -32,19 +32,19 @@ source $platform/setRC.tcl
 
 # A database without extracted parasitics is estimated from placement. Its clock is propagated
 # only where the tree exists, because an ideal clock gives every gated clock pin the full clock rate.
+# The clock is propagated before the estimate, which leaves the wires of an ideal clock at zero.
 set tree_buffers [llength [get_cells -quiet clkbuf_*]]
 if {$spef ne ""} {
     read_spef $spef
     set_propagated_clock [all_clocks]
     set parasitics "extracted ([file tail $spef])"
+} elseif {$tree_buffers > 0} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set parasitics "placement estimate, propagated clock ($tree_buffers tree buffers)"
 } else {
     estimate_parasitics -placement
-    if {$tree_buffers > 0} {
-        set_propagated_clock [all_clocks]
-        set parasitics "placement estimate, propagated clock ($tree_buffers tree buffers)"
-    } else {
-        set parasitics "placement estimate, ideal clock"
-    }
+    set parasitics "placement estimate, ideal clock without tree or clock wire"
 }
 
 # ACTIVITY
@@ -550,6 +550,9 @@ foreach name [dict keys $register_whole] {
 set clock_rows {"trunk buffers" "clock gates" "leaf buffers" "register clock pins" "SRAM clock pins" "clock wire"}
 foreach row $clock_rows {
     if {![dict exists $breakdown $row]} { cannot_run "no power found for the clock row $row" }
+}
+if {$tree_buffers > 0 && [lindex [dict get $breakdown "clock wire"] 1] <= 0} {
+    cannot_run "the clock tree's nets have no wire capacitance"
 }
 proc mw {value} { format %.3f [expr {1e3 * $value}] }
 proc print_row {title values} {

@@ -972,3 +972,159 @@ release 1.2, with E1 mended. The review runs of both fixes, the switch
 sweeps and ``spacing`` run in ``make sim``, and the faulty cases of E1 in
 ``make sim-bad``. The RTL of releases 1.0 and 1.1 is no longer built on
 main, so the failing column above stands on the runs of release 1.2.
+
+Release 2.0 power respin
+------------------------
+
+The respin plan (full-load standard-cell power at most 37.0 mW with every
+target held) was reviewed twice. The first review, before the ECO fold,
+gave P1 to P5. The second tried to break the chosen lever, the merge of the
+synthesized clock gates (specification, Clock tree), on its first full
+layout run, which merged by the names of the enable, test enable and clock
+nets and allowed 32 registers within 40 um (``power_recovery`` run A). Its
+findings are R1 to R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The locked bench names eleven operand and interpolator registers of
+       every lane and the lane clocks ``token_clk`` and ``gclk``, so an RTL
+       change that is exact at the ports can still fail ``make sim``.
+     - high
+     - The respin keeps those names, hierarchy and load edges. It makes no
+       RTL change: the merge works on the layout's netlist, and the RTL
+       gates of ``gclk`` and ``token_clk`` are not merged.
+     - ``make sim`` with the operand-hold checks, unchanged RTL
+   * - P2
+     - Power recovery takes hold cells on SRAM input paths first and can
+       leave 2.5 ps less setup at sign-off than in the flow.
+     - high
+     - Recovery keeps out of hold buffers, port buffers and SRAM inputs and
+       stops at a flow margin. Neither recovery attempt changed a cell
+       (``power_recovery`` attempts 2 and 3), so the release has no
+       recovery stage.
+     - sign-off slack at FF and SS on the release layout, and the 5 ps
+       setup margin in the layout judge
+   * - P3
+     - The layout judge and the Makefile read signoff/pending once tb/ is
+       locked.
+     - medium
+     - Every script reads tb/pending.
+     - CI's lock check, ``make flow-judge-bad`` (a listed miss passes and
+       fails under the locked row alone)
+   * - P4
+     - The utilization band has about 40 um2 left at placement.
+     - medium
+     - The band is a hard limit. The merge removes gates only after
+       placement, so placement is unchanged.
+     - ``make check-floorplan`` and the design figures on the release build
+   * - P5
+     - Old releases cannot pass sign-off beside the new lock.
+     - medium
+     - They rebuild to layout, views and DEF hash from their commits.
+     - ``make release-build RELEASE=1.2`` (both DEF hashes as recorded)
+   * - R1
+     - Run A merged the gates on ``rx_tvalid``. The merged gate stood
+       nearer the root and its enable missed by 27.6 ps through the tree
+       repair, which turned about 18,700 cells to SLVT (28.0% of 105,052,
+       over the limit).
+     - blocks
+     - Gates whose enable comes from an input port are not merged. The
+       layout judge also holds the SLVT count to release 1.2's 26,575.
+     - layout judge (``slvt_share``, ``slvt_count``), ``make
+       flow-judge-bad``
+   * - R2
+     - The estimate stood on release 1.2's breakdown, not on the folded
+       RTL's layout (39.54 mW), and most gates sit behind the RTL's unit
+       gates, so they switch at the unit's rate, not at every edge. Run A
+       gave 37.69 mW, short of the target.
+     - blocks
+     - The breakdown of the folded RTL's layout is the baseline, and each
+       run is judged by the power check on its own netlist and activity.
+     - power check and ``make power-breakdown`` on the release layout
+   * - R3
+     - The merge key held the test enable's net, and ``scan_en`` reaches the
+       gates through 543 buffered nets, so 826 keys held a single gate.
+     - should fix
+     - The test enable counts by its source through buffers and inverters.
+     - ``CLOCK GATES merged`` line of the tree stage's log, shift-mode
+       timing
+   * - R4
+     - Clusters over what a gate drives got a branch behind the gate,
+       rooted in the tree's BUFx24 (2.45 fF, more than the gate pin that
+       the merge saves): 237 of them in run A.
+     - should fix
+     - Clusters of at most 20 registers within 25 um, which a gate drives
+       directly.
+     - buffer count behind gates after the tree stage (``power_recovery``)
+   * - R5
+     - Routed setup at SS fell from 18.4 to 8.0 ps in run A, with the
+       worst path on a receive port.
+     - should fix
+     - Port gates out of the merge (R1). The release layout has 8.2 ps in
+       the flow and 8.8 ps at sign-off.
+     - layout judge with ``--setup-margin 5``, sign-off slack
+   * - R6
+     - The SRAMs were clocked 15 to 19 ps later at SS in run A, which takes
+       hold margin from their inputs.
+     - should fix
+     - No change to the tap search. With smaller clusters the release
+       layout clocks the SRAMs +20.3 to +106.0 ps from the mean at SS and
+       +10.0 to +61.8 ps at FF, 8 to 10 ps later than the start layout,
+       and hold at the SRAM inputs is judged at sign-off.
+     - design figures (SRAM offsets), sign-off hold at FF
+   * - R7
+     - Skew at SS rose from 37.9 to 46.3 ps in run A.
+     - should fix
+     - Smaller clusters keep the tree's shape (R4). The release layout
+       has 42.9 ps at SS and 32.3 ps at FF.
+     - design figures at SS and FF on the release layout
+   * - R8
+     - Hold at FF and scan shift through merged gates.
+     - note
+     - None needed. Merged gates share the test enable's source.
+     - scan shift check, sign-off slack in both modes
+   * - R9
+     - The utilization at placement could move.
+     - note
+     - None needed: placement is not touched.
+     - ``make check-floorplan``
+   * - R10
+     - A trial build folder started as a copy of another build, so its
+       GDS and pictures were from another layout.
+     - should fix
+     - Trials are judged only on the stages they rebuild; the release is
+       built from a clean checkout with an empty build folder.
+     - ``make signoff`` from a clean checkout
+   * - R11
+     - The bench's clock probes run on the RTL only, so a register hung on
+       a gate of another enable would pass ``make sim``.
+     - should fix
+     - Sign-off's gate-level simulation, equivalence and RTL checks run on
+       the release layout. The project's proof of the routed netlist stays
+       open.
+     - sign-off ``gatesim``, ``equiv`` and ``rtl``
+   * - R12
+     - The partial-load ratio could bind as full load falls.
+     - note
+     - None needed: streams 0 and 3 give 33.7% of the new full load.
+     - power check
+   * - R13
+     - IR drop where clock buffers move.
+     - note
+     - None needed. The grid is unchanged and the tree has fewer cells.
+     - sign-off ``ir``
+   * - R14
+     - The breakdown's sum check failed on a leakage difference of 0.24 uW
+       in the idle run, as the timer sums in single precision.
+     - note
+     - Each column may now differ by 5e-4 of the total.
+     - ``make power-breakdown`` (the partial run failed the old bound by
+       0.15 uW and passes the new one)

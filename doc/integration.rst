@@ -4,35 +4,37 @@ Integration notes
 These notes are for the SoC floorplan. The block is one flat level,
 ``natore_sic``, with one clock and one asynchronous reset. Its own timing is
 therefore flat already, and the SoC times it through the Liberty views
-below. Every figure here is of the layout of release 1.2, from
+below. Every figure here is of the layout of release 2.0, from
 the whole sign-off run and the own checks of that release
-(runs/release_1_2.rst), unless its row names another run.
+(runs/release_2_0.rst), unless its row names another run.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1 with a functional ECO in metal (ECO 1, two
-fixes of the beam-switch sequencer; specification, Beam switch). It rewires
-21 spare gates of release 1.1's layout and routes 42 nets on M1 to M5. No
-cell is added, removed, moved or resized, the clock tree is that of release
-1.1, and the ports, pins and outline are unchanged. For the SoC this
-means:
+Release 2.0 is an all-layer respin of release 1.2 for lower power
+(specification, Power). The function is release 1.2's, with the fix of
+ECO 1 in the RTL, and the clock tree is built anew with fewer, merged
+clock gates. The outline, macro places and orientations, pins, pin order
+and supply straps are those of release 1.2. For the SoC this means:
 
 ==============================  ==============================================
-Item                            Release 1.2 against release 1.1
+Item                            Release 2.0 against release 1.2
 ==============================  ==============================================
-Masks that change               M1 to M5 and the cuts V1 to V4
-Masks that stay                 base layers, M6 to M9, V5 to V8 and the pads
-GDS                             take again (the masks above)
-LEF                             unchanged, byte for byte
-Netlist                         take again (21 spare gates wired)
+Masks that change               all layers
+GDS                             take again
+LEF                             unchanged, byte for byte against the LEF
+                                of release 1.2's rebuild
+Netlist                         take again (synthesized and laid out anew)
 SPEF                            take again
-Liberty at SS and FF            take again (regenerated; the hand-off check
-                                gives the same port and clock figures as on
-                                release 1.1)
-SDC of both modes               take again (the port budgets' reference
-                                register is chosen anew)
+Liberty at SS and FF            take again
+SDC of both modes               take again
+Power                           take the figures below: 34.75 mW of standard
+                                cells at full load against 41.21 mW
 ==============================  ==============================================
+
+The SoC floorplan takes the block unchanged. Every view but the LEF is
+new, and the timing views give a mean clock arrival 2.9 ps earlier at SS
+than release 1.2's (see Port budgets).
 
 Views
 -----
@@ -152,7 +154,7 @@ open outside the pins' openings, when an obstruction comes within a pin's
 clearance (the spacing alone, without the track), when M8 or M9 is
 obstructed over the whole block, or when KLayout cannot read the abstract.
 The figures are those of the abstract that this revision writes, on
-layout R6 and again on releases 1.1 and 1.2. Release 1.0's abstract followed the
+layout R6 and again on releases 1.1, 1.2 and 2.0. Release 1.0's abstract followed the
 drawn shapes instead and left 2,792 to 20,402 um2 open on each of M1 to
 M7, and its obstructions reached every pin. That abstract is written again from the layout as one of the
 faulty cases of ``make check-handoff-bad``.
@@ -238,8 +240,8 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers,
-not from the ``clk`` pin. On release 1.2 that mean is 301.4 ps at SS and
-173.8 ps at FF (design figures of the sign-off run), and the Liberty
+not from the ``clk`` pin. On release 2.0 that mean is 298.5 ps at SS and
+173.6 ps at FF (design figures of the sign-off run), and the Liberty
 models carry it. Every minimum delay is 0. Inputs are timed as driven by a
 BUFx4_ASAP7_75t_R and outputs into 5 fF, as the specification's limits
 give them.
@@ -358,12 +360,12 @@ SoC's own, so the SoC keeps the rest of the 3% per rail:
 ======  ========================  ====================
 Rail    Block (sign-off run)      Left to the SoC
 ======  ========================  ====================
-VDD     1.15% (8.07 mV)           1.85%
-VSS     1.20% (8.41 mV)           1.80%
+VDD     0.76% (5.33 mV)           2.24%
+VSS     0.66% (4.65 mV)           2.34%
 ======  ========================  ====================
 
-Both worst points are at a clock leaf buffer of the transmit reference
-unit near (22.7, 37.0) um. A pin
+The worst VDD point is in lane 3 at (142.4, 43.5) um, the worst VSS point
+at a buffer of the transmit reference unit near (23.1, 37.8) um. A pin
 shape that the SoC leaves unfed raises the block's drop above these
 figures.
 
@@ -371,7 +373,7 @@ Power
 -----
 
 Standard-cell power is reported at TT from testbench runs on the routed
-netlist of release 1.2 with its extracted parasitics, over the window of each
+netlist of release 2.0 with its extracted parasitics, over the window of each
 run in which the stimulus is steady. Full load is the workload run. The
 share is that of the standard cells, as the specification's targets count
 it. The last column adds the 13 SRAMs at 3 mW each (39 mW), the
@@ -380,19 +382,19 @@ specification's assumption for them, so it is an estimate:
 =============  ============  =====================  ==========  =====  ====================
 Run            Streams       Window (ns)            Cells (mW)  Share  With SRAMs (mW)
 =============  ============  =====================  ==========  =====  ====================
-idle           none          271.5 to 3,234.3       1.76        4.3%   40.76 (estimate)
-partial        0 and 1       272.9 to 19,802.2      13.13       31.8%  52.13 (estimate)
-partial_02     0 and 2       272.9 to 19,802.2      14.33       34.8%  53.33 (estimate)
-partial_03     0 and 3       272.9 to 19,802.2      14.52       35.2%  53.52 (estimate)
-partial_12     1 and 2       272.9 to 19,802.2      13.35       32.4%  52.35 (estimate)
-partial_odd    1 and 3       272.9 to 19,802.2      14.50       35.2%  53.50 (estimate)
-partial_high   2 and 3       272.9 to 19,802.2      13.56       32.9%  52.56 (estimate)
-workload       0 to 3        473.7 to 107,498.9     41.21       100%   80.21 (estimate)
+idle           none          271.5 to 3,234.3       1.28        3.7%   40.28 (estimate)
+partial        0 and 1       272.9 to 19,802.2      10.70       30.8%  49.70 (estimate)
+partial_02     0 and 2       272.9 to 19,802.2      11.52       33.2%  50.52 (estimate)
+partial_03     0 and 3       272.9 to 19,802.2      11.70       33.7%  50.70 (estimate)
+partial_12     1 and 2       272.9 to 19,802.2      10.90       31.4%  49.90 (estimate)
+partial_odd    1 and 3       272.9 to 19,802.2      11.68       33.6%  50.68 (estimate)
+partial_high   2 and 3       272.9 to 19,802.2      11.10       31.9%  50.10 (estimate)
+workload       0 to 3        473.7 to 107,498.9     34.75       100%   73.75 (estimate)
 =============  ============  =====================  ==========  =====  ====================
 
-Every row is from the power check of ``make signoff`` on release 1.2, and
-equals release 1.1's. Every pair is within the specification's 40% of full load,
-the highest at 35.2% (streams 0 and 3, and 1 and 3). Each lane clocks its
+Every row is from the power check of ``make signoff`` on release 2.0.
+Every pair is within the specification's 40% of full load, the highest at
+33.7% (streams 0 and 3). Each lane clocks its
 datapath only in the slots of enabled streams and while its pipeline
 drains (specification, Clocks and gating), so the partial-load power depends little on which two
 streams the SoC enables. The SRAM clocks are gated with their units, so an
@@ -403,13 +405,13 @@ The sign-off run reports the whole block on the workload run at TT:
 ==========================  ==========  ==========================================
 Figure                      Value       Note
 ==========================  ==========  ==========================================
-total                       81.93 mW    estimate, includes the SRAMs below
+total                       75.47 mW    estimate, includes the SRAMs below
 SRAMs                       40.71 mW    estimate: 13 x 3 mW = 39 mW taken from the
                                         specification's assumption, plus 1.71 mW
                                         from the typical-only views
-clock network               14.37 mW
-leakage                     2.00 mW     estimate: 1.68 mW of it is the SRAM
-                                        views' leakage, 0.32 mW the cells'
+clock network               8.94 mW
+leakage                     1.93 mW     estimate: 1.68 mW of it is the SRAM
+                                        views' leakage, 0.26 mW the cells'
 ==========================  ==========  ==========================================
 
 The leakage split is read from the workload report of the sign-off run's
@@ -421,10 +423,10 @@ memories it uses.
 Threshold-voltage mix
 ---------------------
 
-SLVT cells are 25.4% of the 104,626 functional cells of release 1.2, with
-the 21 spare gates that ECO 1 wired and without the 1,059 left (design
-figures of ``make signoff``), against the specification's limit of 28% for
-the radio unit's leakage budget.
+SLVT cells are 19.5% of the 104,417 functional cells of release 2.0,
+without the 1,080 spare cells (design figures of ``make signoff``),
+against the specification's limit of 28% for the radio unit's leakage
+budget. Release 1.2 had 25.4%.
 
 Spare cells
 -----------
@@ -434,7 +436,6 @@ logic fix after tape-out in metal only. Their places, mix and ties are in
 the specification (Floorplan, Spare cells). The SoC needs to do nothing for
 them. A metal-only ECO of the block changes its GDS, netlist, SPEF and
 timing views, but not its LEF pins or obstructions, so the SoC floorplan
-stays valid, as release 1.2 shows (see Release 1.2). ECO 1 uses 21 of the
-spares, 20 of group ``eastb`` and one of group ``cx``; 1,059 are left, and
-every point of the core is still within 41.5 um of a group. The block has
-no spare flops.
+stays valid, as release 1.2 showed with ECO 1. In release 2.0 no spare is
+in use, and every point of the core is within 41.4 um of a group. The
+block has no spare flops.

@@ -388,8 +388,9 @@ There is one clock, ``clk``. Mode ``func`` runs it at 1,350 MHz; mode
 sits behind a clock gate (an ICG with its test enable on ``scan_en``) except
 the port registers, the synchroniser and the enable registers of the unit
 gates, which run on the free clock. Each unit has a gate whose enable is
-registered one cycle early, and below it a leaf gate per bank slot and
-pipeline stage whose enable is that group's own load condition. Input port
+registered one cycle early, and below it leaf gates whose enable is a bank
+slot's or a pipeline stage's own load condition, one gate for each cluster
+of up to 20 registers of that enable (Clock tree). Input port
 registers are gated at the leaf by their own TVALID. Output port registers
 load zero in every edge without a beat, so their data is zero while TVALID
 is low. SRAM clocks are gated with their unit. ``ce`` decodes the switch
@@ -466,7 +467,23 @@ Clock tree
 The clock pin is on the north edge. A trunk of root buffers takes the clock
 to the unit gates, each of which stands in its own unit. A unit gate drives
 the leaf gates of its unit through two or three levels of buffers, and each
-leaf gate drives its registers directly. The SRAM clock pins hang on the
+leaf gate drives its registers directly.
+
+Synthesis gives each enable one leaf gate for every five or six registers,
+3,144 gates on 415 pairs of enable and clock. A gate's clock pin is 2.19 fF against 0.47 fF
+for a flop's, and it switches at every edge of its unit gate whatever its
+own enable, so in release 1.2 the leaf gates drew 6.33 mW of the 41.21 mW
+at full load. The tree stage therefore merges, before the tree is built,
+the gates that share an enable, a clock and the source of their test
+enable. Their registers are split into clusters of at most 20 within a
+25 um square, by halving along the longer side, and each cluster keeps one
+gate, placed at its centre. A gate drives 20 flops without a buffer of its
+own, so the shape of the tree stays as above. Gates whose enable comes from
+an input port keep their synthesized form, because a merged one stands
+nearer the root and its enable missed the port budget by 27.6 ps. Gates
+that the RTL instantiates (the lane clocks ``gclk`` and ``token_clk``) and
+those that clock an SRAM are not merged either. In release 2.0 the merge
+leaves 1,370 of the 3,144 gates. The SRAM clock pins hang on the
 branch of their unit's gate through a chain of repeaters. Port registers are
 gated at the leaf or not at all.
 
@@ -518,6 +535,61 @@ arrival, with the repeater chain, lands nearest the mean. The chain's last
 repeater stands beside the driver of that net, so that the branch carries
 no long wire to the SRAMs. Port registers that land more than 22 ps from
 the mean are moved along their own branch.
+
+Power
+-----
+
+Release 2.0 is a respin of release 1.2's function whose one aim is lower
+power. Its target is full-load standard-cell power at most 37.0 mW at TT,
+10% below release 1.2's 41.21 mW, as the power check measures it (the
+workload run's window on the routed netlist with extracted parasitics).
+The idle run stays within 15% and every pair of streams within 40% of full
+load. Leakage and the SLVT count stay at or below release 1.2's (0.32 mW,
+26,575 cells), and setup at SS keeps 5 ps at sign-off for later metal ECOs.
+The sign-off configuration holds power, leakage and setup as goals, the
+power check the 37.0 mW bound, and the layout judge the SLVT count.
+
+The breakdown (``make power-breakdown``) splits the workload run by the
+timer's own figures. Each clock net's switching is shared out by
+capacitance to its wire and to the pins it drives, and a register's
+internal power on its clock arcs counts as clock network.
+
+=============================  ===========  ===========  ===========
+Workload, TT (mW)              Release 1.2  Start        Release 2.0
+=============================  ===========  ===========  ===========
+trunk buffers                  0.54         0.41         0.34
+leaf gates                     6.33         6.36         2.88
+leaf buffers                   4.42         3.71         3.03
+register clock pins            8.22         8.21         8.21
+clock wire                     1.70         1.61         1.30
+registers, data part           5.62         5.57         5.47
+logic                          14.39        13.67        13.53
+total                          41.21        39.54        34.75
+=============================  ===========  ===========  ===========
+
+The start is the folded RTL laid out by release 1.2's scripts. It needs
+2.54 mW. The leaf gates are the largest part that switches without doing
+work. There are 3,162 of them at about 2.0 uW each (0.70 uW of internal
+power and 1.31 uW on their 2.19 fF clock pins), and the leaf buffers that
+drive them carry 6.9 pF of gate pins. Merging the gates of an enable into
+clusters of 20 registers removes 1,774 of them, about 3.5 mW at that rate,
+and less load for the leaf buffers. Against that stand larger gates and
+longer gated nets, which switch at their enable's rate, so the estimate is
+3 to 4 mW. The layout gave 4.79 mW, of which 3.48 mW in the gates. The partial runs fall with full load
+(streams 0 and 3 draw 11.70 mW, 33.7%), so the 40% bound binds only below
+29.2 mW of full load.
+
+The other levers were tried or sized and not taken:
+
+- Power recovery after closure resized no cell, at global route or on the
+  routed layout, and its hold repair added 551 and 116 buffers.
+- Clock nets at double spacing with a looser slew aim left no setup slack
+  at SS.
+- RTL enables for registers clocked without new data (the lanes'
+  interpolator capture registers, the row port and the rounded transmit
+  history) hold up to about 2 mW of clock-pin power at full load. No RTL
+  change was needed, so the RTL and the locked bench's probes are those of
+  release 1.2.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@
 # Commit, final layout stage and SHA-256 of that stage's routed DEF, as each release record gives
 # them. The record of release 1.0 names only the first eight digits of its DEF's hash (cc9231a6),
 # so its hash stays unset and its rebuild cannot pass the comparison.
-RELEASES = 1.0 1.1 1.2
+RELEASES = 1.0 1.1 1.2 2.0
 
 RELEASE_COMMIT_1.0 = e7034bd85babdff8a4c09ab80afe0011705d2f06
 RELEASE_FINAL_1.0 = 15_eco
@@ -20,6 +20,11 @@ RELEASE_FINAL_1.2 = 16_spare_eco
 RELEASE_DEF_1.2 = a4e953689bbb92b4e184c5c25ea2972c8d5ee995acdc77feec72ad4c54811aea
 RELEASE_BASE_1.2 = 15_eco:b8ccf6d763313aa7ccea960713b31388d93883035ed75ee11fda26575247537e
 RELEASE_TARGETS_1.2 = flow-eco eco-synth flow-gds handoff
+
+RELEASE_COMMIT_2.0 = 8daf62d4ba4905432758f77fda244b865cfc130d
+RELEASE_FINAL_2.0 = 15_eco
+RELEASE_DEF_2.0 = 0ada247f5e0cd65fb807692c757e056cc490451ceeeef57ff3aed073d06139b6
+RELEASE_TARGETS_2.0 = flow-eco flow-gds handoff
 
 # REBUILD
 # make release-build RELEASE=1.2 [THREADS=4] [RELEASE_JOBS=1]

@@ -203,6 +203,60 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 105,685 (21 spares in use)
      - 17,180 (standard cells, sign-off)
+   * - `power_recovery`_ start: folded RTL with release 1.2's flow, development build
+     - flow judge passes; 39.54 mW at full load, over 37.0
+     - +18.4 (flow)
+     - 0
+     - +12.8 (flow, SS)
+     -
+     - 0
+     - 106,648
+     -
+   * - `power_recovery`_ trials 1 to 3: clock spacing, recovery at global route and on the routed layout
+     - setup 0.0 ps at SS (1); no cell resized (2, 3); dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `power_recovery`_ trial A: clock gate merge, 32 registers in 40 um, keyed by net names
+     - flow judge fails on SLVT (28.0%); 37.69 mW
+     - +7.95 (flow)
+     - 0
+     - +7.12 (flow, FF)
+     -
+     - 0
+     - 105,052
+     -
+   * - `power_recovery`_ trial B: merge of 20 registers in 25 um
+     - flow judge passes; 36.15 mW
+     - +6.95 (flow)
+     - 0
+     - +5.93 (flow, FF)
+     -
+     - 0
+     - 105,164
+     -
+   * - `power_recovery`_ trial C: as B, test enable by source, port gates kept
+     - flow judge passes; 34.75 mW; sign-off slack and electrical pass
+     - +8.8 (flow +8.2)
+     - 0
+     - +2.5 (FF)
+     -
+     - 0
+     - 105,497
+     -
+   * - `release_2_0`_ release 2.0, ``make signoff``, ``make handoff`` and ``make release`` from a clean checkout of 8daf62d
+     - whole sign-off (28 checks) and release run (29 checks) pass; own checks, hand-off check and abstract comparison pass; 34.75 mW at full load
+     - +8.8 (flow +8.2)
+     - 0
+     - +2.5 (FF)
+     -
+     - 0
+     - 105,497
+     - 16,772 (standard cells, sign-off)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -214,14 +268,16 @@ clocks. Area is the standard-cell area without macros.
 .. _release_1_0: release_1_0.rst
 .. _release_1_1: release_1_1.rst
 .. _release_1_2: release_1_2.rst
+.. _release_2_0: release_2_0.rst
 .. _spare_cells: spare_cells.rst
 .. _flow_correlation: flow_correlation.rst
+.. _power_recovery: power_recovery.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
 runs/floorplan.png is the floorplan picture of release 1.2 (``make
-flow-picture-floorplan``), and runs/layout.png its routed layout (``make
-flow-picture-routed``). At this scale both equal release 1.1's, whose
-layout S1 is.
+flow-picture-floorplan``), which release 2.0 keeps, and runs/layout.png
+the routed layout of release 2.0 (``make flow-picture-routed`` on its
+clean-checkout build).
 
 The bench's sweep of command spacings and cache accesses around a beam
 switch, on the frozen and the patched RTL, is recorded in `Beam switch

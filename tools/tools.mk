@@ -54,8 +54,9 @@ $(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
 # so the netlist has to agree whatever value an x of the reference holds.
 .PHONY: equivalence
 equivalence: equivalence-synth
-# The routed netlist of release 2.0 was left undecided twice (no relation between the registers
-# found, in 14 minutes, and after 2,502 s from the reset), so its proof stays out of the target.
+# The routed netlist was left undecided three times (no relation between the registers found, in
+# 14 minutes on the layout before the gate merge and in 13 on release 2.0's, and after 2,502 s from
+# the reset), so its proof stays out of the target.
 
 define eq_job
 .PHONY: equivalence-$(1)

@@ -467,11 +467,13 @@ Clock tree
 The clock pin is on the north edge. A trunk of root buffers takes the clock
 to the unit gates, each of which stands in its own unit. A unit gate drives
 the leaf gates of its unit through two or three levels of buffers, and each
-leaf gate drives its registers directly.
+leaf gate drives its registers directly. The SRAM clock pins hang on the
+branch of their unit's gate through a chain of repeaters. Port registers are
+gated at the leaf or not at all.
 
 Synthesis gives each enable one leaf gate for every five or six registers,
-3,144 gates on 415 pairs of enable and clock. A gate's clock pin is 2.19 fF against 0.47 fF
-for a flop's, and it switches at every edge of its unit gate whatever its
+3,144 gates on 415 pairs of enable and clock. A gate's clock pin is 2.19 fF
+against 0.47 fF for a flop's, and it switches at every edge of its unit gate whatever its
 own enable, so in release 1.2 the leaf gates drew 6.33 mW of the 41.21 mW
 at full load. The tree stage therefore merges, before the tree is built,
 the gates that share an enable, a clock and the source of their test
@@ -483,9 +485,7 @@ an input port keep their synthesized form, because a merged one stands
 nearer the root and its enable missed the port budget by 27.6 ps. Gates
 that the RTL instantiates (the lane clocks ``gclk`` and ``token_clk``) and
 those that clock an SRAM are not merged either. In release 2.0 the merge
-leaves 1,370 of the 3,144 gates. The SRAM clock pins hang on the
-branch of their unit's gate through a chain of repeaters. Port registers are
-gated at the leaf or not at all.
+leaves 1,370 of the 3,144 gates.
 
 The latency at SS of a register behind two gates splits as follows (layout
 C3 after the tree stage, parasitics estimated from the placement, nominal
@@ -575,9 +575,9 @@ drive them carry 6.9 pF of gate pins. Merging the gates of an enable into
 clusters of 20 registers removes 1,774 of them, about 3.5 mW at that rate,
 and less load for the leaf buffers. Against that stand larger gates and
 longer gated nets, which switch at their enable's rate, so the estimate is
-3 to 4 mW. The layout gave 4.79 mW, of which 3.48 mW in the gates. The partial runs fall with full load
-(streams 0 and 3 draw 11.70 mW, 33.7%), so the 40% bound binds only below
-29.2 mW of full load.
+3 to 4 mW. The layout gave 4.79 mW, of which 3.47 mW in the gates. The
+partial runs fall with full load (streams 0 and 3 draw 11.70 mW, 33.7%),
+so the 40% bound binds only below 29.2 mW of full load.
 
 The other levers were tried or sized and not taken:
 

@@ -53,10 +53,7 @@ $(EQ_DIR)/in/ref.v: $(FLOW_BUILD)/synth.inputs
 # equivalence-NAME proves a netlist against the RTL. Every array index of the RTL stays inside its array,
 # so the netlist has to agree whatever value an x of the reference holds.
 .PHONY: equivalence
-equivalence: equivalence-synth
-# The routed netlist was left undecided three times (no relation between the registers found, in
-# 14 minutes on the layout before the gate merge and in 13 on release 2.0's, and after 2,502 s from
-# the reset), so its proof stays out of the target.
+equivalence: equivalence-synth equivalence-routed equivalence-routed-bad
 
 define eq_job
 .PHONY: equivalence-$(1)
@@ -80,6 +77,58 @@ equivalence-$(1): $(EQ_DIR)/in/ref.v $(2) $(SYNTH_NETLIST)
 	  echo "log_file: $(1).log"; } > $(EQ_DIR)/$(1).yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$$$?; tail -5 $(1).out; \
 	    if [ $$$$status -ne 0 ]; then echo "eqcheck $(1): exit $$$$status, not proved"; exit 1; fi
+endef
+
+# ROUTED NETLIST
+# equivalence-NAME of eq_netlist_job proves a layout's netlist against the synthesised netlist, which
+# equivalence-synth proves against the RTL. Against the RTL itself the routed netlist was left
+# undecided four times (no relation between the registers found: in 14 minutes on the layout before
+# the clock gate merge, after 2,502 s from the reset, in 13 minutes on release 2.0's layout and in 15
+# there with clock_gates: as_enables); against the synthesised netlist, whose register names the
+# layout keeps, release 2.0's routed netlist was proved in 2 minutes 40 seconds on 8 threads. Both
+# jobs are one-way (mode replace: each power-up of the candidate acts as one of the golden's), so the
+# two proofs chain from the RTL to the layout. Of the keys that let something off, the job names only
+# constants (scan_en held low); registers are free, as mode replace has them, and macros are compared
+# at their pins. The registers that the tree's clock gate merge moved to another gate of the same
+# enable and clock needed no cloned_gates key.
+# equivalence-NAME-bad runs the same job on a copy in which the buffer of output EQ_FAULT_PORT is an
+# inverter (tools/eq_fault.py), and passes only when the checker finds the difference (exit 1).
+EQ_FAULT_PORT = cx_tdata[0]
+
+define eq_netlist_yaml
+	{ echo "input_paths:"; \
+	  echo "  - ['in/$(1)_golden.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(2).v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(RTL_TOP)'"; \
+	  echo "verilog_design2_top: '$(RTL_TOP)'"; \
+	  echo "liberty_files: [$$$$(echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL)"; \
+	  echo "report_json: $(2).json"; \
+	  echo "log_file: $(2).log"; } > $(EQ_DIR)/$(2).yaml
+endef
+
+define eq_netlist_job
+.PHONY: equivalence-$(1) equivalence-$(1)-bad
+equivalence-$(1): $(EQ_DIR)/in/ref.v $(2) $(3)
+	$(PYTHON) tools/eq_netlist.py $(2) $(EQ_DIR)/in/$(1)_golden.v $(RTL_TOP) scan_out
+	$(PYTHON) tools/eq_netlist.py $(3) $(EQ_DIR)/in/$(1).v $(RTL_TOP) scan_out
+	$(call eq_netlist_yaml,$(1),$(1))
+	cd $(EQ_DIR) && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$$$?; tail -5 $(1).out; \
+	    if [ $$$$status -ne 0 ]; then echo "eqcheck $(1): exit $$$$status, not proved"; exit 1; fi
+
+equivalence-$(1)-bad: $(EQ_DIR)/in/ref.v $(2) $(3)
+	$(PYTHON) tools/eq_netlist.py $(2) $(EQ_DIR)/in/$(1)_golden.v $(RTL_TOP) scan_out
+	$(PYTHON) tools/eq_fault.py $(3) $(EQ_DIR)/$(1)_bad_full.v '$(EQ_FAULT_PORT)'
+	$(PYTHON) tools/eq_netlist.py $(EQ_DIR)/$(1)_bad_full.v $(EQ_DIR)/in/$(1)_bad.v $(RTL_TOP) scan_out
+	rm -f $(EQ_DIR)/$(1)_bad_full.v
+	$(call eq_netlist_yaml,$(1),$(1)_bad)
+	cd $(EQ_DIR) && $(EQCHECK) --config $(1)_bad.yaml > $(1)_bad.out 2>&1; status=$$$$?; tail -3 $(1)_bad.out; \
+	    if [ $$$$status -ne 1 ]; then echo "eqcheck $(1)_bad: exit $$$$status where the faulty netlist must give 1"; exit 1; fi; \
+	    echo "eqcheck $(1)_bad: the inverted $(EQ_FAULT_PORT) was found (exit 1), as it must be"
 endef
 
 # MUTANT SURVIVORS

@@ -221,5 +221,5 @@ $(HANDOFF)/natore_sic_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
 
 # EQUIVALENCE OF THE NETLISTS
 $(eval $(call eq_job,synth,$(SYNTH_NETLIST)))
-$(eval $(call eq_job,routed,$(FLOW_BUILD)/$(FLOW_FINAL).v))
+$(eval $(call eq_netlist_job,routed,$(SYNTH_NETLIST),$(FLOW_BUILD)/$(FLOW_FINAL).v))
 $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb ;

@@ -1108,9 +1108,10 @@ findings are R1 to R14.
        a gate of another enable would pass ``make sim``.
      - should fix
      - Sign-off's gate-level simulation, equivalence and RTL checks run on
-       the release layout. The project's proof of the routed netlist stays
-       open.
-     - sign-off ``gatesim``, ``equiv`` and ``rtl``
+       the release layout. The project proves the routed netlist against
+       the synthesized netlist, which it proves against the RTL; a direct
+       proof against the RTL stays undecided.
+     - sign-off ``gatesim``, ``equiv`` and ``rtl``; ``make equivalence``
    * - R12
      - The partial-load ratio could bind as full load falls.
      - note

@@ -238,10 +238,18 @@ sign-off's hold at their inputs passes.
 What was not run or stays open
 ------------------------------
 
-- The routed netlist's own equivalence proof (``make equivalence-routed``)
-  was left undecided again on this build (exit 2 after 13 minutes: no
-  relation between the registers found, 27,666 registers without a
-  partner), as twice on the start layout. Sign-off's equiv and rtl checks
+- The routed netlist's equivalence proof against the RTL was left
+  undecided again on this build (exit 2 after 13 minutes: no relation
+  between the registers found, 27,666 registers without a partner), as
+  twice on the start layout. After the release, ``make equivalence-routed``
+  was changed to take the synthesized netlist as its golden; run on this
+  build's routed netlist (15_eco) with commit e304174, it proved the two
+  equal in 2 minutes 40 seconds, and the synthesized netlist is proved
+  against the RTL, so the two proofs together tie this layout to the RTL.
+  The same job on a copy with the ``cx_tdata[0]`` output buffer made an
+  inverter found the difference (``make equivalence-routed-bad``, exit 1).
+  A fourth direct job against the RTL, with ``clock_gates: as_enables``,
+  was also left undecided (15 minutes). Sign-off's equiv and rtl checks
   pass, and its rtl check rests 2,249 of 59,261 compare points on random
   simulation.
 - Mutant survivors 90, 103 and 108 of the control draw stay

@@ -55,7 +55,7 @@ Only SIGNOFF PASS of the machine's `signoff` command counts as signed off.
 | Partial-load power, streams 2 and 3 | at most 40% of full load | 31.9% (11.10 mW) | power check, runs/release_2_0.rst |
 | Multiplier operands still without work (requirement 6) | no toggle | 0 toggles of 1,128 operand nets in the idle run; bench operand-hold checks pass | power check, runs/release_2_0.rst; `make sim` |
 | Spare gates (specification, Floorplan) | every point of the core within 50 um of a group | 1,080 in 30 groups, 105.9 um2, none in use, farthest point 41.4 um | design figures and spare checks, runs/release_2_0.rst |
-| Equivalence to the RTL | proved | sign-off's equiv and rtl checks pass; the equivalence checker proves the synthesized netlist | sign-off, runs/release_2_0.rst; `make equivalence` |
+| Equivalence to the RTL | proved | sign-off's equiv and rtl checks pass; the equivalence checker proves the synthesized netlist against the RTL and the routed netlist against the synthesized one | sign-off, runs/release_2_0.rst; `make equivalence` |
 | Coverage | at least 90% | 100% of lines, 99.8% of branches | sign-off, runs/release_2_0.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (survivors 90, 103 and 108) | sign-off, runs/release_2_0.rst, runs/mutants.rst |
 | DRC, LVS | none | 0 router violations; the kit's deck and LVS pass | sign-off, runs/release_2_0.rst |
@@ -80,11 +80,12 @@ release 1.2's (`make check-abstract`).
 
 **Open, and not part of any pass:**
 
-- The equivalence checker's proof of the routed netlist against the RTL
-  (`make equivalence-routed`) was left undecided on release 2.0's build
-  (no relation between the registers found), as twice on the layout
-  before the gate merge, so CI proves the synthesized netlist only. Sign-off's equiv and rtl checks pass; the rtl
-  check rests 2,249 of its 59,261 compare points on random simulation.
+- The equivalence checker proves the routed netlist only against the
+  synthesized netlist, which it proves against the RTL; a direct proof of
+  the routed netlist against the RTL was left undecided four times (no
+  relation between the registers found). Sign-off's equiv and rtl checks
+  pass; the rtl check rests 2,249 of its 59,261 compare points on random
+  simulation.
 - Mutant survivors 90, 103 and 108 of the control draw have no killing
   test or proof (runs/mutants.rst).
 - Hold at FF has 2.5 ps (release 1.2: 3.5 ps), and setup at SS 8.8 ps.
@@ -119,7 +120,7 @@ make lanes       # elaboration at L = 3 to 7: only 6 may pass
 make release     # the sign-off command's release run, after make signoff
 make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
 make check-handoff  # the hand-off views against each other and the flat block
-make equivalence    # the RTL against its synthesized netlist (the routed proof is open)
+make equivalence    # the synthesized netlist against the RTL, the routed one against it
 make release-build RELEASE=1.2  # an old release's layout and views from its commit
 ```
 

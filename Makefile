@@ -6,6 +6,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/natore_sic.toml
+# The speed grade: the same layout at 1,500 MHz, with its own design file (the clock period).
+CONFIG_1500 = signoff/natore_sic_1500.toml
+GRADE_DESIGN_1500 = designs/natore_sic_1500.json
 
 include tools/tools.mk
 include flow/flow.mk
@@ -46,14 +49,30 @@ mutants:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# SPEED GRADE
+# The grade's design file is design.json with the clock at 0.6666 ns, written by grade-design;
+# grade-design-check fails when the committed file is not what the script writes now.
+.PHONY: grade-design grade-design-check lock-1500
+grade-design:
+	$(PYTHON) scripts/grade_design.py 0.6666 $(GRADE_DESIGN_1500)
+
+grade-design-check:
+	@mkdir -p build
+	$(PYTHON) scripts/grade_design.py 0.6666 build/natore_sic_1500.json
+	cmp build/natore_sic_1500.json $(GRADE_DESIGN_1500)
+
+lock-1500:
+	$(SIGNOFF) run $(CONFIG_1500) --only lock --out build/signoff/lock_1500
+
 # LAYOUT
 synth: flow-synth
 place: flow-place
 check-floorplan: flow-check
 picture: flow-picture
 
+# The placement is built for the 1,500 MHz grade, so that grade's configuration judges it.
 early: flow-place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG_1500) --early $(FLOW_BUILD)/10_detail_place.def --out build/signoff/early
 
 # CI
 # make sim builds the bench with its operand-hold checks, which reach inside the design and so stay

@@ -1,5 +1,27 @@
+# SPEED GRADE
+# One layout is timed at two grades, picked by GRADE in the environment (MHz): 1500, which the layout
+# is built for, and 1350. The faster grade keeps each interface's share of the 1,350 MHz budgets,
+# since the SoC's own paths to the block close at its clock too.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1500}]
+switch -- $grade {
+    1350 {
+        set period 740.7
+        set rx_budget 480
+        set tx_budget 370
+        set cfg_budget 300
+    }
+    1500 {
+        set period 666.6
+        set rx_budget 433.3
+        set tx_budget 333.0
+        set cfg_budget 270.0
+    }
+    default {
+        error "GRADE $grade is not a speed grade of the block (1350 or 1500)"
+    }
+}
+
 # CLOCK
-set period 740.7
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -34,19 +56,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # receive and cancelled streams
-set_input_delay {*}$outside -max 480 [get_ports {rx_tvalid rx_tdata[*]}]
+set_input_delay {*}$outside -max $rx_budget [get_ports {rx_tvalid rx_tdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rx_tvalid rx_tdata[*]}]
-set_output_delay {*}$outside -max 480 [get_ports {cx_tvalid cx_tdata[*]}]
+set_output_delay {*}$outside -max $rx_budget [get_ports {cx_tvalid cx_tdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cx_tvalid cx_tdata[*]}]
 
 # transmit reference
-set_input_delay {*}$outside -max 370 [get_ports {tx_tvalid tx_tdata[*]}]
+set_input_delay {*}$outside -max $tx_budget [get_ports {tx_tvalid tx_tdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {tx_tvalid tx_tdata[*]}]
 
 # configuration and status
-set_input_delay {*}$outside -max 300 [get_ports {cfg_tvalid cfg_tlast cfg_tdata[*]}]
+set_input_delay {*}$outside -max $cfg_budget [get_ports {cfg_tvalid cfg_tlast cfg_tdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_tvalid cfg_tlast cfg_tdata[*]}]
-set_output_delay {*}$outside -max 300 [get_ports {sts_tvalid sts_tlast sts_tdata[*]}]
+set_output_delay {*}$outside -max $cfg_budget [get_ports {sts_tvalid sts_tlast sts_tdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {sts_tvalid sts_tlast sts_tdata[*]}]
 
 # scan and reset

@@ -20,6 +20,7 @@ name = "fakeram7_256x32"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1350" }
 
 [[mode]]
 name = "shift"

@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/releases.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/gate.mk
 -include model/murphi/model.mk
 
 .PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture release

@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/releases.mk
 include tb/bench.mk
+include tb/lockstep.mk
 include scripts/checks.mk
 include scripts/gate.mk
 -include model/murphi/model.mk

@@ -73,9 +73,11 @@ module natore_sic
       tx_data <= tx_tdata;
   end
 
+  // The receive data register loads in every cycle. Its value is read only in the cycle after a
+  // beat, beside rx_valid, and an enable from rx_tvalid to 128 registers did not fit the 233 ps
+  // that the 1,500 MHz grade leaves inside the block.
   always_ff @(posedge clk) begin
-    if (rx_tvalid)
-      rx_data <= rx_tdata;
+    rx_data <= rx_tdata;
   end
 
   always_ff @(posedge clk) begin

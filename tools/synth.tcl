@@ -33,10 +33,7 @@ read_rtl -top $top {*}$sources
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-# The receive data register takes its enable by a multiplexer. A gate on rx_tvalid sits near the
-# root of its branch and takes 65 ps of setup, so at 666.6 ps its enable missed by 38.6 ps with
-# 433.3 ps of the period outside the block, where the multiplexer leaves about 70 ps.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -except {rx_data}
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # Units are built in place, each with the timing of the whole block, and keep their instance path
 # in every cell name for the floorplan and the cell count.

@@ -17,6 +17,7 @@ include tb/bench.mk
 include tb/lockstep.mk
 include scripts/checks.mk
 include scripts/gate.mk
+include tools/lane_trial.mk
 -include model/murphi/model.mk
 
 .PHONY: help cases bench function mutants synth place check-floorplan early ci signoff picture release

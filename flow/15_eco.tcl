@@ -26,6 +26,60 @@ with_output_to_variable text { report_check_types -max_slew -max_capacitance -ma
 set electrical [llength [regexp -all -inline {VIOLATED} $text]]
 puts [format "ECO setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_worst $hold_worst $electrical]
 
+# HOLD PADDING
+# Hold repair can leave a few ends short of its margin (RSZ-0064), such as receive registers fed
+# straight from their pins with setup slack in hand. Each such register input gets a buffer at the
+# driver's end of its net, so that the buffer drives the wire and the driver only the buffer (one
+# beside the register took 52 ps at SS from the slow slew of the wire before it). The buffer grows
+# through the list, fastest first, until hold meets its margin at FF, and stops at the last size
+# with which setup at SS keeps its target. An end that even the first size would cost its setup
+# target keeps its miss.
+set hold_pad_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+proc pad_hold_misses {hold_margin setup_target} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    with_output_to_variable text {
+        report_checks -path_delay min -scenes ff -slack_max $hold_margin -group_path_count 1000 \
+            -endpoint_path_count 1 -format end
+    }
+    set padded 0
+    set left 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/D \(\S+\)\s} $line -> inst]} continue
+        set pin [get_pins $inst/D]
+        set before [get_property $pin slack_min]
+        set driver [driver_of [[[$block findInst $inst] findITerm D] getNet]]
+        lassign [$driver getAvgXY] found x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set cell ""
+        set kept ""
+        foreach master $::hold_pad_cells {
+            if {$cell eq ""} {
+                set cell [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
+                    -buffer_name hold_pad -net_name hold_pad]
+            } else {
+                replace_cell $cell $master
+            }
+            if {[get_property $pin slack_max] < $setup_target} break
+            set kept $master
+            if {[get_property $pin slack_min] >= $hold_margin} break
+        }
+        if {$kept eq ""} {
+            set name [get_full_name $cell]
+            if {[llength [get_cells -quiet $name]] != 1} { error "HOLD no pad cell $name to take out" }
+            remove_buffers [list $name]
+            incr left
+            puts [format "HOLD %s: %.1f ps at FF, no buffer keeps setup at SS" $inst $before]
+            continue
+        }
+        replace_cell $cell $kept
+        incr padded
+        puts [format "HOLD %s: %.1f ps at FF, %.1f ps with %s, %.1f ps setup at SS" $inst $before \
+            [get_property $pin slack_min] $kept [get_property $pin slack_max]]
+    }
+    puts "HOLD $padded register inputs padded, $left left as they were"
+}
+
 # ECO ROUND
 # Fillers go, the repairs run on the extracted wires, new and resized cells are legalised with the
 # rest held in place, and only the nets that changed are routed again.
@@ -49,6 +103,7 @@ if {$setup_worst < $eco_setup_target || $hold_worst < $eco_hold_margin || $elect
     repair_timing -setup -setup_margin $eco_setup_target
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin
+    pad_hold_misses $eco_hold_margin $eco_setup_target
     set_dont_use $hold_cells
     # A delay cell can end up driving a long wire, so slew and load are mended once more.
     repair_design

@@ -20,12 +20,28 @@ CHECK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
 CHECK_NETLIST ?= $(CHECKS_DIR)/$(notdir $(CHECK_DEF:.def=.v))
 CHECK_PLACED_DEF ?= $(FLOW_BUILD)/10_detail_place.def
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-CHECK_DESIGN ?= design.json
 CHECK_SYNTH_NETLIST ?= $(CHECK_NETLIST)
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/08_scan_stitch.def
 CHECK_SPARES_USED ?=
 
-export CHECKS_DIR CHECK_DESIGN
+# SPEED GRADE
+# The checks run at 1,350 MHz unless CHECK_GRADE is 1500. The grade reaches the constraints as GRADE
+# in the checks' own commands alone, since the layout stages take the constraints' default. The
+# full-load bound holds at 1,350 MHz only.
+CHECK_GRADE ?= 1350
+ifeq ($(filter 1350 1500,$(CHECK_GRADE)),)
+$(error CHECK_GRADE $(CHECK_GRADE) is not a speed grade of the block (1350 or 1500))
+endif
+CHECK_DESIGN_1350 = design.json
+CHECK_DESIGN_1500 = designs/natore_sic_1500.json
+CHECK_DESIGN = $(CHECK_DESIGN_$(CHECK_GRADE))
+POWER_FULL_LOAD_MW_1350 = 37.0
+POWER_FULL_LOAD_MW_1500 =
+POWER_FULL_LOAD_MW = $(POWER_FULL_LOAD_MW_$(CHECK_GRADE))
+CHECK_POWER_SESSIONS ?= 4
+GRADED = GRADE=$(CHECK_GRADE)
+
+export CHECKS_DIR CHECK_DESIGN CHECK_POWER_SESSIONS
 
 .PHONY: check-scan check-xprop check-figures check-power check-spares own-checks power-breakdown
 
@@ -56,11 +72,12 @@ check-xprop: $(CHECK_SYNTH_NETLIST)
 	$(call run_check,xprop_reset,$(TCLSH) scripts/xprop_reset.tcl $(CHECK_SYNTH_NETLIST))
 
 check-figures:
-	$(call run_check,design_figures,FIGURES_PLACED_DEF=$(CHECK_PLACED_DEF) FIGURES_DEF=$(CHECK_DEF) \
+	$(call run_check,design_figures,$(GRADED) FIGURES_PLACED_DEF=$(CHECK_PLACED_DEF) FIGURES_DEF=$(CHECK_DEF) \
 	    FIGURES_SPEF=$(CHECK_SPEF) $(CHECK_STA_RUN) scripts/design_figures.tcl)
 
 check-power: $(CHECK_NETLIST)
-	$(call run_check,power_ratio,$(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
+	$(call run_check,power_ratio,$(GRADED) POWER_FULL_LOAD_MW=$(POWER_FULL_LOAD_MW) \
+	    $(TCLSH) scripts/power_ratio.tcl $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 
 # POWER BREAKDOWN
 # The power check's runs by group: clock network, registers, logic by unit and the nets that switch
@@ -76,7 +93,7 @@ power-breakdown:
 	    window=$$(sed -n "s/^$$run  *window \([0-9.]*\) to \([0-9.]*\) ns.*/\1 \2/p" $(CHECKS_DIR)/power_ratio.out); \
 	    [ -n "$$window" ] || { echo "no window of $$run in $(CHECKS_DIR)/power_ratio.out"; exit 2; }; \
 	    set -- $$window; \
-	    POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SAIF=$(CHECKS_DIR)/power_$$run.saif \
+	    $(GRADED) POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SAIF=$(CHECKS_DIR)/power_$$run.saif \
 	    POWER_SCOPE=natore_sic_tb/dut POWER_RUN=$$run POWER_OUT=$(BREAKDOWN_DIR) POWER_FROM_NS=$$1 POWER_TO_NS=$$2 \
 	        $(CHECK_POWER_RUN) scripts/power_breakdown.tcl > $(BREAKDOWN_DIR)/$$run.log 2>&1 & \
 	 done; \
@@ -92,7 +109,10 @@ check-spares:
 
 # ALL
 # Every check runs whatever the others give; the summary counts a check that could not run apart.
+# The results of REUSED_CHECKS are taken from REUSED_DIR and must be newer than the layout.
 OWN_CHECKS = scan:scan_shift xprop:xprop_reset figures:design_figures power:power_ratio spares:spare_cells
+REUSED_CHECKS =
+REUSED_DIR =
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -103,10 +123,17 @@ own-checks:
 	    echo "$${check#*:} $$(( $$(date +%s) - start )) s" >> $(CHECKS_DIR)/own_checks.time; \
 	done; \
 	passed=0; failed=0; broken=0; \
-	echo "OWN CHECKS on $(CHECK_DEF)"; \
-	for check in $(OWN_CHECKS); do \
+	echo "OWN CHECKS on $(CHECK_DEF) at $(CHECK_GRADE) MHz"; \
+	for check in $(OWN_CHECKS) $(REUSED_CHECKS); do \
 	    name=$${check#*:}; \
 	    line=$$(grep -s "^CHECK $$name " $(CHECKS_DIR)/$$name.out | tail -1); \
+	    case " $(REUSED_CHECKS) " in *" $$check "*) \
+	        line=$$(grep -s "^CHECK $$name " $(REUSED_DIR)/$$name.out | tail -1); \
+	        if [ -z "$$line" ]; then line="CHECK $$name FAIL cannot run: no result in $(REUSED_DIR)"; \
+	        elif [ $(REUSED_DIR)/$$name.out -ot $(CHECK_DEF) ]; then \
+	            line="CHECK $$name FAIL cannot run: $(REUSED_DIR)/$$name.out is older than $(CHECK_DEF)"; \
+	        else line="$$line (taken from $(REUSED_DIR))"; fi ;; \
+	    esac; \
 	    if [ -z "$$line" ]; then line="CHECK $$name FAIL cannot run: its inputs could not be made"; fi; \
 	    echo "$$line"; \
 	    case "$$line" in \
@@ -117,6 +144,19 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$((failed + broken)) failed ($$broken could not run)"; \
 	[ $$failed -eq 0 ] && [ $$broken -eq 0 ]
+
+# SECOND GRADE
+# The design figures and the power runs depend on the clock, so they run again at 1,500 MHz into a
+# folder of their own, on the netlist that the 1,350 MHz run wrote. Scan shift runs at 200 MHz at
+# either grade, and neither the reset from X nor the spares depend on the clock period, so their
+# results are taken from the 1,350 MHz run and not repeated.
+CHECKS_DIR_1500 ?= build/checks_1500
+
+.PHONY: own-checks-1500
+own-checks-1500: $(CHECK_NETLIST)
+	@$(CHECKS_MAKE) own-checks CHECK_GRADE=1500 CHECKS_DIR=$(CHECKS_DIR_1500) CHECK_NETLIST=$(CHECK_NETLIST) \
+	    OWN_CHECKS="figures:design_figures power:power_ratio" \
+	    REUSED_CHECKS="scan:scan_shift xprop:xprop_reset spares:spare_cells" REUSED_DIR=$(CHECKS_DIR)
 
 # BAD INPUTS
 # Each check must fail on its faulty case of tests/cases/checks_bad, for the reason named here. The
@@ -135,14 +175,17 @@ checks-bad: $(BAD_NETLIST)
 	grep -q "^CHECK scan_shift FAIL cannot run: .*line 3 cannot be read" $(BAD_DIR)/scan_list.out
 	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/xprop_reset.tcl $(BAD)/unreset_outputs.v > $(BAD_DIR)/xprop.out 2>&1
 	grep -q "^CHECK xprop_reset FAIL rtl 0 of .*; netlist [1-9][0-9]* of .* unknown output.*first beats wrong" $(BAD_DIR)/xprop.out
-	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/gating_slvt.def FIGURES_DEF=$(BAD)/gating_slvt.def \
+	! CHECKS_DIR=$(BAD_DIR) $(GRADED) FIGURES_PLACED_DEF=$(BAD)/gating_slvt.def FIGURES_DEF=$(BAD)/gating_slvt.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures.out 2>&1
 	grep -q "^CHECK design_figures FAIL .*clock gating 33.3% of 3 flops .*SLVT 66.7% of 6 cells" $(BAD_DIR)/figures.out
-	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/clock_spread.def FIGURES_DEF=$(BAD)/clock_spread.def \
+	! CHECKS_DIR=$(BAD_DIR) GRADE=1350 FIGURES_PLACED_DEF=$(BAD)/clock_spread.def FIGURES_DEF=$(BAD)/clock_spread.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_tree.out 2>&1
-	grep -q "^CHECK design_figures FAIL .*; ss insertion .*, MISSED: skew, port band; ff insertion .*, MISSED: skew, port band;" $(BAD_DIR)/figures_tree.out
+	grep -q "^CHECK design_figures FAIL .*; ss insertion .*(at most 370), skew .*(at most 50),.*, MISSED: skew, port band; ff insertion .*(at most 370), skew .*(at most 45),.*, MISSED: skew, port band;.*for a 740.7 ps clock" $(BAD_DIR)/figures_tree.out
+	! CHECKS_DIR=$(BAD_DIR) GRADE=1500 FIGURES_PLACED_DEF=$(BAD)/clock_spread.def FIGURES_DEF=$(BAD)/clock_spread.def \
+	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_tree_1500.out 2>&1
+	grep -q "^CHECK design_figures FAIL .*; ss insertion .*(at most 333), skew .*(at most 46),.*, MISSED: skew, port band; ff insertion .*(at most 333), skew .*(at most 41),.*, MISSED: skew, port band;.*for a 666.6 ps clock" $(BAD_DIR)/figures_tree_1500.out
 	grep -q "^CHECK design_figures FAIL .*; spares none, MISSED: no spare groups;" $(BAD_DIR)/figures.out
-	! CHECKS_DIR=$(BAD_DIR) FIGURES_PLACED_DEF=$(BAD)/spares_far.def FIGURES_DEF=$(BAD)/spares_far.def \
+	! CHECKS_DIR=$(BAD_DIR) $(GRADED) FIGURES_PLACED_DEF=$(BAD)/spares_far.def FIGURES_DEF=$(BAD)/spares_far.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_spares.out 2>&1
 	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart, 0 spares in use counted); spares 4 cells left in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
 	CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
@@ -166,8 +209,11 @@ checks-bad: $(BAD_NETLIST)
 	    SPARES_AFTER=$(SPARES_BAD)/eco_used.def SPARES_USED=$(SPARES_BAD)/eco_spares_unused.txt \
 	    $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_eco_unused.out 2>&1
 	grep -q "^CHECK spare_cells FAIL .*spare_lane0a_0/Y is on no net" $(BAD_DIR)/spares_eco_unused.out
-	! CHECKS_DIR=$(BAD_DIR) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
+	! CHECKS_DIR=$(BAD_DIR) $(GRADED) $(TCLSH) scripts/power_ratio.tcl $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power.out 2>&1
 	grep -q "^CHECK power_ratio FAIL cannot run: the idle run on the netlist mismatches" $(BAD_DIR)/power.out
+	! CHECKS_DIR=$(BAD_DIR) GRADE=1350 CHECK_DESIGN=$(CHECK_DESIGN_1500) $(TCLSH) scripts/power_ratio.tcl \
+	    $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power_grade.out 2>&1
+	grep -q "^CHECK power_ratio FAIL cannot run: GRADE 1350 is not the 1500 MHz clock of $(CHECK_DESIGN_1500)" $(BAD_DIR)/power_grade.out
 	@grep -h "^CHECK" $(BAD_DIR)/*.out
 
 # HAND-OFF VIEWS

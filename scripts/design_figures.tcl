@@ -17,10 +17,7 @@ if {$spef ne "" && [file mtime $spef] < [file mtime $final_def]} { cannot_run "$
 set min_gated_pct 90.0
 set max_slvt_pct 28.0
 set planned_utilization_pct 62.0
-# Clock tree targets in ps at each corner (specification, Clock tree); the port registers keep the
-# band of the port budgets around the mean arrival.
-set insertion_max {ss 370 ff 370}
-set skew_max {ss 50 ff 45}
+# The port registers keep the band of the port budgets around the mean arrival at either grade.
 set port_band $port_clock_limit
 
 # LIBRARIES
@@ -268,6 +265,16 @@ if {!$tree} {
     source $platform/setRC.tcl
     if {[info exists clock_wire_layer]} { set_wire_rc -clock -layer $clock_wire_layer }
     read_sdc $sdc_file
+    set period [get_property [get_clocks clk] period]
+
+    # The tree targets follow the period of the grade that GRADE picks in the constraints, derived as
+    # in the specification (Clock tree) and rounded down to whole ps. A port path loses a tenth of the
+    # insertion delay and may lose 5% of the period. A register pair may lose a tenth of the period
+    # to skew and to the derate below the end of the trunk (130 ps at SS, 80 ps at FF).
+    set insertion [expr {floor($period / 2)}]
+    set insertion_max [dict create ss $insertion ff $insertion]
+    set skew_max [dict map {corner trunk} {ss 130 ff 80} { expr {floor($period / 10 - 0.1 * ($insertion - $trunk))} }]
+
     if {$spef ne ""} {
         read_spef -corner ss $spef
         read_spef -corner ff $spef
@@ -331,7 +338,8 @@ if {!$tree} {
             [dict get $insertion_max $corner] $skew [dict get $skew_max $corner] [dict size $port_flops] $band \
             $port_band $srams [expr {[llength $missed] ? ", MISSED: [join $missed {, }]" : ""}]]
     }
-    lappend figures "clock figures over [llength $flop_pins] flops with $parasitics parasitics"
+    lappend figures [format "clock figures over %d flops with %s parasitics, targets for a %.1f ps clock" \
+        [llength $flop_pins] $parasitics $period]
 }
 
 foreach figure $figures {

@@ -14,8 +14,46 @@ set limits {idle 15.0 partial 40.0 partial_02 40.0 partial_03 40.0 partial_12 40
 set runs {idle partial partial_02 partial_03 partial_12 partial_odd partial_high workload}
 set scope natore_sic_tb/dut
 
+# CLOCK
+# The bench runs at the clock of the design file, and the timer sessions read constraints/func.sdc,
+# which takes its clock from GRADE. The two must agree, so GRADE is set here from the design file.
 package require json
-set period_ns [dict get [lindex [dict get [::json::json2dict [read_text design.json]] clocks] 0] period_ns]
+set design_file [expr {[info exists ::env(CHECK_DESIGN)] && $::env(CHECK_DESIGN) ne "" ? $::env(CHECK_DESIGN) : "design.json"}]
+set clocks [dict get [::json::json2dict [read_text $design_file]] clocks]
+set clocks [lmap entry $clocks { if {[dict get $entry port] ne "clk"} continue; set entry }]
+if {[llength $clocks] != 1} { cannot_run "$design_file has no single clock on port clk" }
+set period_ns [dict get [lindex $clocks 0] period_ns]
+set grade [format %.0f [expr {1e3 / $period_ns}]]
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne $grade} {
+    cannot_run "GRADE $::env(GRADE) is not the $grade MHz clock of $design_file"
+}
+set ::env(GRADE) $grade
+
+# The full-load bound is 37.0 mW unless POWER_FULL_LOAD_MW gives another, and an empty value sets none.
+set full_load_limit [expr {[info exists ::env(POWER_FULL_LOAD_MW)] ? [string trim $::env(POWER_FULL_LOAD_MW)] : 37.0}]
+if {$full_load_limit ne "" && ![string is double -strict $full_load_limit]} {
+    cannot_run "POWER_FULL_LOAD_MW '$full_load_limit' is no figure in mW"
+}
+
+# SAMPLE RATES
+# The cases are written in clock edges, so their sample rate follows the clock. It is counted as the
+# rx beats of the case's stimulus inside its power window over the window's length.
+proc sample_rate {run} {
+    set words [lmap line [split [read_text tests/cases/$run/params.hex] \n] {
+        if {[string match //* $line] || [string trim $line] eq ""} continue
+        scan $line %x
+    }]
+    lassign [lrange $words 7 8] from to
+    if {$to eq "" || $to <= $from} { cannot_run "tests/cases/$run/params.hex gives no power window" }
+    set beats 0
+    foreach line [split [read_text tests/cases/$run/stim.hex] \n] {
+        if {[string match //* $line] || [string trim $line] eq ""} continue
+        if {[string length $line] != 42} { cannot_run "tests/cases/$run/stim.hex has a line of [string length $line] digits" }
+        scan [string range $line 0 8] %8x%1x edge kind
+        if {$kind == 3 && $edge >= $from && $edge < $to} { incr beats }
+    }
+    list $from $to $beats [expr {1e3 * $beats / (($to - $from) * $::period_ns)}]
+}
 
 # OPERAND NETS
 # The output nets of the lanes' multiplier operand registers, found by their instance names, which
@@ -102,6 +140,10 @@ foreach run $runs {
     set from_ns [figure_of $log window_from_ns]
     set to_ns [figure_of $log window_to_ns]
     if {$to_ns <= $from_ns} { cannot_run "the $run run has an empty window" }
+    lassign [sample_rate $run] from_edge to_edge beats rate($run)
+    if {abs(($from_edge - 0.5) * $period_ns - $from_ns) > 0.051 || abs(($to_edge - 0.5) * $period_ns - $to_ns) > 0.051} {
+        cannot_run "the $run case's window, edges $from_edge to $to_edge, is not the bench's $from_ns to $to_ns ns"
+    }
 
     # ACTIVITY
     # The netlist run stops at the window's end, so it shows no verdict: any mismatch up to then fails it.
@@ -132,8 +174,8 @@ set operand_figure [format "idle operand nets %d, %d toggles (%s)" [llength $ope
 if {$operand_unknown > 0} { append operand_figure ", $operand_unknown unknown for part of the window" }
 
 # POWER
-# One timer session a run with one thread each, at most four side by side. The layout must still
-# be the one that the netlist was written from.
+# One timer session a run with one thread each, four side by side unless CHECK_POWER_SESSIONS says
+# otherwise. The layout must still be the one that the netlist was written from.
 if {[lmap file [concat $netlist $def $spef] { file mtime $file }] ne $inputs} {
     cannot_run "the netlist, DEF or parasitics changed during the run"
 }
@@ -141,11 +183,14 @@ set command [need_command CHECK_POWER_RUN]
 set ::env(POWER_DEF) $def
 set ::env(POWER_SPEF) $spef
 set ::env(POWER_SCOPE) $scope
-for {set first 0} {$first < [llength $runs]} {incr first 4} {
-    set batch [lrange $runs $first [expr {$first + 3}]]
+set sessions [expr {[info exists ::env(CHECK_POWER_SESSIONS)] ? $::env(CHECK_POWER_SESSIONS) : 4}]
+if {![string is integer -strict $sessions] || $sessions < 1} { cannot_run "CHECK_POWER_SESSIONS '$sessions' is no count" }
+for {set first 0} {$first < [llength $runs]} {incr first $sessions} {
+    set batch [lrange $runs $first [expr {$first + $sessions - 1}]]
     foreach run $batch {
         set ::env(POWER_RUN) $run
         set ::env(POWER_SAIF) $saif($run)
+        file delete $saif($run).power.rpt
         set report($run) $check_dir/power_${run}_report.log
         set session($run) [open "|timeout 3600 $command scripts/power_report.tcl >& $report($run)" w]
     }
@@ -164,6 +209,22 @@ foreach run $runs {
     set unknown_pct($run) $unknown
 }
 
+# Leakage of the standard cells in a power table: the total's leakage less that of macros and pads.
+proc cell_leakage {table} {
+    set rows [dict create]
+    foreach line [split [read_text $table] \n] {
+        if {[regexp {^(Macro|Pad|Total)\s+\S+\s+\S+\s+(\S+)\s+\S+} $line -> group leakage]} {
+            dict set rows $group $leakage
+        }
+    }
+    foreach group {Macro Pad Total} {
+        if {![dict exists $rows $group] || ![string is double -strict [dict get $rows $group]]} {
+            cannot_run "no leakage of $group in $table"
+        }
+    }
+    expr {1e3 * ([dict get $rows Total] - [dict get $rows Macro] - [dict get $rows Pad])}
+}
+
 # VERDICT
 set ok 1
 set parts {}
@@ -173,13 +234,25 @@ foreach run [lrange $runs 0 end-1] {
     if {$share > $limit} { set ok 0 }
     lappend parts [format "%s %.1f%% (%.3f mW, limit %.0f%%)" $run $share $cells($run) $limit]
 }
+
 # FULL LOAD
-# Release 2.0 holds full-load standard-cell power to its own bound (specification, Power respin).
-set full_load_limit 37.0
-if {$cells(workload) > $full_load_limit} { set ok 0 }
-set figure [format "%s of full load %.3f mW (limit %.1f mW, clock network %.3f mW); %s; standard cells at TT, %s parasitics, [file tail $def]" \
-    [join $parts ", "] $cells(workload) $full_load_limit $clock(workload) $operand_figure $parasitics]
+# The bound holds at the clock that full load is defined at. At a faster clock the cases run below
+# full load, so the workload is given with its sample rates and no bound.
+set leakage [format "leakage %.3f mW at TT, not measured at SS" [cell_leakage $saif(workload).power.rpt]]
+if {$full_load_limit ne ""} {
+    if {$cells(workload) > $full_load_limit} { set ok 0 }
+    set reference [format "full load %.3f mW (limit %.1f mW, clock network %.3f mW, %s)" $cells(workload) \
+        $full_load_limit $clock(workload) $leakage]
+} else {
+    set partial_rates [lsort -unique [lmap run [lsearch -all -inline $runs partial*] { format %.1f $rate($run) }]]
+    set reference [format "the workload %.3f mW (no bound at %.1f ps, where the workload runs at %.1f Msps and the\
+        partial runs at %s Msps; clock network %.3f mW, %s)" $cells(workload) [expr {1e3 * $period_ns}] \
+        $rate(workload) [join $partial_rates ", "] $clock(workload) $leakage]
+}
+set figure [format "%s of %s; %s; standard cells at TT, %s parasitics, [file tail $def]" [join $parts ", "] \
+    $reference $operand_figure $parasitics]
 foreach run $runs {
-    puts [format "%-12s window %s, nets unknown %.2f%% of the time" $run $window($run) $unknown_pct($run)]
+    puts [format "%-12s window %s, nets unknown %.2f%% of the time, %.1f Msps" $run $window($run) $unknown_pct($run) \
+        $rate($run)]
 }
 result $ok $figure

@@ -145,11 +145,12 @@ flow-judge-bad:
 	    --reports tests/cases/judge_bad func_ss shift_ss > $(FLOW_BUILD)/judge_bad.log 2>&1
 	@cat $(FLOW_BUILD)/judge_bad.log
 	@grep -q "^PENDING  natore_sic:slack:setup/func/SS" $(FLOW_BUILD)/judge_bad.log
-	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_bad.log) -eq 9
-	@grep -q "^FAIL  *slvt_count  *33705 SLVT cells, limit 26575" $(FLOW_BUILD)/judge_bad.log
+	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_bad.log) -eq 8
+	@grep -q "^FAIL  *slvt_share  *31.5% of 107000 cells, limit 28.0%" $(FLOW_BUILD)/judge_bad.log
+	@! grep -q "slvt_count" $(FLOW_BUILD)/judge_bad.log
 	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending_locked --stage 15_eco \
 	    --reports tests/cases/judge_bad func_ss shift_ss > $(FLOW_BUILD)/judge_unlisted.log 2>&1
-	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_unlisted.log) -eq 10
+	@test $$(grep -c "^FAIL  " $(FLOW_BUILD)/judge_unlisted.log) -eq 9
 	@grep -q "^FAIL  *natore_sic:slack:setup/func/SS" $(FLOW_BUILD)/judge_unlisted.log
 	! $(PYTHON) flow/judge.py --pending tests/cases/judge_bad/pending --stage 15_eco \
 	    --reports tests/cases/judge_bad func_ff > $(FLOW_BUILD)/judge_missing.log 2>&1

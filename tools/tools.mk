@@ -1,6 +1,8 @@
 # Tool commands for synthesis and layout. The flow's own rules are in flow/flow.mk.
 
 THREADS ?= 8
+# The layout is built and timed at the 1,500 MHz grade, whatever GRADE the shell may hold.
+LAYOUT_GRADE = 1500
 DESIGN_JSON ?= design.json
 FLOW_BUILD ?= build/flow
 
@@ -17,7 +19,7 @@ SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	GRADE=$(LAYOUT_GRADE) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(RTL_TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.rpt
@@ -26,7 +28,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.inputs
 # A stage runs as one layout session that reads the earlier stage's database. The settings that
 # only laypnr knows stand in LAYOUT_HOOKS, which every stage reads.
 LAYOUT_HOOKS = tools/laypnr_hooks.tcl
-LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
+LAYOUT_RUN = GRADE=$(LAYOUT_GRADE) LAYOUT_HOOKS=$(LAYOUT_HOOKS) FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(SYNTH_NETLIST) \
     $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # PICTURES AND CHECKS

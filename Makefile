@@ -32,7 +32,7 @@ help:
 	@echo "make early       sign-off --early on the placed design"
 	@echo "make model       Murphi models of the bank protocol and the switch sequencer"
 	@echo "make own-checks  scan shift, reset from X, design figures and power ratios"
-	@echo "make signoff     the whole sign-off run, recorded, and the own checks beside it"
+	@echo "make signoff     both grades' whole sign-off runs, recorded, and the own checks beside them"
 	@echo "make release     the sign-off release run on the built layout"
 	@echo "make release-build RELEASE=1.2  an old release's layout and views from its commit"
 
@@ -79,22 +79,41 @@ early: flow-place
 
 # CI
 # make sim builds the bench with its operand-hold checks, which reach inside the design and so stay
-# out of the sign-off bench. The layout runs through detailed routing and the repair round;
-# flow-judge fails on any finding of that layout that tb/pending does not list. The equivalence
-# proofs take the synthesized and routed netlists.
-ci: function sim sim-bad lanes flow-judge flow-judge-bad check-floorplan early equivalence
+# out of the sign-off bench. The lockstep run holds the RTL to release 2.0's at every port. The
+# layout runs at 1,500 MHz through detailed routing and the repair round; flow-judge fails on any
+# finding of that layout that tb/pending does not list. The equivalence proofs take the synthesized
+# and routed netlists.
+ci: function lock-1500 grade-design-check sim sim-bad lanes lockstep-short flow-judge flow-judge-bad check-floorplan \
+    early equivalence
 
 # SIGN-OFF
-# The whole sign-off run, recorded in runs/signoff.csv, and beside it the project's own checks on the
-# same routed layout: scan shift, reset from X, figures, power. Each runs to its end whatever the
-# other gives. Four sign-off cores and the own checks fit the machine's memory together.
+# The layout is built once and signed off at both grades, one whole run after the other, each
+# recorded in runs/signoff.csv. Beside them run the project's own checks on the same routed layout:
+# scan shift, reset from X, figures and power at 1,350 MHz, then figures and power at 1,500 MHz.
+# Each runs to its end whatever the others give. Four sign-off cores and the own checks fit the
+# machine's memory together.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-run-1500 signoff-runs own-checks-both
 signoff: flow-gds flow-results
-	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks
+	$(MAKE) --no-print-directory -k -j 2 signoff-runs own-checks-both
+
+signoff-runs:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run-1500 || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+signoff-run-1500:
+	$(SIGNOFF) run $(CONFIG_1500) -j $(SIGNOFF_JOBS) --record --out build/signoff/full_1500
+
+own-checks-both:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-1500 || status=1; \
+	exit $$status
 
 # RELEASE
 # The sign-off command's release bars on the same built layout, after make signoff: every check runs

@@ -129,12 +129,14 @@ $(REPORTS)/$(FLOW_FINAL)_checks.txt: $(FLOW_BUILD)/$(FLOW_FINAL).odb flow/checks
 	CHECK_STAGE=$(FLOW_FINAL) $(LAYOUT_RUN) -log $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log flow/checks.tcl > /dev/null \
 	    || { tail -20 $(FLOW_BUILD)/$(FLOW_FINAL)_checks.log; exit 1; }
 
-# Setup at SS keeps the margin of flow/15_eco.tcl for later metal ECOs.
+# Setup at SS keeps the margin of flow/15_eco.tcl for later metal ECOs. The reports are timed at
+# the grade that the layout is built for, so their findings are keyed by that configuration.
 JUDGE_SETUP_MARGIN = 5
+JUDGE_DESIGN = natore_sic_1500
 PENDING = tb/pending
 flow-judge: $(FLOW_RESULTS)
 	$(PYTHON) flow/judge.py --pending $(PENDING) --stage $(FLOW_FINAL) --reports $(REPORTS) \
-	    --setup-margin $(JUDGE_SETUP_MARGIN) $(TIMING_CASES)
+	    --design $(JUDGE_DESIGN) --setup-margin $(JUDGE_SETUP_MARGIN) $(TIMING_CASES)
 
 # The judge on made-up reports: one listed miss passes, every other finding fails, and so does a
 # report that is missing. The same miss fails under the locked list alone, whose row names no check.

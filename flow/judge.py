@@ -3,8 +3,8 @@ import fnmatch
 import sys
 
 # Each finding of the routed layout is a sign-off key, NAME:CHECK:ITEM; it passes only where a row of
-# the pending list covers it. A missing or unreadable report fails, as a finding does.
-DESIGN = "natore_sic"
+# the pending list covers it. A missing or unreadable report fails, as a finding does. NAME is the
+# configuration whose grade the reports were timed at.
 CORNERS = {"ss": "SS", "ff": "FF"}
 SLVT_LIMIT = 28.0
 PORT_CLOCK_LIMIT = 30.0
@@ -53,6 +53,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
     parser.add_argument("--stage", required=True)
+    parser.add_argument("--design", default="natore_sic", help="configuration of the reports' grade")
     parser.add_argument("--reports", required=True)
     parser.add_argument("--setup-margin", type=float, default=None,
                         help="ps of setup that mode func must keep at SS for later metal ECOs")
@@ -73,7 +74,7 @@ def main():
             if f"{side}_wns" not in figures:
                 sys.exit(f"FAIL {path} has no {side}_wns")
             if figures[f"{side}_wns"] < 0:
-                findings.append((f"{DESIGN}:slack:{side}/{mode}/{CORNERS[corner]}",
+                findings.append((f"{args.design}:slack:{side}/{mode}/{CORNERS[corner]}",
                                  f"{figures[side + '_wns']:.1f} ps, total {figures[side + '_tns']:.1f} ps"))
         # The margin for later metal ECOs is the project's own bar; its key has no colon.
         if args.setup_margin is not None and case == "func_ss" and 0 <= figures["setup_wns"] < args.setup_margin:
@@ -82,13 +83,13 @@ def main():
         if "port_clock_worst" not in figures:
             sys.exit(f"FAIL {path} has no port_clock_worst")
         if abs(figures["port_clock_worst"]) > PORT_CLOCK_LIMIT:
-            findings.append((f"{DESIGN}:clocks:ports/{mode}/{CORNERS[corner]}",
+            findings.append((f"{args.design}:clocks:ports/{mode}/{CORNERS[corner]}",
                              f"a port register {figures['port_clock_worst']:+.1f} ps from the mean arrival"))
         for figure, check in (("setup_checks", "constrained"), ("electrical_violations", "electrical")):
             if figure not in figures:
                 sys.exit(f"FAIL {path} has no {figure}")
             if figures[figure] > 0:
-                findings.append((f"{DESIGN}:{check}:{mode}/{CORNERS[corner]}", f"{figures[figure]:.0f} found"))
+                findings.append((f"{args.design}:{check}:{mode}/{CORNERS[corner]}", f"{figures[figure]:.0f} found"))
 
     # PLACEMENT, SUPPLIES AND ROUTING
     path = f"{args.reports}/{args.stage}_checks.txt"
@@ -105,14 +106,14 @@ def main():
         if figure not in figures:
             sys.exit(f"FAIL {path} has no {figure}")
         if key and figures[figure] > 0:
-            findings.append((f"{DESIGN}:{key[0]}:{key[1]}", f"{figures[figure]:.0f}"))
+            findings.append((f"{args.design}:{key[0]}:{key[1]}", f"{figures[figure]:.0f}"))
     # The specification's SLVT limit is measured here; its key has no colon.
     if figures["slvt_share"] > SLVT_LIMIT:
         findings.append(("slvt_share", f"{figures['slvt_share']:.1f}% of {figures['cells']:.0f} cells, "
                                        f"limit {SLVT_LIMIT}%"))
     for figure, count in figures.items():
         if figure.startswith("route_drc rules/"):
-            findings.append((f"{DESIGN}:routing:{figure.split()[1]}", f"{count:.0f} router markers"))
+            findings.append((f"{args.design}:routing:{figure.split()[1]}", f"{count:.0f} router markers"))
 
     failed = 0
     for key, detail in findings:

@@ -1020,10 +1020,13 @@ findings are R1 to R14.
      - CI's lock check, ``make flow-judge-bad`` (a listed miss passes and
        fails under the locked row alone)
    * - P4
-     - The utilization band has about 40 um2 left at placement.
+     - The utilization band was read as about 40 um2 left, from the placed
+       62.9%. The band is the floorplan check's figure after scan
+       stitching, 61.75% in release 2.0, which left 506 um2.
      - medium
-     - The band is a hard limit. The merge removes gates only after
-       placement, so placement is unchanged.
+     - The band is a hard limit, taken as the floorplan check measures it.
+       The merge removes gates only after placement, so placement is
+       unchanged.
      - ``make check-floorplan`` and the design figures on the release build
    * - P5
      - Old releases cannot pass sign-off beside the new lock.
@@ -1129,3 +1132,55 @@ findings are R1 to R14.
      - Each column may now differ by 5e-4 of the total.
      - ``make power-breakdown`` (the partial run failed the old bound by
        0.15 uW and passes the new one)
+
+1,500 MHz speed grade
+---------------------
+
+The plan of the speed grade (one layout closed at 1,500 MHz and signed off
+at 1,350 and 1,500 MHz, with the same function at every port) was read
+against both limits files and release 2.0's records before any change.
+Its findings are S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 666.6 ps with 433.3 ps outside the block, release 2.0's rx ports
+       missed setup at SS by up to 19.2 ps through their hold cells, and
+       the gates on ``rx_tvalid`` missed their enable because their clock
+       arrives ahead of the registers'.
+     - high
+     - The receive data register loads in every edge, so ``rx_tvalid``
+       reaches only ``rx_valid``. Hold at FF on the rx data bits is bought
+       in the ECO stage with the fastest buffer that meets it, at the
+       driver's end of the net, only where setup at SS keeps its target.
+       Hold from wire and the receive registers' clock offset are not yet
+       used.
+     - ``make speed-gate`` (every rx and cx bit with and without its hold
+       cells); every layout run of the speed grade; sign-off ``slack`` at
+       both grades
+   * - S2
+     - The lanes have no free edge for a fourth multiply or LMS stage, and
+       at 666.6 ps release 2.0's lanes missed by up to 64.2 ps with ideal
+       clocks.
+     - high
+     - The lanes keep their stages and every edge that the bench watches.
+       Synthesis at 666.6 ps builds each product with radix-4 recoding and
+       one adder tree a stage; no RTL change in the lanes.
+     - ``make lane-trial`` (+13.2 ps placed, one lane), ``make sim`` with
+       the operand-hold checks, ``make lockstep``
+   * - S3
+     - Both limits files cap the die at 42,288 um2, so a larger outline
+       fails at both grades, and the band was read from the placed figure.
+     - high
+     - Outline, die, macros, pins and pin order stay release 2.0's. The
+       faster synthesis is paid for within the band as the floorplan check
+       measures it.
+     - ``make check-floorplan`` on every placement (62.79% after stitching
+       on the first pass at 666.6 ps), sign-off's die-area goal

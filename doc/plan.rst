@@ -390,8 +390,10 @@ the port registers, the synchroniser and the enable registers of the unit
 gates, which run on the free clock. Each unit has a gate whose enable is
 registered one cycle early, and below it leaf gates whose enable is a bank
 slot's or a pipeline stage's own load condition, one gate for each cluster
-of up to 20 registers of that enable (Clock tree). Input port
-registers are gated at the leaf by their own TVALID. Output port registers
+of up to 20 registers of that enable (Clock tree). The transmit and
+configuration input registers are gated at the leaf by their own TVALID.
+The receive data register loads in every edge, because it is read only
+beside ``rx_valid`` in the edge after a beat (Speed grade). Output port registers
 load zero in every edge without a beat, so their data is zero while TVALID
 is low. SRAM clocks are gated with their unit. ``ce`` decodes the switch
 sequencer and the host access state, which the synchronised reset clears,
@@ -590,6 +592,86 @@ The other levers were tried or sized and not taken:
   history) hold up to about 2 mW of clock-pin power at full load. No RTL
   change was needed, so the RTL and the locked bench's probes are those of
   release 1.2.
+
+Speed grade
+-----------
+
+The block is built for 1,500 MHz (666.6 ps at SS) and signed off from the
+same layout at two grades, ``natore_sic`` at 1,350 MHz and
+``natore_sic_1500`` at 1,500 MHz. Every port keeps its cycle behaviour,
+so the locked bench and its cases serve both. The outside paths close at
+the SoC's clock too, so each port budget keeps its share of the period:
+
+==============  ============  ============  ======
+Ports           1,350 MHz     1,500 MHz     Share
+==============  ============  ============  ======
+rx, cx          480 ps        433.3 ps      65%
+tx              370 ps        333.0 ps      49.95%
+cfg, sts        300 ps        270.0 ps      40.5%
+scan            296.3 ps      266.6 ps      40%
+==============  ============  ============  ======
+
+Uncertainty (22 ps setup, 8 ps hold), the 5% derates, hold at SS and FF,
+scan shift at 200 MHz, the die (250.992 x 168.480 um), macro places, pins
+and pin order stay as they are. A beam switch still takes at most 36
+cycles, 24.0 ns at 1,500 MHz. The functional constraints take the grade
+from ``GRADE`` (1500 unless set), and the layout is built and repaired at
+1,500 MHz.
+
+What each lever had to buy was read from release 2.0's own layouts timed at
+666.6 ps (``make speed-gate``). Its routed layout missed setup at SS by
+56.4 ps on 1,610 endpoints, 86% of them in the lanes. Placed with ideal
+clocks, the lanes missed by up to 64.2 ps, almost all of it in cells, at
+15 to 23 cells a path. The cache's SRAM inputs missed through their hold
+cells. With the hold cells taken out, every receive data bit still had a
+window, the least 4.9 ps of setup at SS and hold at FF together, while the
+gates on ``rx_tvalid`` missed because their clock arrives ahead of the
+registers'. From that reading:
+
+- Lanes. They keep their stage count and every edge that the bench
+  watches. Synthesis at 666.6 ps builds every product with radix-4
+  recoding and each stage's sum as one adder tree with one fast adder,
+  about 700 to 900 cells more a lane. One lane synthesized and placed alone
+  (``make lane-trial``) met 666.6 ps with +13.2 ps at SS on ideal clocks,
+  and the whole block placed with +12.6 ps.
+- Receive port. The enable from ``rx_tvalid`` to the 128 data registers
+  missed by 38.6 ps through clock gates and by 48.3 ps through
+  multiplexers, with 433.3 ps of the period outside the block. The
+  register now loads in every edge, which the ports cannot see, and
+  ``rx_tvalid`` reaches only ``rx_valid``.
+- Threshold voltage. Repair had chosen Vt freely, since it costs no area,
+  and left 35.8% SLVT. No resize may now take a cell of over five times the
+  leakage. Each step from RVT to LVT to SLVT costs about ten times the
+  leakage, so no cell leaves the Vt that synthesis chose for a faster one.
+  The first routed layout at 666.6 ps has 14.3% SLVT, against 28% allowed
+  (run R3 of the speed grade's record).
+- Die-wide nets. With the lanes synthesized for 666.6 ps no path from the
+  switch or the cache to the lanes or the SRAMs misses, so no register is
+  duplicated. The SRAM inputs that missed in release 2.0 did so through
+  hold cells that its own repair added.
+
+The clock tree's targets follow from the period by the rules of Clocks
+and gating: a port path may lose 5% of the period (33.3 ps) to the 10% of
+insertion delay outside its common path with the reference register, so
+insertion stays within 333 ps. A register pair may lose a tenth of the
+period (66.7 ps) to skew and the derates below its branch point, so skew
+stays within 66.7 - 0.1 x (333 - 130) = 46 ps at SS and
+66.7 - 0.1 x (333 - 80) = 41 ps at FF. Both are tighter than release 2.0's
+370 ps, 50 ps and 45 ps. Port registers stay within 30 ps of the mean.
+
+The receive window stays the tightest part of the grade. A delay cell
+costs about 2.3 times at SS what it gives at FF, so hold at FF is bought
+back with cells only on bits whose setup at SS has about twice the miss in
+hand. The clock of the receive registers is the other lever: each
+picosecond that they are clocked later than the mean at SS gains setup and
+costs about half as much hold at FF.
+
+Power is held at 1,350 MHz, where full-load standard-cell power stays at
+most 37.0 mW at TT and idle and every pair of streams within 15% and 40%.
+The locked cases are written in edges, so at 666.6 ps the workload runs at
+68.3 Msps and the partial runs at 34.1 Msps, not full load as the
+requirements define it. The 1,500 MHz figures are therefore reported with
+their rates and carry no bound of their own, beside the same ratios.
 
 Floorplan
 ---------

@@ -187,7 +187,7 @@ checks-bad: $(BAD_NETLIST)
 	grep -q "^CHECK design_figures FAIL .*; spares none, MISSED: no spare groups;" $(BAD_DIR)/figures.out
 	! CHECKS_DIR=$(BAD_DIR) $(GRADED) FIGURES_PLACED_DEF=$(BAD)/spares_far.def FIGURES_DEF=$(BAD)/spares_far.def \
 	    $(CHECK_STA_RUN) scripts/design_figures.tcl > $(BAD_DIR)/figures_spares.out 2>&1
-	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart, 0 spares in use counted); spares 4 cells left in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
+	grep -q "^CHECK design_figures FAIL .*clock gating 100.0% of 1 flops .*SLVT 0.0% of 3 cells (limit 28%; 4 spares apart, 0 spares in use counted), 0 SLVT cells; spares 4 cells left in 1 groups, .*, MISSED: reach;" $(BAD_DIR)/figures_spares.out
 	CHECKS_DIR=$(BAD_DIR) SPARES_SETTINGS=$(SPARES_BAD)/settings.tcl SPARES_BEFORE=$(SPARES_BAD)/placed.def \
 	    SPARES_AFTER=$(SPARES_BAD)/legalised.def $(CHECK_STA_RUN) scripts/check_spares.tcl > $(BAD_DIR)/spares_good.out 2>&1
 	grep -q "^CHECK spare_cells PASS 1 groups, 5 cells " $(BAD_DIR)/spares_good.out

@@ -174,8 +174,8 @@ foreach inst [$block getInsts] {
 if {$cells == 0} { cannot_run "no cells in $final_def" }
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 if {$slvt_pct > $max_slvt_pct} { set ok 0 }
-lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%; %d spares apart, %d spares in use counted)" $slvt_pct \
-    $cells $max_slvt_pct [llength $spares] $used_spares]
+lappend figures [format "SLVT %.1f%% of %d cells (limit %.0f%%; %d spares apart, %d spares in use counted), %d SLVT cells" \
+    $slvt_pct $cells $max_slvt_pct [llength $spares] $used_spares $slvt]
 
 # SPARES
 # A group stands at the centre of its cells (spare_GROUP_...). Every point of the core outside the

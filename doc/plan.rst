@@ -550,6 +550,9 @@ load. Leakage and the SLVT count stay at or below release 1.2's (0.32 mW,
 26,575 cells), and setup at SS keeps 5 ps at sign-off for later metal ECOs.
 The sign-off configuration holds power, leakage and setup as goals, the
 power check the 37.0 mW bound, and the layout judge the SLVT count.
+From the speed grade on, the layout judge holds SLVT to the specification's
+28% share alone, and the count bound of release 2.0 is dropped (Speed
+grade).
 
 The breakdown (``make power-breakdown``) splits the workload run by the
 timer's own figures. Each clock net's switching is shared out by
@@ -648,7 +651,10 @@ registers'. From that reading:
 - Die-wide nets. With the lanes synthesized for 666.6 ps no path from the
   switch or the cache to the lanes or the SRAMs misses, so no register is
   duplicated. The SRAM inputs that missed in release 2.0 did so through
-  hold cells that its own repair added.
+  hold cells that its own repair added. For the same reason no register of
+  the error path is retimed.
+- SLVT. Release 2.0's bound on the SLVT count gives way to the 28% share,
+  since the faster arithmetic adds cells of every Vt.
 
 The clock tree's targets follow from the period by the rules of Clocks
 and gating: a port path may lose 5% of the period (33.3 ps) to the 10% of

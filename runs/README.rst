@@ -257,6 +257,60 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 105,497
      - 16,772 (standard cells, sign-off)
+   * - `speed_grade`_ gate: release 2.0's routed layout timed at 666.6 ps (1,500 MHz)
+     - timing only (``make speed-gate``); 1,610 endpoints fail, 86% in the lanes
+     - -56.4
+     - -31,780
+     - +3.0 (FF)
+     -
+     -
+     -
+     -
+   * - `speed_grade`_ one-lane trial: lane 2 synthesized and placed alone at 666.6 ps
+     - detailed placement, ideal clocks (``make lane-trial``)
+     - +13.2
+     - 0
+     -
+     -
+     -
+     - 15,630 (lane)
+     - 2,475 (lane)
+   * - `speed_grade`_ R1: release 2.0's RTL and scripts at 666.6 ps
+     - ECO after detailed routing; rx_tvalid's clock gates miss; 35.8% SLVT
+     - -38.6 (flow)
+     - -362
+     - +2.2 (flow, FF)
+     - 0
+     - 0
+     - 110,425
+     - 23,554 (synthesis)
+   * - `speed_grade`_ R3: receive data register loads in every edge, repair capped at 5x leakage
+     - ECO after detailed routing; hold at FF misses on rx_data[70]
+     - +1.4 (flow)
+     - 0
+     - -6.8 (flow, FF)
+     - 18 tracks on 18 edges
+     - 0
+     - 113,485
+     - 23,540 (synthesis)
+   * - `speed_grade`_ R4: R3 with a delay cell beside each register under the hold margin
+     - ECO after detailed routing; not taken
+     - -18.1 (flow)
+     - -215
+     - +2.2 (flow, FF)
+     -
+     - 0
+     -
+     -
+   * - `speed_grade`_ R5: R3 with the ECO stage's hold padding (commit 8b2dbcd), first full pass at 666.6 ps
+     - ECO after detailed routing; flow judge passes with the 5 ps setup margin listed
+     - +1.44 (flow)
+     - 0
+     - +0.13 (flow, FF)
+     - 18 tracks on 18 edges
+     - 0
+     - 113,490
+     - 23,540 (synthesis)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -272,6 +326,7 @@ clocks. Area is the standard-cell area without macros.
 .. _spare_cells: spare_cells.rst
 .. _flow_correlation: flow_correlation.rst
 .. _power_recovery: power_recovery.rst
+.. _speed_grade: speed_grade.rst
 
 The power check of every stream pair on R6 is in runs/power_pairs.rst.
 runs/floorplan.png is the floorplan picture of release 1.2 (``make

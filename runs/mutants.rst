@@ -282,6 +282,30 @@ judgements above stand: each survivor changes the same logic as before,
 and no RTL change since touches it. The equivalence jobs of the survivors
 were not run again on this RTL.
 
+Draw on the RTL of the speed grade
+----------------------------------
+
+The RTL of the speed grade (commit 53ef6c8) differs from release 2.0's in
+one register of the top level, the receive data register, which loads in
+every edge. The function groups ran again on it (``make function`` in a
+clean clone of commit 981eca1, 236 s for the mutants group) and passed
+with 2 of 2 items. The draw set aside 94 by the RAM rule and left the same
+three survivors of the control draw, at the same lines::
+
+  PASS  mutants      2 of 2 items passed, 236 s
+    note: survivor 90 (control): rtl/sic_cfg.sv:588: 'slot_opcode[s] == OP_COEF_READ'
+          stuck at 1, in the logic of u_cfg.coef_fill
+    note: survivor 103 (control): rtl/sic_lane.sv:274: '~lms_bank' stuck at 1 ...
+    note: survivor 108 (control): rtl/sic_switch.sv:234: u_switch.g_entry[0].created_here
+          inverted as the condition of 'if (created_here) begin'
+
+None of the three lies in the logic that the change touches, so the
+judgements above stand. The equivalence jobs of the survivors were not run
+again on this RTL. The lockstep bench (``make lockstep``) was also run
+with each survivor written into a copy of the RTL, on seeds 1 to 8, and
+showed no difference at any port, which fits the judgements and proves
+nothing.
+
 The late lookup
 ---------------
 

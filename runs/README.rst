@@ -311,6 +311,24 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 113,490
      - 23,540 (synthesis)
+   * - `speed_grade`_ R5, whole sign-off of ``natore_sic_1500`` (``-D layout=``, development build)
+     - SIGNOFF OPEN: 27 checks pass, the 5 ps setup goal is open (tb/pending); own checks at 1,500 MHz: design figures miss insertion by 0.8 ps
+     - +0.84
+     - 0
+     - +0.03 (FF)
+     - 18 tracks on 18 edges
+     - 0
+     - 113,490
+     - 17,659 (standard cells, sign-off)
+   * - `speed_grade`_ R5, whole sign-off of ``natore_sic`` (``-D layout=``, development build)
+     - SIGNOFF PASS (28 checks, goals of release 2.0 included); own checks at 1,350 MHz pass; 36.44 mW at full load
+     - +28.2
+     - 0
+     - +0.03 (FF)
+     - 18 tracks on 18 edges
+     - 0
+     - 113,490
+     - 17,659 (standard cells, sign-off)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -332,7 +350,8 @@ The power check of every stream pair on R6 is in runs/power_pairs.rst.
 runs/floorplan.png is the floorplan picture of release 1.2 (``make
 flow-picture-floorplan``), which release 2.0 keeps, and runs/layout.png
 the routed layout of release 2.0 (``make flow-picture-routed`` on its
-clean-checkout build).
+clean-checkout build). runs/speed_grade_layout.png is R5, the first pass
+at 666.6 ps, by the same target.
 
 The bench's sweep of command spacings and cache accesses around a beam
 switch, on the frozen and the patched RTL, is recorded in `Beam switch

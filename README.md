@@ -7,7 +7,8 @@ per stream pair, refines every tap with an LMS update once per sample, and
 keeps the leakage channels of 64 beams in a coefficient cache of twelve
 SRAMs, from which it interpolates the working set of the scheduled beam on
 each beam switch. It is one flat ASAP7 block, `natore_sic`, with 13 SRAM
-macros, clocked at 1,350 MHz at the slow corner.
+macros, clocked at 1,350 MHz at the slow corner. A 1,500 MHz speed grade
+from one layout is in progress.
 
 ![floorplan of releases 1.2 and 2.0: macros with halos, columns, spare groups and pins, 251 x 168 um](runs/floorplan.png)
 
@@ -97,6 +98,57 @@ release 1.2's (`make check-abstract`).
   data (the lanes' interpolator capture registers, row port and rounded
   transmit history, up to about 2 mW) are left for a later respin.
 
+**Speed grade (release 3.0, part one).** Main now builds one layout for
+1,500 MHz, to be signed off at two grades: `natore_sic` at 1,350 MHz and
+`natore_sic_1500` at 1,500 MHz (666.6 ps, with the port budgets as shares
+of the period; specification, Speed grade). Release 2.0 stays the current
+release and rebuilds from its commit (`make release-build RELEASE=2.0`).
+The first full pass at 666.6 ps is run R5 of the speed grade's record,
+laid out by the flow of commit 8b2dbcd (the same DEF, `54a4cd15...`, from a
+clean clone of commit 981eca1). Both whole sign-off runs took that
+development build's layout (`-D layout=`), not a clean checkout, so
+neither is a release. R5's figures:
+
+| Target | 1,350 MHz | 1,500 MHz | Run |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 28 passed, goals of release 2.0 included (power 77.15 mW with the SRAMs, leakage 1.91 mW) | SIGNOFF OPEN, 27 passed, open: the 5 ps setup goal | sign-off on R5 |
+| Setup at SS | +28.2 ps (rx_data[98]), goal 5 ps | +0.84 ps (rx_data[98]), goal 5 ps | sign-off on R5 |
+| Hold at FF | +0.03 ps (rx_data[39]) | +0.03 ps (rx_data[39]) | sign-off on R5 |
+| Full-load standard-cell power at TT | 36.44 mW (bound 37.0 mW) | 40.47 mW at 68.3 Msps, no bound | power check on R5 |
+| Idle, worst stream pair | 4.3%, 34.4% | 4.2%, 34.3% | power check on R5 |
+| Clock insertion at SS, skew SS/FF | 295.4 to 333.8 ps, 38.4/25.5 ps (at most 370, 50/45) | the same, against 333 and 46/41 ps: insertion misses by 0.8 ps | design figures on R5 |
+| SLVT | 16,254 of 112,410 cells, 14.5% (at most 28%) | the same | design figures on R5 |
+| Utilization after scan stitching | 62.79% (61% to 63%) | the same | floorplan check on R5 |
+| Cells at synthesis | 99,478 (release 2.0: 94,807), under about 105,000 | the same | sign-off's size figure |
+
+The lanes close at 666.6 ps in their present stages through synthesis's
+faster arithmetic (one lane alone placed with +13.2 ps, `make
+lane-trial`). One RTL change was made: the receive data register loads in
+every edge (commit 53ef6c8), because its enable from `rx_tvalid` could not
+reach 128 registers within 233 ps, and `make lockstep` runs the RTL in step
+with release 2.0's at every port. Repair may no longer swap a cell to a
+leakier Vt (SLVT fell from 35.8% to 14.3%), and the ECO stage pads the
+receive inputs that hold repair leaves short.
+
+**RTL freeze.** The RTL is frozen at commit 53ef6c8. A later RTL change
+needs a reason from a report, a review finding or a failing test.
+
+Open in the speed grade, for its closure:
+
+- Setup at SS keeps 0.84 ps at 1,500 MHz, not the 5 ps for metal ECOs
+  (tb/pending), and hold at FF on the receive data bits keeps 0.03 ps,
+  which leaves no margin for the SoC's own timing of the block. The
+  receive window is bought with buffers; hold from wire and the receive
+  registers' clock offset are not used yet.
+- Clock insertion at SS reaches 333.8 ps against the 333 ps derived for
+  666.6 ps, so the design figures fail at 1,500 MHz (tb/pending).
+- No hand-off views are written for the grade yet, and leakage at SS is
+  not measured. `make power-breakdown` still takes its per-cycle column
+  from design.json's period.
+- A reading of the lockstep bench: if `scan_en` falls in the edge in which
+  `rst_n` goes low, the SRAM enables decode shifted state for two edges.
+  This is reasoning only; no test covers it.
+
 **RTL.** The RTL of releases 1.0 and 1.1 was frozen at commit bc07ddd,
 with only the lane-count stop of release 1.1 (commit 6180ed2) after it.
 Release 1.2 left rtl/ as it was and applied its fix as a patch to a copy.
@@ -115,7 +167,11 @@ make place       # synthesis and layout up to detailed placement
 make model       # Murphi models (needs the Debian package rumur)
 make own-checks  # scan shift, reset from X, design figures, power ratios
 make power-breakdown  # the power check's runs by clock network, registers and unit
-make signoff     # the whole sign-off run and the own checks
+make signoff     # the layout once, the whole sign-off at 1,350 and at 1,500 MHz, the own checks at both
+make own-checks-1500  # design figures and power ratios at 1,500 MHz, after make own-checks
+make lockstep    # the RTL beside release 2.0's RTL at every port, locked cases and random seeds
+make speed-gate  # release 2.0's layouts timed at 1,500 MHz (after make release-build RELEASE=2.0)
+make lane-trial  # one lane synthesized and placed alone at 1,500 MHz
 make lanes       # elaboration at L = 3 to 7: only 6 may pass
 make release     # the sign-off command's release run, after make signoff
 make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC

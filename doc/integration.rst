@@ -292,6 +292,8 @@ Edge                        Behaviour
 s to s + 7                  ``rst_n`` must stay low for at least these eight
                             consecutive edges
 s and s + 1                 beats taken at these edges are ignored
+s to s + 2                  outputs as in normal operation, so a reset can
+                            cut a reply
 s + 3 onwards               every output is low, until the first reply, event
                             or cx beat after the release
 up to r + 2                 beats on every input port are ignored

@@ -90,10 +90,12 @@ Code    Name          Beats  Argument and data beats           Reply beats
 ======  ============  =====  ================================  ==============
 
 Other opcodes, a beam b over 63, a macro over 5 or a tap over 95 count as
-``bad_packet``. Taps are 32 bits, {Q, I}. STEP, ENABLE and BEAM take effect
-for rx beats from two edges after the packet's last beat. LUT_WRITE of a
-word with wb_en = 1 is rejected unless its weight equals its write-back
-parity (a = 0 for P = 0, a = 0x8000 for P = 1), and counts ``lut_reject``.
+``bad_packet``. Argument bits that an opcode does not use are ignored apart
+from the check, and its reply header echoes them. Taps are 32 bits, {Q, I}.
+STEP, ENABLE and BEAM take effect for rx beats from two edges after the
+packet's last beat. LUT_WRITE of a word with wb_en = 1 is rejected unless
+its weight equals its write-back parity (a = 0 for P = 0, a = 0x8000 for
+P = 1), and counts ``lut_reject``.
 
 Replies and events
 ------------------
@@ -133,14 +135,17 @@ from the saturating swap counter of status word 3. An error event is raised when
 bit goes from 0 to 1.
 
 The reply queue holds two replies, the one being sent and one waiting. An
-entry is in use from its request until the edge at which its last beat is
-sent. A
-read request (LUT_READ, COEF_READ, WORK_READ, STATUS_READ) that finds both
-in use is dropped with no reply and counted (``read_drop``). A host that
-sends each read request only after the header beat of the previous reply
-never loses one. A COEF_READ that finds both reply entries in use is
-counted as ``read_drop`` only, whatever the waiting register holds. A COEF_READ that waits behind a switch keeps its place in
-the order, so the replies behind it wait too.
+entry is in use from its request until its last beat is driven, so a read
+request taken at the edge before the one at which that beat is taken finds
+the entry free. A read request (LUT_READ, COEF_READ, WORK_READ,
+STATUS_READ) that finds both entries in use is dropped with no reply and
+counted (``read_drop``). A dropped STATUS_READ captures and clears nothing.
+A host that sends each read request only after the header beat of the
+previous reply never loses one. A COEF_READ that finds both reply entries
+in use is counted as ``read_drop`` only, whatever the waiting register
+holds. A COEF_READ that the waiting register drops keeps its reply entry in
+use for the two edges after its request. A COEF_READ that waits behind a
+switch keeps its place in the order, so the replies behind it wait too.
 
 Status words
 ------------
@@ -162,7 +167,8 @@ Sticky bits: 0 ``bad_packet``, 1 ``rx_overrun``, 2 ``tx_underflow``, 3
 their all-ones value. The status words are captured in the edge after the
 request's last beat; whether an event within four edges of that capture is
 in it is not defined. With arg[0] = 1 the sticky bits and counters clear
-right after the capture.
+right after the capture. An event that the capture does not hold stays
+counted after a clear.
 
 Where requests meet
 -------------------
@@ -194,6 +200,6 @@ events and replies           events go out between replies, ahead of a
                              waiting reply
 WORK_READ at a swap          returns the tap of the old or the new set;
                              the order is free
-WORK_READ during an update   returns the tap before or after the update;
-                             the order is free
+WORK_READ during an update   returns the value that the tap held at one
+                             edge from its request to its header beat
 ===========================  ================================================

@@ -252,9 +252,10 @@ S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
 seen at the ports; the cycles inside a switch are the implementation's, and
 a reply may come some cycles earlier or later than this table implies.
 
-The write-back is due when the outgoing set is valid, the global write-back
-enable (ENABLE) is set in the pass of the command edge, and the outgoing
-lookup word has wb_en = 1.
+The write-back is due when the outgoing set is valid, the write-back enable
+(ENABLE) in force for an rx beat taken at the command edge is set, and the
+lookup word read by the command that built the outgoing set has
+wb_en = 1.
 
 Commands closer than a switch. No command is dropped, and every rx beat
 taken 36 or more edges after a BEAM command uses that command's set or a
@@ -338,7 +339,9 @@ a command that replaces a target starts no switch, so a reload reads the
 cache as left by the packets before the command that started its switch. A
 cache access that finds the waiting register full is dropped, gets no
 reply and is counted (``access_drop``). The host therefore sends at most
-one cache access between a BEAM command and its switch-done event. A read
+one cache access between a BEAM command and its switch-done event. An
+access with no switch ahead of it runs at once, so the next access finds
+the waiting register free, even in the next edge. A read
 after a write of the same word returns the written value, and a word
 written before a write-back that targets it is overwritten by the
 write-back. LUT_WRITE and LUT_READ run in the edge after their packet, which
@@ -361,7 +364,8 @@ clock-gate enable, so every gate is open during reset.
 - Outputs: from the third edge after ``rst_n`` is first sampled low (edge
   s + 3, the first edge after the synchronised reset has reached the output
   registers) until the first reply, event or cx beat after the release,
-  every output is low.
+  every output is low. Outputs at edges s to s + 2 are those of normal
+  operation, so a reset can cut a reply.
 - Reset state: every queue and counter empty, tx queue in Fill, history,
   e8 and x8 registers zero, no switch in progress, set not valid, active
   beam ID 0, streams all enabled, LMS and write-back disabled,

@@ -4,6 +4,7 @@
     "rtl/sic_pkg.sv",
     "rtl/sic_clock_gate.sv",
     "rtl/sic_sync.sv",
+    "rtl/sic_scan_hold.sv",
     "rtl/sic_sram_256x64.sv",
     "rtl/sic_sram_256x32.sv",
     "rtl/sic_cfg.sv",

@@ -52,6 +52,23 @@ module natore_sic
   always_ff @(posedge clk)
     accept <= ~rst;
 
+  // SRAM HOLD
+  // Every macro enable is held low after a scan shift until the first edge of the synchronised
+  // reset, which clears the registers that the enables decode, and then for as long as the reset
+  // lasts, so that no request registered from a beat at the edge that samples rst_n low reaches a
+  // macro.
+  logic scan_hold;
+  logic sram_hold;
+
+  sic_scan_hold u_scan_hold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rst     (rst),
+    .hold    (scan_hold)
+  );
+
+  assign sram_hold = scan_hold | rst;
+
   // PORT REGISTERS
 
   logic         tx_valid;
@@ -190,6 +207,7 @@ module natore_sic
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .sram_hold    (sram_hold),
     .beam_cmd     (beam_cmd),
     .beam_id      (beam_id),
     .lut_req      (lut_req),
@@ -293,6 +311,7 @@ module natore_sic
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
+    .sram_hold           (sram_hold),
     .even_enable         (even_enable),
     .even_write          (even_write),
     .even_address        (even_address),

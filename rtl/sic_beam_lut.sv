@@ -3,6 +3,7 @@ module sic_beam_lut (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        sram_hold,
 
   input  logic        beam_cmd,
   input  logic [7:0]  beam_id,
@@ -42,6 +43,7 @@ module sic_beam_lut (
   sic_sram_256x32 u_sram (
     .clk        (gclk),
     .scan_en    (scan_en),
+    .hold       (sram_hold),
     .enable     (beam_cmd | lut_req),
     .write      (lut_req & lut_we & ~beam_cmd),
     .address    (beam_cmd ? beam_id : lut_addr),

@@ -8,6 +8,7 @@ module sic_cache
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          sram_hold,
 
   input  logic                          even_enable,
   input  logic                          even_write,
@@ -158,6 +159,7 @@ module sic_cache
     sic_sram_256x64 u_bank_even (
       .clk        (gclk),
       .scan_en    (scan_en),
+      .hold       (sram_hold),
       .enable     (even_enable | host_even),
       .write      (even_write | (host_even & waiting_we)),
       .address    (run ? waiting_address : even_address),
@@ -168,6 +170,7 @@ module sic_cache
     sic_sram_256x64 u_bank_odd (
       .clk        (gclk),
       .scan_en    (scan_en),
+      .hold       (sram_hold),
       .enable     (odd_enable | host_odd),
       .write      (odd_write | (host_odd & waiting_we)),
       .address    (run ? waiting_address : odd_address),

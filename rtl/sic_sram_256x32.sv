@@ -2,6 +2,7 @@
 module sic_sram_256x32 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        hold,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,14 +10,15 @@ module sic_sram_256x32 (
   output logic [31:0] read_data
 );
 
-  // the macro is held off during scan shift
+  // The macro is held off during scan shift, and by hold after it and in reset. Its write strobe
+  // needs no gate of its own, since the macro ignores it while ce is low.
   fakeram7_256x32 u_ram (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
     .clk     (clk),
-    .ce_in   (enable & ~scan_en)
+    .ce_in   (enable & ~scan_en & ~hold)
   );
 
 endmodule

@@ -7,8 +7,13 @@ open_stage 05_power
 # database cannot swap masters whose pins differ, so the flop is made anew.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set kept [lmap inst [find_instances DFF*] { expr {[string match $scan_hold_flop [string map {\\ {}} [$inst getName]]] ? $inst : [continue]} }]
+if {[llength $kept] != 1} {
+    error "SCAN [llength $kept] flops match $scan_hold_flop, one SRAM hold flop expected"
+}
 set swapped 0
 foreach inst [find_instances DFFHQNx*] {
+    if {$inst eq $kept} continue
     set master [$inst getMaster]
     regexp {^(DFFHQNx\d)(_ASAP7_75t_\w+)$} [$master getName] -> flop suffix
     set twin [$db findMaster "[dict get $scan_flop_map $flop]$suffix"]
@@ -30,10 +35,10 @@ foreach inst [find_instances DFFHQNx*] {
     $scan setPlacementStatus $status
     incr swapped
 }
-set left [llength [find_instances DFF*]]
+set left [expr {[llength [find_instances DFF*]] - 1}]
 if {$left} {
     error "SCAN $left flops have no scan twin"
 }
-puts "SCAN $swapped flops swapped"
+puts "SCAN $swapped flops swapped, [$kept getName] kept off the chains"
 
 save_stage 06_scan_swap

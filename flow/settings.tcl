@@ -67,6 +67,9 @@ set grid_top_pins M9
 set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set clock_gate_pattern ICGx*
+# The SRAM hold flop stays a plain flop off the chains. Shifted data must never clear it, since it
+# keeps every macro off from the shift until the synchronised reset has cleared the macros' requests.
+set scan_hold_flop {u_scan_hold.shifted$*}
 
 # SPARES
 # Groups of spare gates for metal-only ECOs, set in after global placement: one at each share of

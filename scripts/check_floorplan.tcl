@@ -374,8 +374,11 @@ if {[wanted scan]} {
     foreach inst [$block getInsts] {
         if {[master_kind $inst] eq "flop"} { incr flops }
     }
-    set plain [llength [lmap inst [$block getInsts] { expr {[string match DFF* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
-    if {$plain} { lappend faults "$plain flops without scan" }
+    # The SRAM hold flop is the one plain flop, kept off the chains by the scan swap.
+    set plain [lmap inst [$block getInsts] { expr {[string match DFF* [[$inst getMaster] getName]] ? [string map {\\ {}} [$inst getName]] : [continue]} }]
+    set hold [lsearch -all -inline $plain $scan_hold_flop]
+    if {[llength $hold] != 1} { lappend faults "[llength $hold] plain flops match $scan_hold_flop, not one" }
+    if {[llength $plain] > [llength $hold]} { lappend faults "[expr {[llength $plain] - [llength $hold]}] flops without scan" }
     if {$on_chain != $flops} { lappend faults "$on_chain of $flops scan flops on chains" }
     if {[llength $lengths] == $target_chains && [tcl::mathfunc::min {*}$lengths] > 0} {
         set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths] - 1}]

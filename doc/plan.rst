@@ -376,8 +376,21 @@ clock-gate enable, so every gate is open during reset.
   ``rst_n`` low, are ignored.
 - After a scan shift every register holds shifted data, so a reset of at
   least eight edges with ``scan_en`` low must follow before mode ``func``.
-  The SRAMs keep their contents through the shift, since ``ce`` is low
-  while ``scan_en`` is high.
+  The SRAMs keep their contents through the shift and this reset.
+- Every macro's ``ce`` is low while ``scan_en`` is high, and after a shift
+  while the SRAM hold flop is set. Every edge with ``scan_en`` high sets
+  the flop, and the first edge with the synchronised reset asserted clears
+  it. That edge also clears every register from which a macro enable is
+  decoded (the host access state, the lookup requests and the switch
+  engines). The flop is on no scan chain, so a shift cannot clear it. The
+  macros stay off from the shift until the reset, whether ``scan_en`` falls
+  before ``rst_n`` or in the same edge.
+- ``ce`` is also low while the synchronised reset is asserted, at edges
+  s + 2 to r + 1, so no macro is read or written in reset. An access that
+  would reach its macro at s + 2 or later is not carried out. This covers a
+  COEF_WRITE whose last beat is taken at s - 1 and an access that waits
+  behind a switch. A LUT_WRITE whose last beat is taken at s - 1 writes at
+  s + 1.
 - A reset during a write-back leaves that beam partly written. A reset cuts
   a configuration packet: the first beat after the release starts a new
   packet. A remainder of the old one fails its check or its beat count
@@ -390,9 +403,10 @@ Clocks and gating
 There is one clock, ``clk``. Mode ``func`` runs it at 1,350 MHz; mode
 ``shift`` runs scan shift at 200 MHz with ``scan_en`` high. Every register
 sits behind a clock gate (an ICG with its test enable on ``scan_en``) except
-the port registers, the synchroniser and the enable registers of the unit
-gates, which run on the free clock. Each unit has a gate whose enable is
-registered one cycle early, and below it leaf gates whose enable is a bank
+the port registers, the synchroniser, the SRAM hold flop and the enable
+registers of the unit gates, which run on the free clock. Each unit has a
+gate whose enable is registered one cycle early, and below it leaf gates
+whose enable is a bank
 slot's or a pipeline stage's own load condition, one gate for each cluster
 of up to 20 registers of that enable (Clock tree). The transmit and
 configuration input registers are gated at the leaf by their own TVALID.
@@ -401,7 +415,8 @@ beside ``rx_valid`` in the edge after a beat (Speed grade). Output port register
 load zero in every edge without a beat, so their data is zero while TVALID
 is low. SRAM clocks are gated with their unit. ``ce`` decodes the switch
 sequencer and the host access state, which the synchronised reset clears,
-and is held low while ``scan_en`` is high.
+and is held low while ``scan_en`` is high, while the SRAM hold flop is set
+and while the synchronised reset is asserted (Reset).
 
 Each lane has two unit gates side by side:
 
@@ -781,11 +796,11 @@ more than 6.7 um). Every spare and the two tie nets of its group carry
 dont_touch, so that repair, the clock tree stage and the ECO round never
 resize, buffer or remove them.
 
-There are no spare flops. The floorplan check and the scan shift check
-require every flop of the layout on a scan chain and count no flop apart,
-so a spare flop would either fail them or join a chain like a functional
-one. A dont_touch flop also stops the tree builder, and a flop left off the
-tree would fail the clock checks. A fix that needs a new register therefore
+There are no spare flops. The floorplan check requires every flop of the
+layout on a scan chain except the SRAM hold flop (Reset), which it finds by
+name, so a spare flop would either fail it or join a chain like a
+functional one. A dont_touch flop also stops the tree builder, and a flop
+left off the tree would fail the clock checks. A fix that needs a new register therefore
 needs new base layers.
 
 Two checks cover the spares. The design figures (``make check-figures``)

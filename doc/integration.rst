@@ -280,7 +280,8 @@ Clock and reset
 - ``clk`` is 1,350 MHz in mode func and 200 MHz in mode shift.
 - ``rst_n`` is asynchronous and active low. Two flops synchronise it.
 - ``scan_en`` must be low in functional operation. It opens every clock
-  gate and switches every flop to its scan input.
+  gate, switches every scan flop to its scan input and holds every SRAM
+  off.
 
 The reset sequence is given by the specification (specification, Reset).
 Edge s is the first edge that samples ``rst_n`` low, and edge r the first
@@ -294,6 +295,7 @@ s to s + 7                  ``rst_n`` must stay low for at least these eight
 s and s + 1                 beats taken at these edges are ignored
 s to s + 2                  outputs as in normal operation, so a reset can
                             cut a reply
+s + 2 to r + 1              no SRAM is read or written
 s + 3 onwards               every output is low, until the first reply, event
                             or cx beat after the release
 up to r + 2                 beats on every input port are ignored
@@ -301,13 +303,15 @@ r + 3                       first edge at which a beat is accepted
 ==========================  ==================================================
 
 A reset cuts a configuration packet, so the host resends a cut packet
-whole. The coefficient banks and the SRAMs are not reset.
+whole. The coefficient banks and the SRAMs are not reset, and the SRAMs
+keep their contents through every reset.
 
 Scan
 ----
 
-The netlist has 16 scan chains of SDFH flops, every one of the 19,386 flops
-of the layout in a chain. Chain k runs from ``scan_in[k]`` to
+The netlist has 16 scan chains of SDFH flops. Every flop of the layout is
+in a chain except the SRAM hold flop (``u_scan_hold.shifted``), a plain
+DFFHQN on the free clock. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]`` within the k-th sixteenth of the core from the west.
 Shift runs at 200 MHz with ``scan_en`` high (SDC ``natore_sic_shift.sdc``).
 The scan shift check of the sign-off run changes the inputs and reads the
@@ -328,8 +332,20 @@ Chains                         Flops        At ``scan_out``
 
 After a scan shift every register holds shifted data, so the SoC resets the
 block (``rst_n`` low for at least eight edges with ``scan_en`` low) before
-functional use. The SRAMs keep their contents through the shift, because
-their enables are held low while ``scan_en`` is high.
+functional use. The SRAMs keep their contents through the shift and this
+reset:
+
+- Their enables are low while ``scan_en`` is high.
+- The SRAM hold flop is set in every edge with ``scan_en`` high and keeps
+  the enables low until the first edge at which the synchronised reset is
+  asserted. That edge clears every register from which an SRAM enable is
+  decoded. The flop is kept off the chains, because shifted data could
+  otherwise clear it and let the SRAMs act on shifted requests.
+- The enables stay low for as long as the synchronised reset is asserted.
+
+The SRAMs therefore stay off from the shift until the reset, whether
+``scan_en`` falls before ``rst_n`` or in the same edge. A capture edge
+after a shift never reaches them.
 
 Supply grid
 -----------

@@ -274,6 +274,74 @@ module lockstep_tb;
     end
   end
 
+  // SRAM HOLD IN RELEASE 2.0
+  // The current RTL holds every macro off from a scan shift until the first edge of the
+  // synchronised reset, and while that reset lasts (specification, Reset). Release 2.0 still wrote
+  // its macros in those edges, from requests that the reset was clearing. Each such write is undone
+  // in release 2.0's array before the next edge, so both designs keep the same SRAM contents and
+  // every port is still compared exactly. The hold is rebuilt here from scan_en and release 2.0's
+  // synchronised reset. The macro pins are read a quarter period after the falling edge, once the
+  // inputs of the next edge are driven, and the preload edge is left alone.
+  bit   release_shifted;
+  bit   release_hold;
+  int   undone_writes;
+  event hold_check;
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    release_hold = edge_no > PRELOAD_EDGE && (release_shifted || reference.rst === 1'b1);
+    -> hold_check;
+    release_shifted = scan_en === 1'b1 || (release_shifted && reference.rst !== 1'b1);
+  end
+
+  for (genvar m = 0; m < 6; m++) begin : g_hold
+    bit         even_undo;
+    bit         odd_undo;
+    logic [7:0] even_address;
+    logic [7:0] odd_address;
+    logic [63:0] even_word;
+    logic [63:0] odd_word;
+
+    always @(hold_check) begin
+      if (even_undo)
+        reference.u_cache.g_bank[m].u_bank_even.u_ram.mem[even_address] = even_word;
+      if (odd_undo)
+        reference.u_cache.g_bank[m].u_bank_odd.u_ram.mem[odd_address] = odd_word;
+      even_undo = release_hold && reference.u_cache.g_bank[m].u_bank_even.u_ram.ce_in === 1'b1
+                  && reference.u_cache.g_bank[m].u_bank_even.u_ram.we_in === 1'b1
+                  && !$isunknown(reference.u_cache.g_bank[m].u_bank_even.u_ram.addr_in);
+      odd_undo  = release_hold && reference.u_cache.g_bank[m].u_bank_odd.u_ram.ce_in === 1'b1
+                  && reference.u_cache.g_bank[m].u_bank_odd.u_ram.we_in === 1'b1
+                  && !$isunknown(reference.u_cache.g_bank[m].u_bank_odd.u_ram.addr_in);
+      if (even_undo) begin
+        even_address = reference.u_cache.g_bank[m].u_bank_even.u_ram.addr_in;
+        even_word    = reference.u_cache.g_bank[m].u_bank_even.u_ram.mem[even_address];
+        undone_writes++;
+      end
+      if (odd_undo) begin
+        odd_address = reference.u_cache.g_bank[m].u_bank_odd.u_ram.addr_in;
+        odd_word    = reference.u_cache.g_bank[m].u_bank_odd.u_ram.mem[odd_address];
+        undone_writes++;
+      end
+    end
+  end
+
+  bit          lut_undo;
+  logic [7:0]  lut_address;
+  logic [31:0] lut_word;
+
+  always @(hold_check) begin
+    if (lut_undo)
+      reference.u_lut.u_sram.u_ram.mem[lut_address] = lut_word;
+    lut_undo = release_hold && reference.u_lut.u_sram.u_ram.ce_in === 1'b1
+               && reference.u_lut.u_sram.u_ram.we_in === 1'b1 && !$isunknown(reference.u_lut.u_sram.u_ram.addr_in);
+    if (lut_undo) begin
+      lut_address = reference.u_lut.u_sram.u_ram.addr_in;
+      lut_word    = reference.u_lut.u_sram.u_ram.mem[lut_address];
+      undone_writes++;
+    end
+  end
+
   // RANDOM TRAFFIC STATE
   typedef enum int {PHASE_FULL, PHASE_FAST, PHASE_STRESS, PHASE_IDLE, PHASE_TX_GAPS} phase_t;
   localparam int AIM_NONE   = 0;
@@ -873,6 +941,7 @@ module lockstep_tb;
              saturated[1], saturated[2], saturated[3]);
     $display("release 2.0 inside: lane 0 loaded new LMS operands at %0d edges, macro pair 0 was written at %0d edges",
              gradient_loads, bank_writes);
+    $display("release 2.0 macro writes undone under the SRAM hold: %0d", undone_writes);
     if (case_mode)
       return;
     pass_phases   = 0;
@@ -927,6 +996,8 @@ module lockstep_tb;
     reset_in_switch     = 0;
     gradient_loads      = 0;
     bank_writes         = 0;
+    undone_writes       = 0;
+    release_shifted     = 1'b0;
     seen_gradient       = '0;
     for (int i = 0; i < 16; i++) begin
       reply_count[i]  = 0;

@@ -142,6 +142,7 @@ module natore_sic
   logic        ev_swap;
   logic [7:0]  swap_beam_id;
   logic        swap_valid;
+  logic        switch_reads_end;
   logic [7:0]  active_beam_id;
   logic        set_valid;
   logic        switch_busy;
@@ -191,6 +192,7 @@ module natore_sic
     .ev_swap           (ev_swap),
     .swap_beam_id      (swap_beam_id),
     .swap_valid        (swap_valid),
+    .switch_reads_end  (switch_reads_end),
     .active_beam_id    (active_beam_id),
     .set_valid         (set_valid),
     .switch_busy       (switch_busy),
@@ -243,7 +245,7 @@ module natore_sic
   logic [15:0] reload_weight;
   logic        switch_window;
   logic [1:0]  switch_reads_open;
-  logic        switch_reads_end;
+  logic        active_bank_loading;
 
   sic_switch #(
     .LANES (LANES)
@@ -284,7 +286,8 @@ module natore_sic
     .reload_weight     (reload_weight),
     .switch_window     (switch_window),
     .switch_reads_open (switch_reads_open),
-    .switch_reads_end  (switch_reads_end)
+    .switch_reads_end  (switch_reads_end),
+    .active_bank_loading (active_bank_loading)
   );
 
   // CACHE
@@ -331,6 +334,7 @@ module natore_sic
     .switch_reads_end    (switch_reads_end),
     .active_bank         (active_bank),
     .set_valid           (set_valid),
+    .active_bank_loading (active_bank_loading),
     .coef_req            (coef_req),
     .coef_we             (coef_we),
     .coef_beam           (coef_beam),

@@ -29,6 +29,7 @@ module sic_cache
   input  logic                          switch_reads_end,
   input  logic                          active_bank,
   input  logic                          set_valid,
+  input  logic                          active_bank_loading,
 
   input  logic                          coef_req,
   input  logic                          coef_we,
@@ -207,8 +208,9 @@ module sic_cache
   logic            capture_valid;
 
   assign work_head = work_queue[0];
-  // a wake registered one edge earlier keeps the lanes' clocks running for the row read
-  assign work_issue = (work_count != 2'd0) & work_wake & ~wb_row_early;
+  // A wake registered one edge earlier keeps the lanes' clocks running for the row read. The
+  // read also waits while a reload still writes rows into the active bank after its swap.
+  assign work_issue = (work_count != 2'd0) & work_wake & ~wb_row_early & ~active_bank_loading;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -249,7 +251,7 @@ module sic_cache
   end
 
   // The lane registers its row one edge after the request. The valid bit of the set is taken
-  // with the bank select, so a read at a swap returns the old or the new set whole.
+  // with the bank select, so a read returns the old or the new set whole.
   always_ff @(posedge gclk) begin
     if (work_issue) begin
       issued_lane <= work_lane;

@@ -43,6 +43,7 @@ module sic_cfg (
   input  logic        ev_swap,
   input  logic [7:0]  swap_beam_id,
   input  logic        swap_valid,
+  input  logic        switch_reads_end,
   input  logic [7:0]  active_beam_id,
   input  logic        set_valid,
   input  logic        switch_busy,
@@ -489,6 +490,27 @@ module sic_cfg (
     end
   end
 
+  // A switch is done when its last reload read has passed and the cache access that waited for
+  // it has run. Every switch ends its reads once, in swap order: a full switch before its swap,
+  // a reload-only switch about eleven edges after it. The balance of read ends less swaps stays
+  // within -1 to +1 (swaps are ten or more edges apart), and a negative balance holds the event
+  // until the newest swap's reads have ended.
+  logic       reads_end_seen;
+  logic [1:0] reads_balance;
+  logic       switch_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_end_seen <= 1'b0;
+      reads_balance <= 2'd0;
+    end else begin
+      reads_end_seen <= switch_reads_end;
+      reads_balance <= reads_balance + {1'b0, reads_end_seen} - {1'b0, swap_seen};
+    end
+  end
+
+  assign switch_due = switch_pending & ~reads_balance[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       error_pending <= 1'b0;
@@ -633,10 +655,11 @@ module sic_cfg (
 
   // STS PORT REGISTERS
 
-  // Events go out whenever no reply is in the middle of its beats, ahead of a waiting reply.
-  assign load_switch_event = !reply_active && switch_pending;
-  assign load_error_event = !reply_active && !switch_pending && error_pending;
-  assign load_header = !reply_active && !switch_pending && !error_pending
+  // Events go out whenever no reply is in the middle of its beats, ahead of a waiting reply. A
+  // switch event that is not yet due lets error events and replies pass.
+  assign load_switch_event = !reply_active && switch_due;
+  assign load_error_event = !reply_active && !switch_due && error_pending;
+  assign load_header = !reply_active && !switch_due && !error_pending
                     && slot_valid[head] && slot_ready[head];
 
   always_ff @(posedge clk) begin

@@ -46,7 +46,8 @@ module sic_switch
   output logic [15:0] reload_weight,
   output logic        switch_window,
   output logic [1:0]  switch_reads_open,
-  output logic        switch_reads_end
+  output logic        switch_reads_end,
+  output logic        active_bank_loading
 );
 
   // Times are kept as the edges left until the swap: remaining = T - e in the
@@ -447,6 +448,31 @@ module sic_switch
   end
 
   assign switch_window = (|entry_valid) | (|engine_active) | (tail_count != 3'd0);
+
+  // RELOAD OF THE ACTIVE BANK
+
+  // A bank counts as loading from the edge after its engine starts until seven edges after the
+  // engine stops, which covers the last row's way into the lanes. A swap makes the bank active
+  // while its rows still land, so work reads of that bank wait for this. The count never exceeds
+  // tail_count, so the clock gate already runs for it.
+  logic [1:0]      bank_reloading;
+  logic [1:0][2:0] bank_tail;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_tail
+    assign bank_reloading[b] = (engine_active[0] & (engine_bank[0] == 1'(b)))
+                             | (engine_active[1] & (engine_bank[1] == 1'(b)));
+
+    always_ff @(posedge gclk) begin
+      if (rst)
+        bank_tail[b] <= 3'd0;
+      else if (bank_reloading[b])
+        bank_tail[b] <= 3'd7;
+      else if (bank_tail[b] != 3'd0)
+        bank_tail[b] <= bank_tail[b] - 3'd1;
+    end
+  end
+
+  assign active_bank_loading = (bank_tail[active_bank] != 3'd0);
 
   // RELOAD READS OUTSTANDING
 

@@ -247,8 +247,9 @@ operands of slot 2j + 1 in lane 5 at S + 2j + 11 at the latest and writes
 its update three edges later, one edge ahead of the write-back. Rows 6 and 7 land in the pending bank after the swap edge but ahead of
 the first fetch of slots 12 to 15 by the new set (the operands of slot c
 load in lane i at edge t + 4 + c + i for an rx beat at t), which the bench checks through the
-cancellation of the first new pass. The switch owns the bank macros from
-S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
+cancellation of the first new pass. A WORK_READ does not read the new set
+until the reload has written all of its rows (see the interface, Replies
+and events). The switch owns the bank macros from S + 1 to S + 30. Only the swap edges, the freeze and the rule below are
 seen at the ports; the cycles inside a switch are the implementation's, and
 a reply may come some cycles earlier or later than this table implies.
 
@@ -325,7 +326,11 @@ blocked, and ``invalid_lookup`` is counted. A command whose target is
 replaced before its swap counts nothing. The set is also not valid after
 reset, so the first switch after reset writes nothing back.
 
-Every swap sends a switch-done event (doc/interface.rst).
+Every swap sends a switch-done event once the switch's last reload read has
+passed and the cache access that waited for it has run. While ``sts`` is
+idle the event is taken at T + 4 for a full switch and at T_B + 14 for a
+reload-only switch, whose reads end at T_B + 11 (see the interface,
+Replies and events).
 
 Configuration access to the cache
 ---------------------------------
@@ -339,7 +344,10 @@ a command that replaces a target starts no switch, so a reload reads the
 cache as left by the packets before the command that started its switch. A
 cache access that finds the waiting register full is dropped, gets no
 reply and is counted (``access_drop``). The host therefore sends at most
-one cache access between a BEAM command and its switch-done event. An
+one cache access between a BEAM command and its switch-done event. Such a
+host never finds the register full, after full and reload-only switches
+alike, because the event comes only after the switch's last reload read
+and after the access that waited for that read has run. An
 access with no switch ahead of it runs at once, so the next access finds
 the waiting register free, even in the next edge. A read
 after a write of the same word returns the written value, and a word

@@ -128,11 +128,56 @@ Each event has a reserved register and needs no queue entry. The swap
 count is a 4-bit count of swaps since reset that wraps and is never
 cleared, so the first switch-done event after reset shows 1. A swap that
 comes before the previous switch-done event has gone out updates that event
-(the swap count shows the merge). When both events wait, switch done goes
-first. Bits not listed in an event word are zero. Sticky bits that rise
-while an error event waits go out in that event. The swap count is apart
+(the swap count shows the merge). This does not happen at the spacing of
+swaps that the Beam switch section allows, even with a reply ahead of each
+event. When both events are due, switch done goes first. Bits not listed in
+an event word are zero. Sticky bits that rise while an error event waits go
+out in that event. The swap count is apart
 from the saturating swap counter of status word 3. An error event is raised when a sticky
 bit goes from 0 to 1.
+
+A switch-done event is due once its swap has been made, the switch's last
+reload read has passed and the cache access that waited behind the switch
+has run. An error event and a reply header go ahead of a switch-done event
+that is not yet due. While ``sts`` is idle the events are taken at these
+edges:
+
+=====================================================  ======================
+Cause, at edge e                                       Event taken at
+=====================================================  ======================
+swap of a full switch (e = T)                          e + 4 (switch done)
+swap of a reload-only switch (e = T_B)                 e + 14 (switch done)
+last beat of a bad packet, a rejected LUT_WRITE or a   e + 4
+dropped read request
+rx beat that is an overrun or finds the buffer full,   e + 5
+tx beat that overflows the queue
+rx beat whose pass finds the tx queue empty, last      e + 6
+beat of a dropped cache access, BEAM command that
+replaces a target
+swap to a set that is not valid                        e + 4, or e + 5 after a
+                                                       full switch
+=====================================================  ======================
+
+An event comes later while a reply is being sent, by at most four edges
+(the beats of a STATUS_READ after its header), and an error event by one
+more edge when a switch-done event is due in the same edge. So a
+switch-done event is taken by T + 8 and T_B + 18 at the latest, and an
+error event by e + 11.
+
+The header of a reply is taken at these edges after the request's beat
+(edge p) while ``sts`` is idle: STATUS_READ p + 3, LUT_READ p + 6,
+COEF_READ p + 7 and WORK_READ p + 8. Replies and events ahead of it delay
+it by their beats. Two reads also wait in the core:
+
+- A COEF_READ runs after the last reload read of every switch started by
+  an earlier BEAM command (specification, Configuration access to the
+  cache). Its header is then taken by T + 2 of a full switch and by
+  T_B + 16 of a reload-only switch.
+- A WORK_READ waits while the reload of the active set still writes rows,
+  from the swap until all eight rows have landed. Its header is then
+  taken by T + 11 of a full switch and by T_B + 25 of a reload-only
+  switch. A later swap within that wait starts it again for the new set.
+  A write-back row request in the edge of the read delays it by one edge.
 
 The reply queue holds two replies, the one being sent and one waiting. An
 entry is in use from its request until its last beat is driven, so a read
@@ -198,8 +243,9 @@ commands                     Beam switch section states
 status queue: read requests  two replies at most; one more is dropped
 events and replies           events go out between replies, ahead of a
                              waiting reply
-WORK_READ at a swap          returns the tap of the old or the new set;
-                             the order is free
+WORK_READ at a swap          returns the tap of the old or the new set,
+                             never of a row that the reload has not yet
+                             written; which of the two is free
 WORK_READ during an update   returns the value that the tap held at one
                              edge from its request to its header beat
 ===========================  ================================================

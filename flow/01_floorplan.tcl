@@ -173,6 +173,13 @@ foreach column $columns {
         if {$lane == $lanes - 1 && $column_width(east) == 0.0} {
             set macro_x [expr {$core_x + $width - $lane_width}]
         }
+        # Each lane rounds from the last one's rounded edge, so the east strip can lose up to three
+        # sites. Lane 5 then steps west until the strip holds its row pieces again.
+        if {$lane == $lanes - 1 && $column_width(east) > 0.0} {
+            set east_least [expr {max($least(east), $macro_halo_x + $row_piece)}]
+            set east_limit [expr {$core_x + floor(($width - $east_least - $lane_width) / $site_width) * $site_width}]
+            set macro_x [expr {min($macro_x, $east_limit)}]
+        }
         set edge [expr {$macro_x + $lane_width}]
         puts $plan [list set lane_macro_x($lane) [format %.3f $macro_x]]
         if {$lane == 2} {

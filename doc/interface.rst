@@ -5,7 +5,7 @@ The block has one clock, one asynchronous reset and four AXI4-Stream
 interfaces without TREADY. A beat is taken in every edge at which TVALID is
 high, from edge r + 3 after the reset release (see Reset in the
 specification). The behaviour behind the ports is defined in the
-specification (doc/plan.rst); this document gives what is seen at the pins.
+specification (Natore-SIC specification); this document gives what is seen at the pins.
 
 Ports
 -----

@@ -12,7 +12,7 @@ sample. The block is one flat level, ``natore_sic``, on ASAP7, clocked by
 
 This document fixes every rule that the RTL, the reference model
 (``model/sic_model.py``) and the testbench share. Ports, packets and
-registers are in the interface specification (doc/interface.rst). The
+registers are in the interface specification (Natore-SIC interface). The
 layout, clocking and power plan follow the function.
 
 Conventions

@@ -5,18 +5,22 @@
 # use the behavioural models of tb/, because the kit's models OR each write into the word.
 # OPERAND_HOLD adds the checks that the lanes' multiplier operands hold still in cycles without
 # work and that an idle lane's gated clocks stop. They reach inside the design, so the sign-off
-# bench and every netlist run leave them out.
+# bench and every netlist run leave them out. DIRECTED_RUNS adds the runs that drive the ports
+# from the bench and react to the replies and events, with no case files: cache accesses in the
+# edge after a switch-done event, WORK_READ across full and queued swaps, and writes cut by the
+# start of a reset.
 
 BENCH_DIR    ?= build/bench
 BENCH_CLOCK  ?= 0.7407
 BENCH_JOBS   ?= 4
-BENCH_DEFINES ?= +define+OPERAND_HOLD
+BENCH_DEFINES ?= +define+OPERAND_HOLD +define+DIRECTED_RUNS
 BENCH_POWER_RUNS ?= +test=partial_high +test=partial_02 +test=partial_03 +test=partial_12
 BENCH_GATING_RUNS ?= +test=gating +test=gating_reset
 BENCH_SWITCH_RUNS ?= +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
                      +test=review_spacing +test=review_third +test=review_queued +test=review_invalid \
                      +test=review_reset +test=review_reset_event +test=review2_swap +test=review2_fourth \
                      +test=review2_access +test=review2_access_four +test=review2_reset
+BENCH_DIRECTED_RUNS ?= +test=event_access +test=work_read_full +test=work_read_queued +test=reset_write
 BENCH_MODELS := tb/fakeram_256x64_sim.v tb/fakeram7_256x32_sim.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -32,7 +36,7 @@ $(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 sim: $(BENCH_DIR)/Vnatore_sic_tb
 	@status=0; \
-	for run in $(BENCH_RUNS) $(BENCH_POWER_RUNS) $(BENCH_GATING_RUNS) $(BENCH_SWITCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_POWER_RUNS) $(BENCH_GATING_RUNS) $(BENCH_SWITCH_RUNS) $(BENCH_DIRECTED_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \

@@ -1,8 +1,11 @@
 # LOCKSTEP
-# The current RTL and release 2.0's RTL run side by side on the same inputs, and every output port is
-# compared at every edge after the first reset. Release 2.0 comes from its commit by git archive,
-# with its modules and package renamed r20_*, so nothing of it reaches the source tree. Both
-# designs take the SRAM models of tb/ and the kit's clock gate.
+# The current RTL and release 2.0's RTL run side by side on the same inputs from the first reset.
+# cx and scan_out are compared at every edge. sts is compared as replies, switch-done events and
+# error events, each within the latency that the interface gives the current RTL, and release
+# 2.0's SRAM writes in the edges of the current RTL's SRAM hold are undone (tb/lockstep_tb.sv).
+# Release 2.0 comes from its commit by git archive, with its modules and package renamed r20_*, so
+# nothing of it reaches the source tree. Both designs take the SRAM models of tb/ and the kit's
+# clock gate.
 
 LOCKSTEP_DIR      ?= build/lockstep
 LOCKSTEP_JOBS     ?= 4
@@ -86,8 +89,10 @@ lockstep-short: $(LOCKSTEP_DIR)/current/Vlockstep_tb
 # FAULTS
 # Copies of the current RTL with one deliberate change each (tb/lockstep_fault.py), against which
 # the lockstep must fail with a mismatch on the port named here, on the short random run of seed 1.
-# A fault that the run does not show fails the target.
-LOCKSTEP_FAULTS = sign:cx_tdata late:cx_tvalid status:sts_tdata
+# A fault that the run does not show fails the target. event, work and hold fall within what the
+# sts streams and the SRAM hold let differ from release 2.0, so they show that the comparison
+# still holds the documented bounds.
+LOCKSTEP_FAULTS = sign:cx_tdata late:cx_tvalid status:sts_tdata event:sts_tvalid work:sts_tdata hold:sts_tdata
 
 $(LOCKSTEP_DIR)/bad_%/Vlockstep_tb: $(LOCKSTEP_MODELS) design.json $(LOCKSTEP_RTL) tb/lockstep_tb.sv tb/lockstep_fault.py \
                                     $(LOCKSTEP_DIR)/ref/files.f

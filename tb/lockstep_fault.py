@@ -12,6 +12,15 @@ FAULTS = {
     "late": ("rtl/sic_rxpath.sv", "localparam int DELAY = 34;", "localparam int DELAY = 35;"),
     # a switch-done event shows its set valid even after an invalid lookup
     "status": ("rtl/sic_cfg.sv", "3'd0, switch_set_valid, switch_beam", "3'd0, 1'b1, switch_beam"),
+    # a switch-done event also waits while a later switch is in progress, so a full switch with a
+    # switch queued behind it sends its event after T + 8
+    "event": ("rtl/sic_cfg.sv", "assign switch_due = switch_pending & ~reads_balance[1];",
+              "assign switch_due = switch_pending & ~reads_balance[1] & ~switch_busy;"),
+    # a WORK_READ no longer waits for the rows of the active set, so after a swap it can return rows
+    # of the set two swaps old
+    "work": ("rtl/sic_cache.sv", "& ~wb_row_early & ~active_bank_loading;", "& ~wb_row_early;"),
+    # the macros act in the edges of the synchronised reset, as release 2.0's did
+    "hold": ("rtl/natore_sic.sv", "assign sram_hold = scan_hold | rst;", "assign sram_hold = scan_hold;"),
 }
 
 name, file_list = sys.argv[1], Path(sys.argv[2])

@@ -1,4 +1,4 @@
-// Lockstep testbench: the current RTL and release 2.0's RTL, driven alike and compared at every port.
+// Lockstep testbench: the current RTL and release 2.0's RTL, driven alike and compared port by port.
 `timescale 1ns/1ps
 
 module lockstep_tb;
@@ -369,6 +369,10 @@ module lockstep_tb;
   int          last_beam;
   int          last_release;
   int          reset_aim;          // AIM_*: what the next reset is moved into
+  int          last_read;          // edge of the last read request sent
+  int          work_aim;           // edge of a WORK_READ aimed after a swap
+  int          aimed_reads;
+  int          held_reads;
   int          clear_percent;      // of STATUS_READs that clear, per reset
 
   // coverage of the random traffic
@@ -600,6 +604,23 @@ module lockstep_tb;
     reset_aim   = AIM_NONE;
   endtask
 
+  // READ REQUESTS NEAR A SWITCH
+  // While a switch is in progress, and for SWITCH_QUIET edges after a swap, the interface leaves
+  // the time of switch-done events and WORK_READ replies free within its bounds, and that time
+  // decides whether a read request finds the reply queue full. There a read request goes out only
+  // once both designs have answered every earlier one, as from a host that keeps the interface's
+  // rule, so that both take it. Elsewhere reads go out at any time and fill the queue.
+  localparam int SWITCH_QUIET = 26;      // T_B + 25, the end of the longest WORK_READ wait
+
+  function automatic bit read_held(input int e);
+    if (e < compare_from)
+      return 1'b0;
+    if (reference.u_switch.switch_busy !== 1'b1 && e - last_swap > SWITCH_QUIET)
+      return 1'b0;
+    return reference.u_cfg.slot_valid !== 2'b00 || release_replying || current_replying
+           || completed_replies[0] != completed_replies[1] || e - last_read <= 3;
+  endfunction
+
   task automatic random_init();
     for (int m = 0; m < 6; m++)
       for (int a = 0; a < 256; a++) begin
@@ -718,14 +739,30 @@ module lockstep_tb;
 
     // CFG
     cfg_tvalid = 1'b0;
+    // now and then a WORK_READ in the edges after a swap, while the reload's rows still land
+    if (e >= compare_from && last_swap == e && chance(50))
+      work_aim = e + below(18);
+    if (cfg_queue.size() == 0 && e == work_aim) begin
+      push_single(OP_WORK_READ, 24'(below(96)));
+      packet_beats_left = 0;
+      aimed_reads++;
+    end
     if (cfg_queue.size() == 0 && e >= cfg_next - 1) begin
       push_random_packet();
       packet_beats_left = 0;
+    end
+    if (e >= cfg_next && cfg_queue.size() > 0 && packet_beats_left == 0 && cfg_queue[0][32]
+        && cfg_queue[0][31:28] inside {OP_LUT_READ, OP_COEF_READ, OP_WORK_READ, OP_STATUS_READ} && read_held(e)) begin
+      held_reads++;
+      cfg_next = e + 1;
     end
     if (e >= cfg_next && cfg_queue.size() > 0) begin
       logic [32:0] beat;
       bit          first;
       beat  = cfg_queue.pop_front();
+      if (packet_beats_left == 0 && beat[32]
+          && beat[31:28] inside {OP_LUT_READ, OP_COEF_READ, OP_WORK_READ, OP_STATUS_READ})
+        last_read = e;
       first = packet_beats_left == 0;
       if (first) begin
         packet_beats_left = 1;
@@ -843,48 +880,515 @@ module lockstep_tb;
             || reference.u_cache.g_bank[0].u_bank_odd.u_ram.ce_in && reference.u_cache.g_bank[0].u_bank_odd.u_ram.we_in))
       bank_writes++;
 
+  // RELEASE 2.0 STATE FOR THE STS STREAMS
+  // Swaps, sticky-bit rises, WORK_READ requests and tap values are read from release 2.0's own
+  // hierarchy, which is fixed at its commit. Each is sampled here after the rising edge, as the
+  // port values are.
+  localparam int LANES = 6;
+  localparam int SLOTS = 16;
+
+  logic [LANES-1:0]                 fill_a;
+  logic [LANES-1:0]                 fill_b;
+  logic [LANES-1:0][4:0]            fill_slot_a;
+  logic [LANES-1:0][4:0]            fill_slot_b;
+  logic [LANES-1:0]                 fill_bank;
+  logic [LANES-1:0][SLOTS-1:0][31:0] tap_zero;
+  logic [LANES-1:0][SLOTS-1:0][31:0] tap_one;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_release_lane
+    assign fill_a[i]      = reference.g_lane[i].u_lane.fill_write_a;
+    assign fill_b[i]      = reference.g_lane[i].u_lane.fill_write_b;
+    assign fill_slot_a[i] = reference.g_lane[i].u_lane.fill_slot_a;
+    assign fill_slot_b[i] = reference.g_lane[i].u_lane.fill_slot_b;
+    assign fill_bank[i]   = reference.g_lane[i].u_lane.fill_bank;
+    assign tap_zero[i]    = reference.g_lane[i].u_lane.bank_zero;
+    assign tap_one[i]     = reference.g_lane[i].u_lane.bank_one;
+  end
+
+  // STS STREAMS
+  // cx and scan_out are compared at every edge. sts is compared as three streams, since the
+  // current RTL holds a switch-done event until the switch's last reload read and the cache access
+  // waiting behind it have run, lets error events and replies pass a switch-done event that is not
+  // yet due, and holds a WORK_READ while the reload of the active set still writes rows. The
+  // bounds are those of the interface (Replies and events), with T the swap edge and p the edge of
+  // a request's beat:
+  // - replies: release 2.0's replies in the same order and beat for beat. A header comes at most
+  //   REPLY_EARLY edges before release 2.0's, when a switch-done event that release 2.0 sent ahead
+  //   is not yet due, and at most REPLY_LATE after release 2.0's or after the current RTL's previous
+  //   reply, for the events that the current RTL sends ahead of it. A WORK_READ header may come
+  //   later, up to p + 8 or, while the reload of the active set writes rows, T + 11 after a full
+  //   switch and T_B + 25 after a reload-only one, from each swap in that wait. Its data is a value
+  //   of the tap in the active set at an edge from the request to the header, taken only where
+  //   every slot of that set was filled after the swap before the one that made it active.
+  // - switch-done events: one for each swap of release 2.0, with its swap count, set valid bit and
+  //   beam ID, from T + 4 to T + 8 for a full switch and from T_B + 14 to T_B + 18 for a
+  //   reload-only one. Two swaps never share an event at the spacing that the switch allows.
+  // - error events: one for each rise of a sticky bit of release 2.0, carrying release 2.0's sticky
+  //   bits at its load edge, at most ERROR_EXTRA edges after the edge at which it goes out while
+  //   sts is idle.
+  // From s + 3 of a reset every output is low in both designs and the streams start afresh.
+  localparam int REPLY_EARLY         = 2;
+  localparam int REPLY_LATE          = 2;
+  localparam int WORK_IDLE           = 8;
+  localparam int WORK_AFTER_FULL     = 11;
+  localparam int WORK_AFTER_QUEUED   = 25;
+  localparam int SWITCH_FIRST_FULL   = 4;
+  localparam int SWITCH_LAST_FULL    = 8;
+  localparam int SWITCH_FIRST_QUEUED = 14;
+  localparam int SWITCH_LAST_QUEUED  = 18;
+  localparam int ERROR_IDLE          = 2;      // from the edge at which release 2.0 raises the bit
+  localparam int ERROR_EXTRA         = 5;      // four beats of a reply and a switch-done event ahead
+  localparam int MARK                = 1;      // release 2.0 shows a swap or a request one edge after it
+
+  typedef struct {
+    int               header_edge;
+    int               after;           // last beat of the design's reply before this one
+    int               beats;
+    logic [4:0][31:0] words;
+  } reply_t;
+
+  typedef struct {
+    int         number;
+    int         at;
+    bit         full;
+    logic [7:0] beam;
+    bit         valid;
+  } swap_t;
+
+  typedef struct {
+    int          at;           // p, the edge of the request's beat
+    int          tap;
+    int          limit;        // latest header while sts is idle
+    logic [31:0] seen [$];
+  } work_t;
+
+  reply_t      release_replies [$];
+  reply_t      current_replies [$];
+  reply_t      release_reply;
+  reply_t      current_reply;
+  bit          release_replying;
+  bit          current_replying;
+  int          current_reply_end;
+  int          completed_replies [2];      // release 2.0, current
+  swap_t       open_swaps [$];
+  int          open_rises [$];
+  work_t       open_work  [$];
+  int          swap_number;
+  bit          swap_full_next;
+  int          previous_swap;
+  int          last_swap;
+  int          fill_edge [LANES][2][SLOTS];
+  int          last_wait;              // end of the WORK_READ wait that the last swap starts
+  logic [9:0]  sticky_before;
+  int          reset_low;
+  int          reset_high;
+  bit          rst_n_before;
+
+  // figures of the streams
+  int replies_matched;
+  int reply_shift_low;
+  int reply_shift_high;
+  int work_judged;
+  int work_release_other;
+  int work_latency_high;
+  int work_choices;
+  int switch_matched;
+  int switch_latency_low  [2];
+  int switch_latency_high [2];
+  int error_matched;
+  int error_latency_high;
+
+  // the last sts beats of both designs, printed with a mismatch
+  localparam int HISTORY = 16;
+  int          history_edge [2][HISTORY];
+  logic [32:0] history_beat [2][HISTORY];
+  int          history_count [2];
+
+  task automatic keep_beat(input int side, input int e, input logic last, input logic [31:0] data);
+    history_edge[side][history_count[side] % HISTORY] = e;
+    history_beat[side][history_count[side] % HISTORY] = {last, data};
+    history_count[side]++;
+  endtask
+
+  task automatic mismatch(input int e, input string port, input string text);
+    $display("LOCKSTEP MISMATCH edge %0d port %s: %s", e, port, text);
+    for (int side = 0; side < 2; side++)
+      for (int n = history_count[side] - HISTORY; n < history_count[side]; n++)
+        if (n >= 0)
+          $display("  %s sts beat at edge %0d: %h%s", side ? "current    " : "release 2.0", history_edge[side][n % HISTORY],
+                   history_beat[side][n % HISTORY][31:0], history_beat[side][n % HISTORY][32] ? " last" : "");
+    mismatches++;
+    stop($sformatf("run %s: first mismatch at edge %0d after %0d edges compared", run_name, e, compared_edges));
+  endtask
+
+  task automatic note_reset(input int e);
+    if (!rst_n && rst_n_before)
+      reset_low = e;
+    if (rst_n && !rst_n_before)
+      reset_high = e;
+    rst_n_before = rst_n;
+  endtask
+
+  task automatic clear_streams();
+    release_replies.delete();
+    current_replies.delete();
+    open_swaps.delete();
+    open_rises.delete();
+    open_work.delete();
+    release_replying  = 1'b0;
+    current_replying  = 1'b0;
+    current_reply_end = -NEVER;
+    completed_replies = '{0, 0};
+    swap_number       = 0;
+    swap_full_next    = 1'b0;
+    // rows filled before the reset belong to no set after it
+    previous_swap     = reset_low;
+    last_swap         = reset_low;
+    last_wait         = -NEVER;
+  endtask
+
+  function automatic int reply_beats(input logic [3:0] opcode);
+    case (opcode)
+      OP_LUT_READ:    return 2;
+      OP_COEF_READ:   return 3;
+      OP_WORK_READ:   return 2;
+      OP_STATUS_READ: return 5;
+      default:        return 0;
+    endcase
+  endfunction
+
+  // The latest header of a WORK_READ requested at edge p while sts is idle: p + 8, or the end of
+  // the wait for the rows of the set made active by the last swap.
+  function automatic int work_limit(input int p);
+    return p + WORK_IDLE > last_wait ? p + WORK_IDLE : last_wait;
+  endfunction
+
+  // The tap as a WORK_READ of release 2.0 would return it now, or X while a row of the active set
+  // is still to come: every slot of the set was filled after the swap before the one that made it
+  // active.
+  function automatic logic [31:0] active_tap(input int tap);
+    int   lane;
+    int   slot;
+    logic bank;
+    lane = tap % LANES;
+    slot = tap / LANES;
+    bank = reference.u_switch.active_bank;
+    if (reference.u_switch.set_valid !== 1'b1)
+      return 32'd0;
+    if (fill_edge[lane][bank][slot] <= previous_swap)
+      return 'x;
+    return bank ? tap_one[lane][slot] : tap_zero[lane][slot];
+  endfunction
+
+  // RELEASE 2.0 STATE
+  task automatic track_release(input int e);
+    if (reference.rst === 1'b1)
+      swap_number = 0;
+    else
+      release_events(e);
+    // a fill seen now lands in the bank at the coming edge, so its value is there from e + 1
+    for (int i = 0; i < LANES; i++) begin
+      if (fill_a[i] === 1'b1)
+        fill_edge[i][fill_bank[i]][fill_slot_a[i]] = e + 1;
+      if (fill_b[i] === 1'b1)
+        fill_edge[i][fill_bank[i]][fill_slot_b[i]] = e + 1;
+    end
+  endtask
+
+  task automatic release_events(input int e);
+    logic [31:0] value;
+    if (reference.u_switch.ev_swap === 1'b1) begin
+      swap_number++;
+      previous_swap = last_swap;
+      last_swap     = e;
+      if (e - MARK + (swap_full_next ? WORK_AFTER_FULL : WORK_AFTER_QUEUED) > last_wait)
+        last_wait = e - MARK + (swap_full_next ? WORK_AFTER_FULL : WORK_AFTER_QUEUED);
+      open_swaps.push_back('{number: swap_number, at: e - MARK, full: swap_full_next,
+                              beam: reference.u_switch.swap_beam_id, valid: reference.u_switch.swap_valid});
+      // a swap while a WORK_READ waits starts its wait again
+      foreach (open_work[n])
+        if (e - MARK <= open_work[n].limit && last_wait > open_work[n].limit)
+          open_work[n].limit = last_wait;
+    end
+    // the kind is read in the edge before the swap, when the entry still holds it
+    if (reference.u_switch.head_swaps === 1'b1)
+      swap_full_next = reference.u_switch.entry_full[reference.u_switch.head];
+    if (reference.u_cfg.sticky_rise === 1'b1)
+      open_rises.push_back(e);
+    if (reference.u_cfg.do_work_read === 1'b1)
+      open_work.push_back('{at: e - MARK, tap: int'(reference.u_cfg.cfg_data[6:0]), limit: work_limit(e - MARK), seen: '{}});
+    foreach (open_work[n]) begin
+      value = active_tap(open_work[n].tap);
+      if (!$isunknown(value) && !seen_before(open_work[n].seen, value))
+        open_work[n].seen.push_back(value);
+    end
+  endtask
+
+  // EVENTS OF THE CURRENT RTL
+  task automatic check_switch_event(input int e, input logic [31:0] data);
+    swap_t swap;
+    if (open_swaps.size() == 0) begin
+      mismatch(e, "sts_tdata", $sformatf("switch-done event %h with no swap before it", data));
+      return;
+    end
+    swap = open_swaps.pop_front();
+    if (data !== {4'hE, 12'd0, 4'(swap.number), 3'd0, swap.valid, swap.beam}) begin
+      mismatch(e, "sts_tdata", $sformatf("switch-done event %h for swap %0d at edge %0d (set valid %b, beam %h)", data,
+                                         swap.number, swap.at, swap.valid, swap.beam));
+      return;
+    end
+    if (e < swap.at + (swap.full ? SWITCH_FIRST_FULL : SWITCH_FIRST_QUEUED)) begin
+      mismatch(e, "sts_tvalid", $sformatf("switch-done event %h at T + %0d of a %0s switch", data, e - swap.at,
+                                          swap.full ? "full" : "reload-only"));
+      return;
+    end
+    switch_matched++;
+    if (e - swap.at < switch_latency_low[swap.full])
+      switch_latency_low[swap.full] = e - swap.at;
+    if (e - swap.at > switch_latency_high[swap.full])
+      switch_latency_high[swap.full] = e - swap.at;
+  endtask
+
+  task automatic check_error_event(input int e, input logic [31:0] data);
+    if (open_rises.size() == 0 || open_rises[0] > e - 2) begin
+      mismatch(e, "sts_tdata", $sformatf("error event %h with no sticky bit raised before it", data));
+      return;
+    end
+    if (data !== {4'hF, 18'd0, sticky_before}) begin
+      mismatch(e, "sts_tdata", $sformatf("error event %h, release 2.0's sticky bits %h", data, sticky_before));
+      return;
+    end
+    error_matched++;
+    if (e - open_rises[0] > error_latency_high)
+      error_latency_high = e - open_rises[0];
+    while (open_rises.size() > 0 && open_rises[0] <= e - 2)
+      void'(open_rises.pop_front());
+  endtask
+
+  // REPLIES
+  // The last edge for the current RTL's header of release 2.0's reply: REPLY_LATE after release
+  // 2.0's header or after the current RTL's previous reply, and for a WORK_READ REPLY_LATE after
+  // its limit.
+  function automatic int reply_limit(input reply_t older, input int after, input int work);
+    int limit;
+    limit = older.header_edge > after + 1 ? older.header_edge : after + 1;
+    if (older.words[0][31:28] == OP_WORK_READ && work > limit)
+      limit = work;
+    return limit + REPLY_LATE;
+  endfunction
+
+  task automatic match_replies(input int e);
+    reply_t older;
+    reply_t newer;
+    int     shift;
+    while (release_replies.size() > 0 && current_replies.size() > 0) begin
+      older = release_replies.pop_front();
+      newer = current_replies.pop_front();
+      if (newer.beats != older.beats || newer.words[0] !== older.words[0]) begin
+        mismatch(e, "sts_tdata", $sformatf("reply header %h of %0d beats at edge %0d, release 2.0 %h of %0d beats at edge %0d",
+                                           newer.words[0], newer.beats, newer.header_edge, older.words[0],
+                                           older.beats, older.header_edge));
+        return;
+      end
+      if (older.words[0][31:28] == OP_WORK_READ) begin
+        work_t work;
+        if (open_work.size() == 0) begin
+          mismatch(e, "sts_tdata", "WORK_READ reply for no request of release 2.0");
+          return;
+        end
+        work = open_work.pop_front();
+        work_judged++;
+        if (!seen_before(work.seen, older.words[1]))
+          work_release_other++;
+        if (work.seen.size() > 1)
+          work_choices++;
+        if (!seen_before(work.seen, newer.words[1])) begin
+          mismatch(e, "sts_tdata", $sformatf("WORK_READ of tap %0d requested at edge %0d: %h, not a value of the tap in a whole active set (%0d seen, release 2.0 %h)",
+                                             work.tap, work.at, newer.words[1], work.seen.size(), older.words[1]));
+          return;
+        end
+        if (newer.header_edge > reply_limit(older, newer.after, work.limit)) begin
+          mismatch(e, "sts_tvalid", $sformatf("WORK_READ of edge %0d: header at edge %0d, release 2.0's at %0d, due by %0d",
+                                              work.at, newer.header_edge, older.header_edge, work.limit));
+          return;
+        end
+        if (newer.header_edge - work.at > work_latency_high)
+          work_latency_high = newer.header_edge - work.at;
+      end else begin
+        for (int n = 1; n < older.beats; n++)
+          if (newer.words[n] !== older.words[n]) begin
+            mismatch(e, "sts_tdata", $sformatf("reply %h beat %0d: %h, release 2.0 %h", older.words[0], n,
+                                               newer.words[n], older.words[n]));
+            return;
+          end
+      end
+      shift = newer.header_edge - older.header_edge;
+      if (older.words[0][31:28] != OP_WORK_READ && newer.header_edge > reply_limit(older, newer.after, -NEVER)) begin
+        mismatch(e, "sts_tvalid", $sformatf("reply %h at edge %0d, release 2.0's at %0d, the previous reply ended at %0d",
+                                            older.words[0], newer.header_edge, older.header_edge, newer.after));
+        return;
+      end
+      if (shift < -REPLY_EARLY) begin
+        mismatch(e, "sts_tvalid", $sformatf("reply %h at edge %0d, %0d edges ahead of release 2.0", older.words[0],
+                                            newer.header_edge, -shift));
+        return;
+      end
+      replies_matched++;
+      if (shift < reply_shift_low)
+        reply_shift_low = shift;
+      if (shift > reply_shift_high)
+        reply_shift_high = shift;
+    end
+  endtask
+
+  // PARSING
+  // One sts beat of a design: the start, a beat or the end of a reply, or an event. is_event is set
+  // for an event beat.
+  task automatic take_beat(input bit current_side, input int e, input logic [31:0] data, input logic last,
+                           output bit is_event);
+    reply_t reply;
+    bit     replying;
+    reply    = current_side ? current_reply : release_reply;
+    replying = current_side ? current_replying : release_replying;
+    is_event = 1'b0;
+    if (!replying && (data[31:28] == 4'hE || data[31:28] == 4'hF)) begin
+      is_event = 1'b1;
+      return;
+    end
+    if (!replying) begin
+      reply.header_edge = e;
+      reply.after       = current_reply_end;
+      reply.beats       = 0;
+      reply.words       = '0;
+      replying          = 1'b1;
+    end
+    if (reply.beats < 5)
+      reply.words[reply.beats] = data;
+    reply.beats++;
+    if (last === 1'b1) begin
+      replying = 1'b0;
+      completed_replies[current_side]++;
+      if (current_side) begin
+        current_replies.push_back(reply);
+        current_reply_end = e;
+      end else
+        release_replies.push_back(reply);
+    end
+    if (current_side) begin
+      current_reply    = reply;
+      current_replying = replying;
+    end else begin
+      release_reply    = reply;
+      release_replying = replying;
+    end
+  endtask
+
+  function automatic bit seen_before(input logic [31:0] seen [$], input logic [31:0] value);
+    foreach (seen[n])
+      if (seen[n] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic compare_sts(input int e);
+    bit is_event;
+    // outputs are low from s + 3 of a reset to the release, and the streams start afresh
+    if (e == reset_low + 3)
+      clear_streams();
+    if (e >= reset_low + 3 && (reset_high < reset_low || e <= reset_high + 2)) begin
+      if (current_sts_tvalid !== 1'b0 || current_sts_tlast !== 1'b0 || current_sts_tdata !== '0)
+        mismatch(e, "sts_tvalid", $sformatf("sts not low in reset: tvalid %b tlast %b tdata %h", current_sts_tvalid,
+                                            current_sts_tlast, current_sts_tdata));
+      return;
+    end
+
+    track_release(e);
+
+    if ($isunknown({current_sts_tvalid, current_sts_tlast, current_sts_tdata})) begin
+      mismatch(e, "sts_tdata", $sformatf("sts unknown: tvalid %b tlast %b tdata %h", current_sts_tvalid,
+                                         current_sts_tlast, current_sts_tdata));
+      return;
+    end
+    if (current_sts_tvalid === 1'b0 && (current_sts_tlast !== 1'b0 || current_sts_tdata !== '0)) begin
+      mismatch(e, "sts_tdata", $sformatf("sts tdata %h tlast %b while tvalid is low", current_sts_tdata,
+                                         current_sts_tlast));
+      return;
+    end
+
+    if (release_sts_tvalid === 1'b1) begin
+      keep_beat(0, e, release_sts_tlast, release_sts_tdata);
+      take_beat(1'b0, e, release_sts_tdata, release_sts_tlast, is_event);
+    end
+    if (current_sts_tvalid === 1'b1)
+      keep_beat(1, e, current_sts_tlast, current_sts_tdata);
+
+    if (current_replying && current_sts_tvalid !== 1'b1) begin
+      mismatch(e, "sts_tvalid", $sformatf("reply %h stops after %0d beats", current_reply.words[0], current_reply.beats));
+      return;
+    end
+    if (current_sts_tvalid === 1'b1) begin
+      take_beat(1'b1, e, current_sts_tdata, current_sts_tlast, is_event);
+      if (is_event) begin
+        if (current_sts_tlast !== 1'b1) begin
+          mismatch(e, "sts_tlast", $sformatf("event %h without tlast", current_sts_tdata));
+          return;
+        end
+        if (current_sts_tdata[31:28] == 4'hE)
+          check_switch_event(e, current_sts_tdata);
+        else
+          check_error_event(e, current_sts_tdata);
+      end else if (current_replying && current_reply.beats >= reply_beats(current_reply.words[0][31:28])) begin
+        mismatch(e, "sts_tlast", $sformatf("reply %h without tlast on beat %0d", current_reply.words[0],
+                                           current_reply.beats));
+        return;
+      end else if (!current_replying && current_reply.beats != reply_beats(current_reply.words[0][31:28])) begin
+        mismatch(e, "sts_tlast", $sformatf("reply %h ends after %0d beats", current_reply.words[0], current_reply.beats));
+        return;
+      end
+    end
+    if (stopped)
+      return;
+    match_replies(e);
+    if (stopped)
+      return;
+
+    // DEADLINES
+    if (open_swaps.size() > 0
+        && e > open_swaps[0].at + (open_swaps[0].full ? SWITCH_LAST_FULL : SWITCH_LAST_QUEUED))
+      mismatch(e, "sts_tvalid", $sformatf("no switch-done event by T + %0d for swap %0d at edge %0d (%0s switch)",
+                                          e - 1 - open_swaps[0].at, open_swaps[0].number, open_swaps[0].at,
+                                          open_swaps[0].full ? "full" : "reload-only"));
+    else if (open_rises.size() > 0 && e > open_rises[0] + ERROR_IDLE + ERROR_EXTRA)
+      mismatch(e, "sts_tvalid", $sformatf("no error event for the sticky bits raised at edge %0d", open_rises[0]));
+    else if (release_replies.size() > 0 && !current_replying
+             && e > reply_limit(release_replies[0], current_reply_end,
+                                open_work.size() > 0 ? open_work[0].limit : -NEVER))
+      mismatch(e, "sts_tvalid", $sformatf("release 2.0's reply %h of edge %0d has not come%s", release_replies[0].words[0],
+                                          release_replies[0].header_edge,
+                                          release_replies[0].words[0][31:28] == OP_WORK_READ && open_work.size() > 0
+                                          ? $sformatf(" (requested at edge %0d, due by %0d)",
+                                                      open_work[0].at, open_work[0].limit) : ""));
+    else if (current_replies.size() > 0 && !release_replying
+             && e > current_replies[0].header_edge + REPLY_EARLY + 5)
+      mismatch(e, "sts_tvalid", $sformatf("reply %h at edge %0d that release 2.0 did not send", current_replies[0].words[0],
+                                          current_replies[0].header_edge));
+    sticky_before = reference.u_cfg.sticky;
+  endtask
+
   // COMPARISON
   // Outputs after rising edge e - 1 are those taken at edge e, as the sign-off bench counts.
   task automatic compare(input int e);
-    bit differ;
     if (e < compare_from)
       return;
     compared_edges++;
-    differ = 1'b0;
-    if (current_cx_tvalid !== release_cx_tvalid) begin
-      $display("LOCKSTEP MISMATCH edge %0d port cx_tvalid: current %b, release 2.0 %b", e, current_cx_tvalid,
-               release_cx_tvalid);
-      differ = 1'b1;
-    end
-    if (current_cx_tdata !== release_cx_tdata) begin
-      $display("LOCKSTEP MISMATCH edge %0d port cx_tdata: current %h, release 2.0 %h", e, current_cx_tdata,
-               release_cx_tdata);
-      differ = 1'b1;
-    end
-    if (current_sts_tvalid !== release_sts_tvalid) begin
-      $display("LOCKSTEP MISMATCH edge %0d port sts_tvalid: current %b, release 2.0 %b", e, current_sts_tvalid,
-               release_sts_tvalid);
-      differ = 1'b1;
-    end
-    if (current_sts_tlast !== release_sts_tlast) begin
-      $display("LOCKSTEP MISMATCH edge %0d port sts_tlast: current %b, release 2.0 %b", e, current_sts_tlast,
-               release_sts_tlast);
-      differ = 1'b1;
-    end
-    if (current_sts_tdata !== release_sts_tdata) begin
-      $display("LOCKSTEP MISMATCH edge %0d port sts_tdata: current %h, release 2.0 %h", e, current_sts_tdata,
-               release_sts_tdata);
-      differ = 1'b1;
-    end
-    if (current_scan_out !== release_scan_out) begin
-      $display("LOCKSTEP MISMATCH edge %0d port scan_out: current %h, release 2.0 %h", e, current_scan_out,
-               release_scan_out);
-      differ = 1'b1;
-    end
-    if (differ) begin
-      mismatches++;
-      stop($sformatf("run %s: first mismatch at edge %0d after %0d edges compared", run_name, e, compared_edges));
-    end
+    if (current_cx_tvalid !== release_cx_tvalid)
+      mismatch(e, "cx_tvalid", $sformatf("current %b, release 2.0 %b", current_cx_tvalid, release_cx_tvalid));
+    else if (current_cx_tdata !== release_cx_tdata)
+      mismatch(e, "cx_tdata", $sformatf("current %h, release 2.0 %h", current_cx_tdata, release_cx_tdata));
+    else if (current_scan_out !== release_scan_out)
+      mismatch(e, "scan_out", $sformatf("current %h, release 2.0 %h", current_scan_out, release_scan_out));
+    else
+      compare_sts(e);
   endtask
 
   task automatic count_outputs(input int e);
@@ -942,6 +1446,14 @@ module lockstep_tb;
     $display("release 2.0 inside: lane 0 loaded new LMS operands at %0d edges, macro pair 0 was written at %0d edges",
              gradient_loads, bank_writes);
     $display("release 2.0 macro writes undone under the SRAM hold: %0d", undone_writes);
+    $display("sts: %0d replies matched, header %0d to %0d edges from release 2.0's; %0d WORK_READ data judged, %0d with more than one value allowed, header at most %0d edges after the request",
+             replies_matched, reply_shift_low, reply_shift_high, work_judged, work_choices, work_latency_high);
+    $display("sts: %0d WORK_READ replies of release 2.0 that returned a row the reload had not yet written", work_release_other);
+    $display("sts: %0d switch-done events, full switch at T + %0d to T + %0d, reload-only at T_B + %0d to T_B + %0d",
+             switch_matched, switch_latency_low[1], switch_latency_high[1], switch_latency_low[0],
+             switch_latency_high[0]);
+    $display("sts: %0d error events, at most %0d edges after release 2.0 raised the bit (%0d while sts is idle)", error_matched,
+             error_latency_high, ERROR_IDLE);
     if (case_mode)
       return;
     pass_phases   = 0;
@@ -963,6 +1475,8 @@ module lockstep_tb;
              packets_sent[OP_COEF_READ], packets_sent[OP_WORK_READ], packets_sent[OP_STATUS_READ], malformed_sent);
     $display("traffic: %0d rx beats closer than a pass, %0d packets cut by a reset, beats at release + 2 in %0d and at release + 3 in %0d releases",
              overrun_beats, cut_packets, ignored_beats, first_beats);
+    $display("traffic: read requests held for %0d edges near a switch until both designs had answered the earlier ones, %0d WORK_READs aimed after a swap",
+             held_reads, aimed_reads);
     $display("resets: %0d of %0d pass phases, %0d inside a switch at %0d of %0d edges after its command (not at:%s)",
              pass_phases, PASS_EDGES, reset_in_switch, switch_phases, SWITCH_EDGES, missing);
     $display("BEAM spacing: %0d of %0d spacings from 1 to %0d edges", spacings, SPACING_RANGE, SPACING_RANGE);
@@ -989,6 +1503,10 @@ module lockstep_tb;
     reply_beat          = 0;
     in_reply            = 1'b0;
     malformed_sent      = 0;
+    held_reads          = 0;
+    aimed_reads         = 0;
+    work_aim            = -1000;
+    last_read           = -1000;
     overrun_beats       = 0;
     cut_packets         = 0;
     ignored_beats       = 0;
@@ -998,6 +1516,28 @@ module lockstep_tb;
     bank_writes         = 0;
     undone_writes       = 0;
     release_shifted     = 1'b0;
+    replies_matched     = 0;
+    reply_shift_low     = NEVER;
+    reply_shift_high    = -NEVER;
+    work_judged         = 0;
+    work_release_other  = 0;
+    work_latency_high     = -NEVER;
+    work_choices        = 0;
+    switch_matched      = 0;
+    switch_latency_low  = '{NEVER, NEVER};
+    switch_latency_high = '{-NEVER, -NEVER};
+    error_matched       = 0;
+    error_latency_high  = -NEVER;
+    sticky_before       = '0;
+    history_count       = '{0, 0};
+    reset_low           = -1000;
+    reset_high          = -1000;
+    rst_n_before        = 1'b1;
+    for (int i = 0; i < LANES; i++)
+      for (int b = 0; b < 2; b++)
+        for (int s = 0; s < SLOTS; s++)
+          fill_edge[i][b][s] = -NEVER;
+    clear_streams();
     seen_gradient       = '0;
     for (int i = 0; i < 16; i++) begin
       reply_count[i]  = 0;
@@ -1072,6 +1612,7 @@ module lockstep_tb;
       drive_case(1);
     else
       drive_random(1);
+    note_reset(1);
     while (!stopped && edge_no < end_edge) begin
       #(period_ns / 2.0);
       clk = 1'b1;
@@ -1089,6 +1630,7 @@ module lockstep_tb;
         drive_case(edge_no + 1);
       else
         drive_random(edge_no + 1);
+      note_reset(edge_no + 1);
     end
 
     if (stopped)

@@ -20,6 +20,8 @@ module scan_shift_tb;
   localparam int  READ_STEP   = 8;
   localparam int  FUNC_EDGES  = READ_FROM + WORDS * READ_STEP + 40;
   localparam int  MAX_REPORTS = 20;
+  localparam int  MACROS      = 13;              // 12 cache banks and the beam lookup
+  localparam int  ADDRESSES   = 256;
 
   // a beam written before the shift and read after it
   localparam int          BEAM        = 5;
@@ -75,6 +77,12 @@ module scan_shift_tb;
   int          func_replies;
   logic [31:0] reply_words [$];
 
+  logic [63:0] image [MACROS][ADDRESSES];        // every SRAM word as the shift starts
+  bit          watching;
+  int          strobes;                          // macro edges that write or have an unknown enable
+  int          sram_reports;
+  string       moment;                           // the edge to come, for the reports
+
   task automatic func_flag(input string text);
     func_errors++;
     if (func_errors <= MAX_REPORTS)
@@ -129,6 +137,141 @@ module scan_shift_tb;
     end
   endtask
 
+  // SRAM ARRAYS
+  // Through the ports each cache word takes a three-beat packet to write and a three-beat reply to
+  // read, so the 3,328 words of the 13 macros are filled and read back through the arrays of the SRAM
+  // models, by the netlist's macro instance names.
+  function automatic string macro_name(input int macro);
+    if (macro == MACROS - 1)
+      return "lookup";
+    return $sformatf("bank %0d %s", macro / 2, macro % 2 ? "odd" : "even");
+  endfunction
+
+  task automatic ram_write(input int macro, input int address, input logic [63:0] word);
+    case (macro)
+      0:  dut.\u_cache.g_bank[0].u_bank_even.u_ram .mem[address] = word;
+      1:  dut.\u_cache.g_bank[0].u_bank_odd.u_ram .mem[address] = word;
+      2:  dut.\u_cache.g_bank[1].u_bank_even.u_ram .mem[address] = word;
+      3:  dut.\u_cache.g_bank[1].u_bank_odd.u_ram .mem[address] = word;
+      4:  dut.\u_cache.g_bank[2].u_bank_even.u_ram .mem[address] = word;
+      5:  dut.\u_cache.g_bank[2].u_bank_odd.u_ram .mem[address] = word;
+      6:  dut.\u_cache.g_bank[3].u_bank_even.u_ram .mem[address] = word;
+      7:  dut.\u_cache.g_bank[3].u_bank_odd.u_ram .mem[address] = word;
+      8:  dut.\u_cache.g_bank[4].u_bank_even.u_ram .mem[address] = word;
+      9:  dut.\u_cache.g_bank[4].u_bank_odd.u_ram .mem[address] = word;
+      10: dut.\u_cache.g_bank[5].u_bank_even.u_ram .mem[address] = word;
+      11: dut.\u_cache.g_bank[5].u_bank_odd.u_ram .mem[address] = word;
+      12: dut.\u_lut.u_sram.u_ram .mem[address] = word[31:0];
+    endcase
+  endtask
+
+  function automatic logic [63:0] ram_read(input int macro, input int address);
+    case (macro)
+      0:  return dut.\u_cache.g_bank[0].u_bank_even.u_ram .mem[address];
+      1:  return dut.\u_cache.g_bank[0].u_bank_odd.u_ram .mem[address];
+      2:  return dut.\u_cache.g_bank[1].u_bank_even.u_ram .mem[address];
+      3:  return dut.\u_cache.g_bank[1].u_bank_odd.u_ram .mem[address];
+      4:  return dut.\u_cache.g_bank[2].u_bank_even.u_ram .mem[address];
+      5:  return dut.\u_cache.g_bank[2].u_bank_odd.u_ram .mem[address];
+      6:  return dut.\u_cache.g_bank[3].u_bank_even.u_ram .mem[address];
+      7:  return dut.\u_cache.g_bank[3].u_bank_odd.u_ram .mem[address];
+      8:  return dut.\u_cache.g_bank[4].u_bank_even.u_ram .mem[address];
+      9:  return dut.\u_cache.g_bank[4].u_bank_odd.u_ram .mem[address];
+      10: return dut.\u_cache.g_bank[5].u_bank_even.u_ram .mem[address];
+      11: return dut.\u_cache.g_bank[5].u_bank_odd.u_ram .mem[address];
+      12: return {32'h0, dut.\u_lut.u_sram.u_ram .mem[address]};
+    endcase
+    return 'x;
+  endfunction
+
+  // A known word for each session, macro and address; the lookup macro takes its low half.
+  function automatic logic [63:0] fill_word(input int session, input int macro, input int address);
+    logic [31:0] mixed;
+    mixed = 32'(session + 1) * 32'h9E37_79B1 ^ 32'(macro + 1) * 32'h85EB_CA77 ^ 32'(address + 1) * 32'hC2B2_AE3D;
+    if (macro == MACROS - 1)
+      return {32'h0, mixed};
+    return {8'(session), 8'(macro), 8'(address), 8'hA5, mixed};
+  endfunction
+
+  // Words that differ from the image taken as the shift started.
+  function automatic int changed_words(input int session, input string when);
+    int changed;
+    changed = 0;
+    for (int macro = 0; macro < MACROS; macro++)
+      for (int address = 0; address < ADDRESSES; address++) begin
+        logic [63:0] word;
+        word = ram_read(macro, address);
+        if (word !== image[macro][address]) begin
+          changed++;
+          sram_reports++;
+          if (sram_reports <= MAX_REPORTS)
+            $display("SRAM session %0d %s word %0d %s: %h, was %h", session, macro_name(macro), address, when, word,
+                     image[macro][address]);
+        end
+      end
+    return changed;
+  endfunction
+
+  // ENABLE WATCH
+  // From the start of a shift to the readback, a macro edge with ce and we high writes, and one with
+  // an unknown ce or we may write: the models ignore an unknown ce, so it is counted here.
+  task automatic watch(input int macro, input logic enable, input logic write);
+    if (watching && ($isunknown(enable) || enable === 1'b1 && write !== 1'b0)) begin
+      strobes++;
+      sram_reports++;
+      if (sram_reports <= MAX_REPORTS)
+        $display("SRAM %s at %s: ce %b we %b", macro_name(macro), moment, enable, write);
+    end
+  endtask
+
+  always @(posedge dut.\u_cache.g_bank[0].u_bank_even.u_ram .clk)
+    watch(0, dut.\u_cache.g_bank[0].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[0].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[0].u_bank_odd.u_ram .clk)
+    watch(1, dut.\u_cache.g_bank[0].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[0].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[1].u_bank_even.u_ram .clk)
+    watch(2, dut.\u_cache.g_bank[1].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[1].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[1].u_bank_odd.u_ram .clk)
+    watch(3, dut.\u_cache.g_bank[1].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[1].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[2].u_bank_even.u_ram .clk)
+    watch(4, dut.\u_cache.g_bank[2].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[2].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[2].u_bank_odd.u_ram .clk)
+    watch(5, dut.\u_cache.g_bank[2].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[2].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[3].u_bank_even.u_ram .clk)
+    watch(6, dut.\u_cache.g_bank[3].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[3].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[3].u_bank_odd.u_ram .clk)
+    watch(7, dut.\u_cache.g_bank[3].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[3].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[4].u_bank_even.u_ram .clk)
+    watch(8, dut.\u_cache.g_bank[4].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[4].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[4].u_bank_odd.u_ram .clk)
+    watch(9, dut.\u_cache.g_bank[4].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[4].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[5].u_bank_even.u_ram .clk)
+    watch(10, dut.\u_cache.g_bank[5].u_bank_even.u_ram .ce_in, dut.\u_cache.g_bank[5].u_bank_even.u_ram .we_in);
+  always @(posedge dut.\u_cache.g_bank[5].u_bank_odd.u_ram .clk)
+    watch(11, dut.\u_cache.g_bank[5].u_bank_odd.u_ram .ce_in, dut.\u_cache.g_bank[5].u_bank_odd.u_ram .we_in);
+  always @(posedge dut.\u_lut.u_sram.u_ram .clk)
+    watch(12, dut.\u_lut.u_sram.u_ram .ce_in, dut.\u_lut.u_sram.u_ram .we_in);
+
+  // END OF A SHIFT
+  // scan_en falls with the clock stopped, then rst_n is low for eight edges and high for three, so
+  // that the next edge is r + 3. Outputs are low from the third edge of the reset.
+  task automatic end_shift();
+    scan_en = 1'b0;
+    scan_in = '0;
+    #(PERIOD_NS);
+    for (int edge_no = 1; edge_no <= RESET_EDGES; edge_no++) begin
+      moment = $sformatf("reset edge %0d", edge_no);
+      func_edge(1'b1, 1'b0, '0, 1'b0, 1'b0, '0);
+      if (edge_no >= 3 && (cx_tvalid !== 1'b0 || cx_tdata !== '0 || sts_tvalid !== 1'b0 || sts_tlast !== 1'b0
+                           || sts_tdata !== '0))
+        func_flag($sformatf("reset edge %0d: outputs not low, cx_tvalid %b sts_tvalid %b", edge_no, cx_tvalid,
+                            sts_tvalid));
+    end
+    for (int edge_no = 0; edge_no < 3; edge_no++) begin
+      moment = $sformatf("edge r + %0d", edge_no);
+      func_idle(1);
+    end
+  endtask
+
   // STREAM
   // A marker that names the chain, then 0011 repeated, so every flop holds both values and a chain
   // that is crossed with another or longer or shorter than listed is caught.
@@ -155,9 +298,16 @@ module scan_shift_tb;
     string list;
     int longest;
     int failures;
+    int sessions;
+    int failing;
+    int changed;
 
     if (!$value$plusargs("lengths=%s", list)) begin
       $display("SCAN ERROR no +lengths file");
+      $finish(0);
+    end
+    if (!$value$plusargs("sessions=%d", sessions) || sessions < 1) begin
+      $display("SRAM ERROR no +sessions count");
       $finish(0);
     end
     for (int chain = 0; chain < CHAINS; chain++)
@@ -174,7 +324,7 @@ module scan_shift_tb;
     end
     edges = longest + STREAM_BITS;
 
-    // WORD BEFORE THE SHIFT
+    // RESET
     clk          = 1'b0;
     tx_tvalid    = 1'b0;
     tx_tdata     = '0;
@@ -183,11 +333,12 @@ module scan_shift_tb;
     func_errors  = 0;
     func_cx      = 0;
     func_replies = 0;
+    watching     = 1'b0;
+    strobes      = 0;
+    sram_reports = 0;
     for (int edge_no = 1; edge_no <= RESET_EDGES; edge_no++)
       func_edge(1'b1, 1'b0, '0, 1'b0, 1'b0, '0);
     func_idle(4);
-    cache_write();
-    func_idle(20);
 
     // SHIFT MODE
     rst_n      = 1'b1;
@@ -245,34 +396,61 @@ module scan_shift_tb;
                  measured_invert);
     end
     $display("SCAN DONE %0d edges %0d failures", edges, failures);
+    end_shift();
 
-    // RANDOM SHIFT
-    // Every flop takes a random bit, then scan_en falls and a reset of eight edges follows.
-    for (int edge_no = 1; edge_no <= longest + 1; edge_no++) begin
-      scan_in = 16'($urandom());
-      #(PERIOD_NS / 2.0);
-      clk = 1'b1;
-      #(PERIOD_NS / 2.0);
-      clk = 1'b0;
-    end
-    scan_en = 1'b0;
-    scan_in = '0;
-    #(PERIOD_NS);
+    // SESSIONS
+    // Every SRAM word is filled, the beam is written through the ports, and every flop takes a random
+    // bit. After scan_en falls and the reset, every word must read as it was when the shift began.
+    failing = 0;
+    for (int session = 0; session < sessions; session++) begin
+      int ported;
+      int strobes_before;
 
-    // RESET AFTER THE SHIFT
-    // Outputs are low from the third edge of the reset, and the cache keeps its word.
-    for (int edge_no = 1; edge_no <= RESET_EDGES; edge_no++) begin
-      func_edge(1'b1, 1'b0, '0, 1'b0, 1'b0, '0);
-      if (edge_no >= 3 && (cx_tvalid !== 1'b0 || cx_tdata !== '0 || sts_tvalid !== 1'b0 || sts_tlast !== 1'b0
-                           || sts_tdata !== '0))
-        func_flag($sformatf("reset edge %0d: outputs not low, cx_tvalid %b sts_tvalid %b", edge_no, cx_tvalid,
-                            sts_tvalid));
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int address = 0; address < ADDRESSES; address++)
+          ram_write(macro, address, fill_word(session, macro, address));
+      // The beam written through the ports must land in exactly its 48 words of the arrays.
+      cache_write();
+      func_idle(20);
+      ported = 0;
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int address = 0; address < ADDRESSES; address++) begin
+          image[macro][address] = ram_read(macro, address);
+          if (image[macro][address] !== fill_word(session, macro, address))
+            ported++;
+        end
+      if (ported != WORDS) begin
+        $display("SRAM ERROR session %0d: the cache writes through the ports changed %0d words of the arrays, not %0d",
+                 session, ported, WORDS);
+        $finish(0);
+      end
+
+      strobes_before = strobes;
+      watching = 1'b1;
+      scan_en  = 1'b1;
+      for (int edge_no = 1; edge_no <= longest + 1; edge_no++) begin
+        moment  = $sformatf("shift edge %0d", edge_no);
+        scan_in = 16'($urandom());
+        #(PERIOD_NS / 2.0);
+        clk = 1'b1;
+        #(PERIOD_NS / 2.0);
+        clk = 1'b0;
+      end
+      end_shift();
+      watching = 1'b0;
+      changed = changed_words(session, "after the reset");
+      if (changed || strobes != strobes_before)
+        failing++;
+      for (int macro = 0; macro < MACROS; macro++)
+        for (int address = 0; address < ADDRESSES; address++)
+          image[macro][address] = ram_read(macro, address);
+      $display("SRAM session %0d: %0d words changed, %0d macro edges that write or have an unknown enable", session,
+               changed, strobes - strobes_before);
     end
 
     // FIRST PASSES
     // The rx beats from r + 3, the first edge that takes one, pass through while the set is not
     // valid. A STATUS_READ and a COEF_READ of every word of the beam follow.
-    func_idle(3);
     for (int n = 0; n < FUNC_EDGES; n++) begin
       int taken;
       if (n % SPACING == 0 && n < PASSES * SPACING)
@@ -323,6 +501,11 @@ module scan_shift_tb;
       end
     end
     $display("FUNC DONE %0d errors, %0d cx beats, %0d replies", func_errors, func_cx, func_replies);
+
+    // The passes and reads write no SRAM word either.
+    changed = changed_words(sessions - 1, "after the first passes");
+    $display("SRAM DONE %0d sessions, %0d failing, %0d macros of %0d words, %0d words changed after the first passes",
+             sessions, failing, MACROS, ADDRESSES, changed);
     $finish(0);
   end
 

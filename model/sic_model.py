@@ -11,10 +11,19 @@ TAPS = 96
 
 # Bounds on the reply and event latency, which the design may choose. The model
 # predicts only what holds for every latency within them, and reports the rest
-# as an ambiguity so that the cases avoid it.
+# as an ambiguity so that the cases avoid it. The interface (Replies and events)
+# gives the edges while sts is idle: a switch-done event at T + 4 after a full
+# switch and T_B + 14 after a reload-only one, an error event at most 11 edges
+# after its cause, a WORK_READ header at p + 8, or at T + 11 and T_B + 25 while
+# the reload of the active set still writes rows. A reply in progress holds an
+# event up to four more edges.
 REPLY_LATENCY = 6
 EVENT_BEATS = 2
-EVENT_WINDOW = 10
+EVENT_WINDOW = 11
+EVENT_DELAY = 4
+SWITCH_EVENT = {"full": 4, "queued": 14}
+WORK_IDLE = 8
+WORK_WAIT = {"full": 11, "queued": 25}
 CAPTURE_WINDOW = 4
 RESET_QUIET = 12
 
@@ -205,6 +214,7 @@ class Model:
         self.clears = []
         self.tap_changes = defaultdict(list)
         self.swap_edges = []
+        self.swap_kinds = []
         self.pass_edges = []
         self.notes = []
         self.served = {}
@@ -239,6 +249,7 @@ class Model:
         self.access = None
         self.rx_buffer = []
         self.macro_release = 0
+        self.macro_busy = 0
         self.schedule = defaultdict(list)
         self._log_status(edge)
 
@@ -256,12 +267,14 @@ class Model:
         for raised in self.raises:
             if low - RESET_QUIET <= raised[0] < low:
                 self.optional_raises.add(raised[0])
+        # Outputs fall at s + 3, so a switch-done event due from then on never goes out, and one
+        # that a reply may hold until then may be cut. A swap at s or s + 1 still takes place, but
+        # its events are due from T + 4.
+        self.switch_events = [e for e in self.switch_events if e["earliest"] < low + 3]
         for event in self.switch_events:
-            if low - RESET_QUIET <= event["earliest"] < low:
+            if event["earliest"] + EVENT_DELAY >= low + 3:
                 event["optional"] = True
         for switch in self._switches():
-            if switch.swap <= low + 1:
-                self._cut_swap(switch)
             if switch.kind == "full" and switch.writeback is not None:
                 parity_bit, slot = switch.writeback
                 beam = 2 * slot + parity_bit
@@ -270,27 +283,15 @@ class Model:
                         self.cache[cache_key(beam, macro, row)] = None
                 self.notes.append(f"edge {low}: write-back of beam {beam} cut by reset")
         if self.access is not None:
-            run = self.access["run"]
-            if run >= low - 2:
-                if self.access["op"] == OP_COEF_WRITE and run <= low + 2:
+            free = self.access["free"]
+            if free >= low - 2:
+                if self.access["op"] == OP_COEF_WRITE:
                     self.cache[self.access["key"]] = None
-                elif self.access["op"] == OP_COEF_READ and run <= low + 2:
+                elif self.access["op"] == OP_COEF_READ and free <= low + 2:
                     self.problems.append(f"edge {low}: reset meets a COEF_READ")
         self._reset_state(low)
         self.schedule = defaultdict(list)
         self.accept_from = None
-
-    def _cut_swap(self, switch):
-        # A swap at the reset edge or the one after it may still take place and send its events
-        # before the outputs fall at s + 3. The reset clears its effect either way.
-        number = self.swap_total + 1
-        event = 0xE << 28 | (number & 15) << 12 | int(switch.good) << 8 | switch.beam
-        self.switch_events.append({"earliest": switch.swap, "data": event, "mask": 0xFFFFFFFF,
-                                   "optional": True})
-        if not switch.good and not (self.sticky >> BIT_INVALID_LOOKUP) & 1:
-            sticky = self.sticky | 1 << BIT_INVALID_LOOKUP
-            self.error_events.append({"earliest": switch.swap, "data": 0xF << 28 | sticky,
-                                      "mask": 0xFFFFFFFF, "optional": True})
 
     def _switches(self):
         return ([self.full] if self.full is not None else []) + list(self.queued)
@@ -419,7 +420,12 @@ class Model:
         nbeats = REPLY_BEATS[opcode]
         chain = self.reply_chain
         start_lo = max(ready, chain[0] + 1) if chain else ready
-        start_hi = max(ready + REPLY_LATENCY, chain[1] + 1 if chain else 0) + EVENT_BEATS
+        latest = ready + REPLY_LATENCY
+        if opcode == OP_WORK_READ:
+            latest = self._work_limit(edge, self._known_swaps())
+            reply["work"]["limit"] = latest
+        start_hi = max(latest, chain[1] + 1 if chain else 0) + EVENT_BEATS
+        reply["start_hi"] = start_hi
         entry["end_lo"] = start_lo + nbeats - 1
         entry["end_hi"] = start_hi + nbeats - 1
         self.reply_chain = (entry["end_lo"], entry["end_hi"])
@@ -434,6 +440,20 @@ class Model:
             self.sticky = 0
             self.clears.append(capture["edge"])
             self._log_status(capture["edge"], tag=("clear", capture["id"]))
+
+    def _known_swaps(self):
+        swaps = list(zip(self.swap_edges, self.swap_kinds))
+        return swaps + [(switch.swap, switch.kind) for switch in self._switches()]
+
+    @staticmethod
+    def _work_limit(edge, swaps):
+        # A WORK_READ waits while the reload of the active set writes rows, and a swap within
+        # that wait starts it again.
+        limit = edge + WORK_IDLE
+        for swap, kind in sorted(swaps):
+            if swap <= limit < swap + WORK_WAIT[kind]:
+                limit = swap + WORK_WAIT[kind]
+        return limit
 
     def _work_read(self, edge, tap, reply):
         reply["work"] = {"edge": edge, "tap": tap, "valid": self.active.valid}
@@ -453,19 +473,26 @@ class Model:
         row = (arg >> 12) & 7
         key = cache_key(beam, macro, row)
         if self.access is not None:
-            run = self.access["run"]
-            if edge < run - 1:
+            free = self.access["free"]
+            behind = free > self.access["edge"] + 1
+            if edge < free - 1:
                 self._count(edge, "access_drop")
                 return None
-            if edge <= run + 1:
+            # The edge at which an access behind a switch runs is known to within one edge.
+            if edge == free - 1 or (behind and edge <= free + 1):
                 self.problems.append(f"edge {edge}: cache access may find the waiting register full")
 
         # Packet order puts the access after the last reload read of every switch started so far.
-        # A switch started later reads from two edges after that at the earliest.
+        # A switch started later reads from two edges after that at the earliest. The model applies
+        # the access at run, ahead of the reload of a switch started later, while on the macros it
+        # runs at free, after the last read of a reload-only switch at T_B + 11, and holds the
+        # waiting register until then.
         run = max(edge + 1, self.macro_release + 1)
-        self.access = {"op": opcode, "key": key, "run": run, "data": data, "reply": reply, "edge": edge}
+        free = max(edge + 1, self.macro_busy + 1)
+        self.access = {"op": opcode, "key": key, "run": run, "free": free, "data": data, "reply": reply,
+                       "edge": edge}
         self.schedule[run].append(("access", self.access))
-        return run
+        return free
 
     def _run_access(self, edge, access):
         if access["op"] == OP_COEF_WRITE:
@@ -476,8 +503,6 @@ class Model:
             for half in range(2):
                 reply["beats"].append((word >> (32 * half)) & 0xFFFFFFFF if word is not None else 0)
                 reply["masks"].append(0xFFFFFFFF if word is not None else 0)
-        if self.access is access:
-            self.access = None
 
     # BEAM SWITCH
 
@@ -505,14 +530,14 @@ class Model:
             swap = max(previous.swap + gap, edge + 13)
             switch = Switch("queued", edge, swap, swap - 7)
             self._lookup(switch, beam)
-            self._claim_macros(edge, switch.reload, swap + 7)
+            self._claim_macros(edge, switch.reload, swap + 7, swap + 11)
             self.queued.append(switch)
             self.schedule[switch.reload].append(("reload", switch))
             self.schedule[switch.swap].append(("swap", switch))
         else:
             switch = Switch("full", edge, edge + SWITCH_FULL, edge + 16)
             self._lookup(switch, beam)
-            self._claim_macros(edge, edge + 15, edge + 30)
+            self._claim_macros(edge, edge + 15, edge + 30, edge + 30)
             outgoing = self.active
             if outgoing.valid and self.config["wb"] and lut_fields(outgoing.word)["wb_en"]:
                 f = lut_fields(outgoing.word)
@@ -525,10 +550,11 @@ class Model:
         self.unserved.append((edge, switch))
         self._log_status(edge)
 
-    def _claim_macros(self, edge, first, last):
+    def _claim_macros(self, edge, first, last, busy):
         if self.access is not None and self.access["run"] >= first:
             self.problems.append(f"edge {edge}: a waiting cache access would run after the switch's reads")
         self.macro_release = max(self.macro_release, last)
+        self.macro_busy = max(self.macro_busy, busy)
 
     def _writeback(self, edge, switch):
         if switch.writeback is None:
@@ -567,6 +593,7 @@ class Model:
         self.swaps = min(self.swaps + 1, 255)
         self.swap_total += 1
         self.swap_edges.append(edge)
+        self.swap_kinds.append(switch.kind)
         if not switch.good:
             self._set_sticky(edge, BIT_INVALID_LOOKUP)
         if self.full is switch:
@@ -577,9 +604,7 @@ class Model:
         for command in switch.commands:
             self.served[command] = self.active.number
         event = 0xE << 28 | (self.swap_total & 15) << 12 | int(switch.good) << 8 | switch.beam
-        self.switch_events.append({"earliest": edge, "data": event, "mask": 0xFFFFFFFF})
-        for tap in range(TAPS):
-            self.tap_changes[tap].append(edge)
+        self.switch_events.append({"earliest": edge + SWITCH_EVENT[switch.kind], "data": event, "mask": 0xFFFFFFFF})
         self._log_status(edge)
 
     # SAMPLES
@@ -835,16 +860,25 @@ class Model:
             self.error_events.append({"earliest": edge, "data": 0xF << 28 | sticky,
                                       "mask": 0xFFFFFFFF & ~vary, "optional": optional})
 
+        # A WORK_READ returns the tap at one edge from its request to its header, the old or the
+        # new set of a swap before the read, and after a swap only once every row has landed. An
+        # update counts from its pass, which writes the tap up to 34 edges later.
+        swaps = list(zip(self.swap_edges, self.swap_kinds))
         for reply in self.replies:
             work = reply.get("work")
-            if work is None or not reply["masks"][1]:
+            if work is None:
                 continue
             p = work["edge"]
+            limit = self._work_limit(p, swaps)
+            if limit > work["limit"]:
+                self.problems.append(f"edge {p}: a later command lengthens the wait of a WORK_READ")
+            if not reply["masks"][1]:
+                continue
             changes = self.tap_changes[work["tap"]]
             lo = bisect.bisect_left(changes, p - 34)
-            if work["valid"] and lo < len(changes) and changes[lo] <= p + 8:
+            if work["valid"] and lo < len(changes) and changes[lo] <= reply["start_hi"]:
                 reply["masks"][1] = 0
-            if any(p - 8 <= s <= p + 8 for s in self.swap_edges):
+            if any(p < s <= reply["start_hi"] for s in self.swap_edges):
                 reply["masks"][1] = 0
 
         for probe in self.probes:

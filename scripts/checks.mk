@@ -43,7 +43,7 @@ GRADED = GRADE=$(CHECK_GRADE)
 
 export CHECKS_DIR CHECK_DESIGN CHECK_POWER_SESSIONS
 
-.PHONY: check-scan check-xprop check-figures check-power check-spares own-checks power-breakdown
+.PHONY: check-scan check-scan-enable check-xprop check-figures check-power check-spares own-checks power-breakdown
 
 # NETLIST OF A LAYOUT
 $(CHECKS_DIR)/%.v: $(FLOW_BUILD)/%.def scripts/write_netlist.tcl
@@ -67,6 +67,17 @@ endef
 # CHECKS
 check-scan: $(CHECK_NETLIST)
 	$(call run_check,scan_shift,$(TCLSH) scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHECK_CHAINS))
+
+# scan_en to every scan enable of a flop, test enable of a clock gate and input of an SRAM enable
+# gate, in mode shift at SS and at FF. The timer sessions run in the layout tool, at the checks'
+# thread count.
+CHECK_SHIFT_SDC ?= constraints/shift.sdc
+SCAN_ENABLE_CHECK = ENABLE_DEF=$(CHECK_DEF) ENABLE_SPEF=$(CHECK_SPEF) ENABLE_RUN="$(LAYOUT_RUN)" \
+    $(TCLSH) scripts/check_scan_enable.tcl
+
+check-scan-enable: THREADS = $(CHECK_THREADS)
+check-scan-enable:
+	$(call run_check,scan_enable,ENABLE_SDC=$(CHECK_SHIFT_SDC) $(SCAN_ENABLE_CHECK))
 
 check-xprop: $(CHECK_SYNTH_NETLIST)
 	$(call run_check,xprop_reset,$(TCLSH) scripts/xprop_reset.tcl $(CHECK_SYNTH_NETLIST))
@@ -110,7 +121,8 @@ check-spares:
 # ALL
 # Every check runs whatever the others give; the summary counts a check that could not run apart.
 # The results of REUSED_CHECKS are taken from REUSED_DIR and must be newer than the layout.
-OWN_CHECKS = scan:scan_shift xprop:xprop_reset figures:design_figures power:power_ratio spares:spare_cells
+OWN_CHECKS = scan:scan_shift scan-enable:scan_enable xprop:xprop_reset figures:design_figures power:power_ratio \
+    spares:spare_cells
 REUSED_CHECKS =
 REUSED_DIR =
 
@@ -147,16 +159,16 @@ own-checks:
 
 # SECOND GRADE
 # The design figures and the power runs depend on the clock, so they run again at 1,500 MHz into a
-# folder of their own, on the netlist that the 1,350 MHz run wrote. Scan shift runs at 200 MHz at
-# either grade, and neither the reset from X nor the spares depend on the clock period, so their
-# results are taken from the 1,350 MHz run and not repeated.
+# folder of their own, on the netlist that the 1,350 MHz run wrote. Scan shift and its scan_en timing
+# run at 200 MHz at either grade, and neither the reset from X nor the spares depend on the clock
+# period, so their results are taken from the 1,350 MHz run and not repeated.
 CHECKS_DIR_1500 ?= build/checks_1500
 
 .PHONY: own-checks-1500
 own-checks-1500: $(CHECK_NETLIST)
 	@$(CHECKS_MAKE) own-checks CHECK_GRADE=1500 CHECKS_DIR=$(CHECKS_DIR_1500) CHECK_NETLIST=$(CHECK_NETLIST) \
 	    OWN_CHECKS="figures:design_figures power:power_ratio" \
-	    REUSED_CHECKS="scan:scan_shift xprop:xprop_reset spares:spare_cells" REUSED_DIR=$(CHECKS_DIR)
+	    REUSED_CHECKS="scan:scan_shift scan-enable:scan_enable xprop:xprop_reset spares:spare_cells" REUSED_DIR=$(CHECKS_DIR)
 
 # BAD INPUTS
 # Each check must fail on its faulty case of tests/cases/checks_bad, for the reason named here. The
@@ -215,6 +227,18 @@ checks-bad: $(BAD_NETLIST)
 	    $(BAD)/unreset_outputs.v $(CHECK_PLACED_DEF) > $(BAD_DIR)/power_grade.out 2>&1
 	grep -q "^CHECK power_ratio FAIL cannot run: GRADE 1350 is not the 1500 MHz clock of $(CHECK_DESIGN_1500)" $(BAD_DIR)/power_grade.out
 	@grep -h "^CHECK" $(BAD_DIR)/*.out
+
+# The shift constraints with scan_en held high by case analysis, which takes every path from it:
+# every load of scan_en must then be found unconstrained at both corners.
+.PHONY: check-scan-enable-bad
+check-scan-enable-bad: THREADS = $(CHECK_THREADS)
+check-scan-enable-bad:
+	@mkdir -p $(BAD_DIR)
+	{ cat $(CHECK_SHIFT_SDC); echo "set_case_analysis 1 [get_ports scan_en]"; } > $(BAD_DIR)/scan_en_held.sdc
+	! CHECKS_DIR=$(BAD_DIR) ENABLE_SDC=$(BAD_DIR)/scan_en_held.sdc $(SCAN_ENABLE_CHECK) > $(BAD_DIR)/scan_enable.out 2>&1
+	grep -q "^CHECK scan_enable FAIL .*ss: \([0-9]*\) of \1 loads unconstrained .*ff: \([0-9]*\) of \2 loads unconstrained" \
+	    $(BAD_DIR)/scan_enable.out
+	@grep -h "^CHECK" $(BAD_DIR)/scan_enable.out
 
 # HAND-OFF VIEWS
 # The views of make handoff against each other and against the flat block at SS and FF. The faulty

@@ -5,8 +5,9 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# scan_en is held high in shift mode, so every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en carries no case analysis here, so that its paths to the flops' scan enables, the clock
+# gates' test enables and the SRAM enable gates are timed against its port budget below. The mode
+# therefore also times the flops' functional inputs at the shift clock.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -189,9 +189,11 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/$(FLOW_FINAL).def flow/picture_routed.tc
 
 # HAND-OFF
 # GDS, abstract LEF, netlist with scan, parasitics and the constraints of both modes of the final
-# layout, and a timing model at each corner. The abstract, each model and each mode's constraints
-# are written in a session of their own; the slow model's session also writes the netlist.
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/natore_sic,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+# layout, and a timing model of each mode at each corner. The abstract, each model and each mode's
+# constraints are written in a session of their own; the slow functional model's session also
+# writes the netlist.
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/natore_sic,.gds .lef .v .spef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib \
+    _func.sdc _shift.sdc)
 HANDOFF_INPUTS = $(FLOW_BUILD)/$(FLOW_FINAL).spef flow/handoff.tcl $(FLOW_COMMON)
 handoff: $(HANDOFF_VIEWS)
 
@@ -213,11 +215,14 @@ endef
 $(HANDOFF)/natore_sic.lef: $(HANDOFF_INPUTS) flow/abstract_lef.tcl
 	$(call handoff_session,abstract,ss)
 
-$(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic.v &: $(HANDOFF_INPUTS)
+$(HANDOFF)/natore_sic_ss.lib $(HANDOFF)/natore_sic.v &: $(HANDOFF_INPUTS) constraints/func.sdc
 	$(call handoff_session,model,ss)
 
-$(HANDOFF)/natore_sic_ff.lib: $(HANDOFF_INPUTS)
+$(HANDOFF)/natore_sic_ff.lib: $(HANDOFF_INPUTS) constraints/func.sdc
 	$(call handoff_session,model,ff)
+
+$(HANDOFF)/natore_sic_shift_%.lib: $(HANDOFF_INPUTS) constraints/shift.sdc
+	$(call handoff_session,shift_model,$*)
 
 $(HANDOFF)/natore_sic_%.sdc: $(HANDOFF_INPUTS) constraints/%.sdc
 	$(call handoff_session,$*,ss)

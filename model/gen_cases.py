@@ -1623,7 +1623,7 @@ RUNS = {
     # cases of the lanes' two clock gates, which only the simulator bench runs
     "gating": (run_gating, 24, {}),
     "gating_reset": (run_gating_reset, 25, {}),
-    # a beam command 8 edges after a switch's command, which the RTL gets wrong (listed miss)
+    # a second beam command 7, 9 and 8 edges after a full switch's command
     "late_lookup": (run_late_lookup, 29, {}),
     # second and third commands at every edge after a full and a queued switch, and cache and
     # lookup accesses at every edge around a switch
@@ -1638,7 +1638,7 @@ RUNS = {
     "review_queued": (run_review_queued, 42, {}),
     "review_invalid": (run_review_invalid, 43, {}),
     "review_reset": (run_review_reset, 44, {}),
-    # fails on every RTL: the bench lets the event that the reset cut stand for the next one
+    # a reset 0 to 4 edges after a replacing command whose beam_replaced raise is the first since a clear
     "review_reset_event": (run_review_reset_event, 45, {}),
     # cases against the fix of a command one edge before a queued swap
     "review2_swap": (run_review2_swap, 46, {}),

@@ -6,8 +6,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # scan_en carries no case analysis here, so that its paths to the flops' scan enables, the clock
-# gates' test enables and the SRAM enable gates are timed against its port budget below. The mode
-# therefore also times the flops' functional inputs at the shift clock.
+# gates' test enables and the SRAM enable gates are timed against its port budget below.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1719,12 +1719,24 @@ def write_case(case, model, folder):
     return {name: len(lines) for name, lines in files.items()}
 
 
+# The sign-off bench's case sets are locked as the model wrote them when the switch-done event came
+# at the swap plus four edges. Their windows allow the later events of reload-only switches, so they
+# still pass, and they are written only into another folder.
+LOCKED = {"workload", "idle", "partial", "config", "flood", "cases", "phase", "switch", "reset",
+          "packet_reset", "tx_gaps", "partial_odd", "partial_high", "partial_02", "partial_03",
+          "partial_12"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("runs", nargs="*")
     args = parser.parse_args()
-    names = args.runs or list(RUNS)
+    in_place = os.path.abspath(args.out) == os.path.abspath("tests/cases")
+    names = args.runs or [name for name in RUNS if not (in_place and name in LOCKED)]
+    if in_place and LOCKED & set(names):
+        print("locked case sets are written only with --out: " + " ".join(sorted(LOCKED & set(names))))
+        return 1
     failed = False
     for name in names:
         builder, seed, options = RUNS[name]

@@ -5,15 +5,15 @@
 # use the behavioural models of tb/, because the kit's models OR each write into the word.
 # OPERAND_HOLD adds the checks that the lanes' multiplier operands hold still in cycles without
 # work and that an idle lane's gated clocks stop. They reach inside the design, so the sign-off
-# bench and every netlist run leave them out. DIRECTED_RUNS adds the runs that drive the ports
+# bench and every netlist run leave them out. The directed bench holds the runs that drive the ports
 # from the bench and react to the replies and events, with no case files: cache accesses in the
 # edge after a switch-done event, WORK_READ across full and queued swaps, and writes cut by the
-# start of a reset.
+# start of a reset. It is a bench of its own, since the sign-off bench and its cases are locked.
 
 BENCH_DIR    ?= build/bench
 BENCH_CLOCK  ?= 0.7407
 BENCH_JOBS   ?= 4
-BENCH_DEFINES ?= +define+OPERAND_HOLD +define+DIRECTED_RUNS
+BENCH_DEFINES ?= +define+OPERAND_HOLD
 BENCH_POWER_RUNS ?= +test=partial_high +test=partial_02 +test=partial_03 +test=partial_12
 BENCH_GATING_RUNS ?= +test=gating +test=gating_reset
 BENCH_SWITCH_RUNS ?= +test=spacing +test=late_lookup +test=sweep_full +test=sweep_queued +test=sweep_access \
@@ -34,11 +34,19 @@ $(BENCH_DIR)/Vnatore_sic_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) $(BENCH_DEFINES) \
 	  --top-module natore_sic_tb -Mdir $(BENCH_DIR) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-sim: $(BENCH_DIR)/Vnatore_sic_tb
+BENCH_DIRECTED_TB ?= tb/natore_sic_directed_tb.sv
+
+$(BENCH_DIR)/directed/Vnatore_sic_directed_tb: $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_DIRECTED_TB)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) $(BENCH_DEFINES) \
+	  --top-module natore_sic_directed_tb -Mdir $(BENCH_DIR)/directed $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_DIRECTED_TB)
+
+sim: $(BENCH_DIR)/Vnatore_sic_tb $(BENCH_DIR)/directed/Vnatore_sic_directed_tb
 	@status=0; \
 	for run in $(BENCH_RUNS) $(BENCH_POWER_RUNS) $(BENCH_GATING_RUNS) $(BENCH_SWITCH_RUNS) $(BENCH_DIRECTED_RUNS); do \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  $(BENCH_DIR)/Vnatore_sic_tb $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
+	  case " $(BENCH_DIRECTED_RUNS) " in *" $$run "*) binary=$(BENCH_DIR)/directed/Vnatore_sic_directed_tb;; \
+	    *) binary=$(BENCH_DIR)/Vnatore_sic_tb;; esac; \
+	  $$binary $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_CLOCK) > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
 	  echo "$$run: $${verdict:-no verdict}"; \
 	  grep -E '^FIGURE' $$log | sed 's/^/  /'; \

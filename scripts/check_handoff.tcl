@@ -3,11 +3,14 @@ source flow/settings.tcl
 set check handoff
 
 # Run by tclsh, the script compares what the sessions below write. Run by the timer with
-# HANDOFF_SESSION set, it is one of those sessions: pins (the abstract, both models and the wrapper
-# top), flat (the block's netlist with its parasitics) or model (the wrapper top on one model).
+# HANDOFF_SESSION set, it is one of those sessions: pins (the abstract, both functional models and
+# the wrapper top), flat (the block's netlist with its parasitics) or model (the wrapper top on one
+# model), the last two in the mode that HANDOFF_MODE names.
 set session [expr {[info exists ::env(HANDOFF_SESSION)] ? $::env(HANDOFF_SESSION) : ""}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
-set views {lef natore_sic.lef ss natore_sic_ss.lib ff natore_sic_ff.lib netlist natore_sic.v spef natore_sic.spef}
+set views {lef natore_sic.lef ss natore_sic_ss.lib ff natore_sic_ff.lib shift_ss natore_sic_shift_ss.lib
+           shift_ff natore_sic_shift_ff.lib netlist natore_sic.v spef natore_sic.spef}
 foreach {key name} $views {
     set path($key) [expr {[info exists ::env(HANDOFF_[string toupper $key])] ? $::env(HANDOFF_[string toupper $key]) : "$handoff/$name"}]
 }
@@ -22,6 +25,8 @@ set corners {ss ff}
 set tolerance 5.0                ;# ps, port slack and clock arrival, model against flat
 set open_limit 0.0001            ;# um2 a layer, left open on M1 to M7 outside the pins' access
 set groups {rx rx_* cx cx_* tx tx_* cfg/sts {cfg_* sts_*}}
+# scan_en has arcs only in the shift models, since mode func holds it low.
+set shift_groups {scan_en scan_en}
 
 # SIDES AND LAYERS
 # From the floorplan's pin settings and the integration notes' pin placement.
@@ -94,15 +99,15 @@ proc write_wrapper {ports file} {
 }
 
 # CONSTRAINTS
-# The functional constraints with the port budgets counted from the clock at the clk port, which is
+# The constraints of the mode with the port budgets counted from the clock at the clk port, which is
 # where a model's arcs start, and the clock propagated, which the budgets at the mean arrival would
 # have set. The model's delays are nominal, and its constraints carry the derates of the block, so a
 # top derates the model's delays as it does its own cells. The SRAMs' derates name cells that the
 # model hides, so the model's session leaves them out.
 proc port_constraints {file srams} {
-    set text [read_text constraints/func.sdc]
+    set text [read_text constraints/$::mode.sdc]
     set mean {[at_mean_arrival clk]}
-    if {[string first $mean $text] < 0} { cannot_run "constraints/func.sdc has no budgets at $mean" }
+    if {[string first $mean $text] < 0} { cannot_run "constraints/$::mode.sdc has no budgets at $mean" }
     set text [string map [list $mean {[list -clock clk]}] $text]
     if {!$srams} {
         set text [join [lsearch -all -inline -not [split $text \n] {set_timing_derate *get_lib_cells*}] \n]
@@ -131,9 +136,10 @@ if {$session eq "flat"} {
     link_design natore_sic
     read_spef $path(spef)
     set clock_tree_built 1
-    port_constraints $check_dir/handoff_flat_$corner.sdc 1
-    read_sdc $check_dir/handoff_flat_$corner.sdc
-    set channel [open [session_file flat_$corner] w]
+    set name [expr {$mode eq "func" ? "flat_$corner" : "flat_${mode}_$corner"}]
+    port_constraints $check_dir/handoff_$name.sdc 1
+    read_sdc $check_dir/handoff_$name.sdc
+    set channel [open [session_file $name] w]
     port_slacks $channel
 
     # Earliest and latest clock arrival at the flops and at the SRAMs. The model's latency is nominal,
@@ -161,15 +167,16 @@ if {$session eq "model"} {
     set corner $::env(HANDOFF_CORNER)
     read_lef [lindex $lef_files 0]
     read_lef $path(lef)
-    read_liberty $path($corner)
+    read_liberty $path([expr {$mode eq "func" ? $corner : "${mode}_$corner"}])
     set driver [lindex [lsearch -all -inline [expr {$corner eq "ss" ? $lib_files : $fast_lib_files}] *INVBUF_RVT*] 0]
     read_liberty $driver
     read_verilog $check_dir/handoff_top.v
     link_design handoff_top
     set clock_tree_built 1
-    port_constraints $check_dir/handoff_model_$corner.sdc 0
-    read_sdc $check_dir/handoff_model_$corner.sdc
-    set channel [open [session_file model_$corner] w]
+    set name [expr {$mode eq "func" ? "model_$corner" : "model_${mode}_$corner"}]
+    port_constraints $check_dir/handoff_$name.sdc 0
+    read_sdc $check_dir/handoff_$name.sdc
+    set channel [open [session_file $name] w]
     port_slacks $channel
     with_output_to_variable text { report_clock_latency -include_internal_latency -digits 3 }
     set rise [string first "rise -> rise" $text]
@@ -293,21 +300,23 @@ if {$session eq "pins"} {
 # INPUTS
 foreach {key name} $views { need_file $path($key) }
 need_file constraints/func.sdc
+need_file constraints/shift.sdc
 set command [need_command CHECK_STA_RUN]
 set netlist_ports [netlist_ports $path(netlist)]
 if {![llength $netlist_ports]} { cannot_run "no port of natore_sic in $path(netlist)" }
 write_wrapper $netlist_ports $check_dir/handoff_top.v
 
-proc run_session {name corner} {
-    set file [session_file [expr {$corner eq "" ? $name : "${name}_$corner"}]]
+proc run_session {name corner {mode func}} {
+    set file [session_file [expr {$corner eq "" ? $name : $mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]]
     file delete $file
     set log [file rootname $file].log
-    set environment [list HANDOFF_SESSION=$name HANDOFF_CORNER=$corner CHECKS_DIR=$::check_dir]
+    set environment [list HANDOFF_SESSION=$name HANDOFF_CORNER=$corner HANDOFF_MODE=$mode CHECKS_DIR=$::check_dir]
+    set label [string trim "[expr {$mode eq "func" ? "" : $mode}] $corner"]
     foreach {key view} $::views { lappend environment HANDOFF_[string toupper $key]=$::path($key) }
     if {[catch {exec env {*}$environment {*}$::command [info script] >& $log} message]} {
-        cannot_run "the $name session [string trim "$corner"] failed, see $log"
+        cannot_run "the $name session $label failed, see $log"
     }
-    if {![file isfile $file]} { cannot_run "the $name session $corner wrote no results, see $log" }
+    if {![file isfile $file]} { cannot_run "the $name session $label wrote no results, see $log" }
     return [records $file]
 }
 
@@ -448,18 +457,17 @@ proc session_values {records} {
     list $ports $clocks
 }
 
-set figures {}
-foreach corner $corners {
-    lassign [session_values [run_session flat $corner]] flat_ports flat_clocks
-    lassign [session_values [run_session model $corner]] model_ports model_clocks
+# Port slacks of a model against the flat block, worst a group; each beyond the tolerance is a fault.
+proc compare_ports {label groups flat_ports model_ports} {
     set parts {}
     foreach {group pattern} $groups {
         set worst {max 0.0 min 0.0}
         set where {max "" min ""}
+        set timed 0
         dict for {name flat} $flat_ports {
             if {![string match [lindex $pattern 0] $name] && ![string match [lindex $pattern end] $name]} continue
             if {![dict exists $model_ports $name]} {
-                lappend faults "$corner $name untimed by the model"
+                lappend ::faults "$label $name untimed by the model"
                 continue
             }
             set model [dict get $model_ports $name]
@@ -467,8 +475,9 @@ foreach corner $corners {
                 set a [lindex $flat $index]
                 set b [lindex $model $index]
                 if {$a eq "-" && $b eq "-"} continue
+                incr timed
                 if {$a eq "-" || $b eq "-"} {
-                    lappend faults "$corner $name [expr {$side eq "max" ? "setup" : "hold"}] checked in one view only"
+                    lappend ::faults "$label $name [expr {$side eq "max" ? "setup" : "hold"}] checked in one view only"
                     continue
                 }
                 set difference [expr {$b - $a}]
@@ -476,14 +485,28 @@ foreach corner $corners {
                     dict set worst $side $difference
                     dict set where $side $name
                 }
-                if {abs($difference) > $tolerance} {
-                    lappend faults [format "%s %s %s %.1f ps in the model, %.1f flat" $corner $name \
+                if {abs($difference) > $::tolerance} {
+                    lappend ::faults [format "%s %s %s %.1f ps in the model, %.1f flat" $label $name \
                         [expr {$side eq "max" ? "setup" : "hold"}] $b $a]
                 }
             }
         }
+        if {!$timed} { lappend ::faults "$label $group timed in neither view" }
         lappend parts [format "%s setup %+.1f hold %+.1f" $group [dict get $worst max] [dict get $worst min]]
     }
+    return $parts
+}
+
+set figures {}
+foreach corner $corners {
+    lassign [session_values [run_session flat $corner]] flat_ports flat_clocks
+    lassign [session_values [run_session model $corner]] model_ports model_clocks
+    set parts [compare_ports $corner $groups $flat_ports $model_ports]
+
+    # scan_en in mode shift, from the shift model against the flat block in the same mode.
+    lassign [session_values [run_session flat $corner shift]] flat_ports -
+    lassign [session_values [run_session model $corner shift]] model_ports -
+    lappend parts {*}[lmap part [compare_ports "$corner shift" $shift_groups $flat_ports $model_ports] { string cat "shift $part" }]
     # The model's internal clock latency against the earliest and latest arrival at the registers.
     if {![dict size $flat_clocks] || ![dict exists $model_clocks model]} { cannot_run "no clock arrival at $corner" }
     set flat_early [tcl::mathfunc::min {*}[lmap {kind arrivals} $flat_clocks { lindex $arrivals 1 }]]

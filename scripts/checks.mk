@@ -294,6 +294,10 @@ check-handoff-bad: $(HANDOFF_BAD_DIR)/release_1_0.lef
 	    > $(HANDOFF_BAD_DIR)/covered_supply.out 2>&1
 	grep -q "^CHECK handoff FAIL [0-9]* faults (M8 obstructed over the whole block; M9 obstructed over the whole block; 2 pins obstructed on M9" \
 	    $(HANDOFF_BAD_DIR)/covered_supply.out
+	! CHECKS_DIR=$(HANDOFF_BAD_DIR) HANDOFF_SHIFT_SS=$(HANDOFF)/natore_sic_ss.lib $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD_DIR)/func_as_shift.out 2>&1
+	grep -q "^CHECK handoff FAIL 2 faults (ss shift scan_en setup checked in one view only; ss shift scan_en hold checked in one view only)" \
+	    $(HANDOFF_BAD_DIR)/func_as_shift.out
 	@grep -h "^CHECK" $(HANDOFF_BAD_DIR)/*.out
 
 endif

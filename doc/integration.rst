@@ -48,20 +48,24 @@ GDS                the routed block merged with the kit's cells and the SRAMs
 LEF                abstract with pins on M4 (east and west) and M5 (north and
                    south) and supply pins on M9, M1 to M7 obstructed but for
                    the pins' openings, and the M8 straps as drawn
-Liberty            timing models at SS and FF, each written in its own session
+Liberty            timing models of mode func (``natore_sic_ss.lib``,
+                   ``natore_sic_ff.lib``) and of mode shift
+                   (``natore_sic_shift_ss.lib``, ``natore_sic_shift_ff.lib``),
+                   each written in its own session
 Netlist            the final netlist, scan included
 SPEF               the extracted parasitics
 SDC                ``natore_sic_func.sdc`` and ``natore_sic_shift.sdc``, each
                    written in its own session
 =================  ============================================================
 
-``make check-handoff`` reads the LEF, both Liberty models and the netlist
+``make check-handoff`` reads the LEF, the Liberty models and the netlist
 under a small wrapper top. It checks that the pins agree in name, direction,
 side and layer, that the abstract's obstructions leave only the pins'
-openings (see Obstructions), and that each model's setup and hold at the
-rx, cx, tx and cfg/sts ports and its clock latency match the flat block at
-the same corner within 5 ps. When the SoC times the block through the
-models:
+openings (see Obstructions), and that each functional model's setup and
+hold at the rx, cx, tx and cfg/sts ports and its clock latency, and each
+shift model's setup and hold at ``scan_en``, match the flat block in the
+same mode at the same corner within 5 ps. When the SoC times the block
+through the models:
 
 - Load one corner's model per timing session. With both loaded, the fast
   corner was seen to take the slow model's internal clock latency.
@@ -259,9 +263,10 @@ Ports                           Func         Shift        Reason
 ``cfg_`` inputs                 300 ps       2,000 ps     the specification's budget for the
                                                           configuration stream
 ``sts_`` outputs                300 ps       2,000 ps     as ``cfg_``
-``scan_in``, ``scan_en``        296.3 ps     2,000 ps     40% of the period; ``scan_en`` is
-                                                          held at 0 in func, so its paths
-                                                          are signed off in shift
+``scan_in``                     296.3 ps     2,000 ps     40% of the period
+``scan_en``                     held at 0    2,000 ps     40% of the shift period; func
+                                                          holds it low, so it is timed in
+                                                          shift only (see Scan)
 ``scan_out``                    296.3 ps     2,000 ps     40% of the period
 ``rst_n``                       at most      at most      asynchronous; it reaches only the
                                 1,481.4 ps   10,000 ps    synchroniser's first stage, so it
@@ -345,7 +350,55 @@ reset:
 
 The SRAMs therefore stay off from the shift until the reset, whether
 ``scan_en`` falls before ``rst_n`` or in the same edge. A capture edge
-after a shift never reaches them.
+after a shift never reaches them. The scan shift check fills every word of
+the 13 SRAMs, ends each of 64 random shifts with ``scan_en`` low and an
+eight-edge reset, and then reads every word back.
+
+Timing of ``scan_en``
+~~~~~~~~~~~~~~~~~~~~~
+
+Mode shift times ``scan_en`` as an input with 0 to 2,000 ps of delay from
+the mean clock arrival, 40% of the 5 ns period. Setup and hold are checked
+at SS and at FF from the port through its buffer tree to every load:
+
+- the scan enable (SE) of every scan flop,
+- the test enable of every clock gate,
+- the gate on each SRAM's ``ce`` that holds the macro off while ``scan_en``
+  is high,
+- the input of the SRAM hold flop.
+
+Mode func holds ``scan_en`` at 0 by case analysis and times none of these
+paths. The hand-off views follow the modes:
+
+===========================  ==================================================
+View                         ``scan_en``
+===========================  ==================================================
+``natore_sic_shift.sdc``     input delay 0 to 2,000 ps, timed to every load
+``natore_sic_shift_ss.lib``  setup and hold arcs to ``clk``
+and ``_ff.lib``
+``natore_sic_func.sdc``      case analysis 0, no path
+``natore_sic_ss.lib`` and    no arc
+``natore_sic_ff.lib``
+===========================  ==================================================
+
+The SoC therefore times ``scan_en`` in its own shift mode, with the shift
+models. ``make check-scan-enable`` fails unless every SE pin, every test
+enable and every SRAM ``ce`` gate of the netlist is reached from
+``scan_en`` by a constrained path with non-negative setup and hold slack
+at both corners. On the layout of the RTL at 7d0f41d (before the SRAM
+hold flop) it gave these slacks in ps, setup over hold:
+
+======  ================  ================  ================
+Corner  SE                Test enables      SRAM ``ce``
+======  ================  ================  ================
+SS      +1,318.9/+57.5    +1,356.5/+131.9   +1,948.5/+526.3
+FF      +2,138.4/+27.9    +2,166.5/+62.6    +2,424.5/+249.6
+======  ================  ================  ================
+
+On that layout the shift models ask ``scan_en`` for 1,198 to 1,379 ps of
+setup and 141 to 266 ps of hold at SS (597 to 681 ps and 95 to 161 ps at
+FF) over their slew and load range. Most of the setup is the buffer tree
+of ``scan_en``, 18 buffers deep on its longest branch.
 
 Supply grid
 -----------

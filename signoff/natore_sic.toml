@@ -33,6 +33,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and reaches only the two-flop reset synchroniser"
 
+# Mode shift leaves scan_en free, so with scan_en low rst_n reaches the synchroniser's first stage
+# through its functional input there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is asynchronous and reaches only the two-flop reset synchroniser"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

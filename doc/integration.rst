@@ -324,15 +324,14 @@ outputs at the falling edge.
 
 The SDFH cell has only an inverted output, so every stage inverts. A chain
 of odd length gives the shifted stream inverted at ``scan_out``, and a
-chain of even length gives it true. The scan shift check measured every
-chain's length and inversion:
+chain of even length gives it true. On run P1 of the port repairs the scan shift check
+measured every chain's length and inversion:
 
 =============================  ===========  ==============
 Chains                         Flops        At ``scan_out``
 =============================  ===========  ==============
-0, 2, 5, 8, 10, 13             1,211        inverted
-1, 3, 4, 6, 7, 9, 11, 12, 14,  1,212        true
-15
+5, 10, 15                      1,213        inverted
+0 to 4, 6 to 9, 11 to 14       1,212        true
 =============================  ===========  ==============
 
 After a scan shift every register holds shifted data, so the SoC resets the
@@ -385,20 +384,21 @@ The SoC therefore times ``scan_en`` in its own shift mode, with the shift
 models. ``make check-scan-enable`` fails unless every SE pin, every test
 enable and every SRAM ``ce`` gate of the netlist is reached from
 ``scan_en`` by a constrained path with non-negative setup and hold slack
-at both corners. On the layout of the RTL at 7d0f41d (before the SRAM
-hold flop) it gave these slacks in ps, setup over hold:
+at both corners. On the layout of the port repairs (run P1, built by ``make
+signoff`` from a clean checkout) it gave these slacks in ps, setup over
+hold:
 
 ======  ================  ================  ================
 Corner  SE                Test enables      SRAM ``ce``
 ======  ================  ================  ================
-SS      +1,318.9/+57.5    +1,356.5/+131.9   +1,948.5/+526.3
-FF      +2,138.4/+27.9    +2,166.5/+62.6    +2,424.5/+249.6
+SS      +1,039.0/+68.9    +975.4/+164.1     +1,531.7/+838.6
+FF      +2,028.0/+28.3    +2,009.0/+66.1    +2,245.4/+406.3
 ======  ================  ================  ================
 
-On that layout the shift models ask ``scan_en`` for 1,198 to 1,379 ps of
-setup and 141 to 266 ps of hold at SS (597 to 681 ps and 95 to 161 ps at
-FF) over their slew and load range. Most of the setup is the buffer tree
-of ``scan_en``, 18 buffers deep on its longest branch.
+On that layout the shift models ask ``scan_en`` for 1,515 to 1,752 ps of
+setup and 84 to 220 ps of hold at SS (763 to 828 ps and 76 to 139 ps at
+FF) over their slew and load range, and ``make check-handoff`` passed on
+those views. Most of the setup is the buffer tree of ``scan_en``.
 
 Supply grid
 -----------

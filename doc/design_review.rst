@@ -1184,3 +1184,131 @@ Its findings are S1 to S3.
        measures it.
      - ``make check-floorplan`` on every placement (62.79% after stitching
        on the first pass at 666.6 ps), sign-off's die-area goal
+
+Switch-done events, WORK_READ waits and SRAM hold
+-------------------------------------------------
+
+Three recent changes were reviewed against the requirements, the
+specification, the interface specification and the Scan and Clock and
+reset sections of the integration notes. The RTL, the testbench and the
+runs were not read, and nothing was simulated. Edges count from the
+command of a full switch at 0 (S = 0, T = 34). A command at 11 is queued
+with T_B = 44, and one at 32 waits behind it with its swap at 60.
+
+We worked these cases edge by edge and found them consistent:
+
+- one cache access before, between or after a full and a queued command,
+  and after a replacing command, against the host rule of one access
+  between a BEAM command and its switch-done event,
+- a full switch's event at T + 8 at the latest against the earliest
+  following swap at T + 10, and a command at T_B starting a full switch,
+- COEF_READ behind full and reload-only switches, and its reply against
+  the switch-done event,
+- WORK_READ requested at T - 1, T + 2 and T + 3 of a full switch, and
+  the host's read rule against a reply queue of two,
+- resets whose synchronised reset starts at T_B + 12 and T_B + 14, a
+  LUT_WRITE and a COEF_WRITE whose last beat is at s - 1, and a reply
+  cut at s + 2,
+- ``scan_en`` and ``rst_n`` falling in the same edge with every value of
+  the synchroniser's shifted state, and capture edges between shifts.
+
+The faults found are these. The Fix column proposes a change, since this
+review changed no other file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Two switch-done events merge at an allowed spacing. Commands at 0,
+       11 and 32 swap at 34, 44 and 60. A STATUS_READ at 54 has its header
+       at 57, ahead of B's event, which is not yet due, and words at 58
+       to 61. B's event is due at 58 and taken at 62 (T_B + 18, the stated
+       latest), but C swaps at 60, so one event carries both swaps. The
+       interface says that this does not happen even with a reply ahead.
+       If the merged event still goes at 62, it comes before C's last
+       read (71), and a host that sent one COEF_WRITE at 33 and sends the
+       next after the event finds the waiting register full until 72
+       (``access_drop``). If the event waits for C instead (74), B's event
+       is 12 edges past its bound.
+     - medium
+     - Proposed: remove the no-merge sentence, make a merged event due on
+       the newest swap's condition and bound it from that swap, or keep a
+       second switch-done register.
+     - none yet. Proposed run: the case above, with the STATUS_READ at
+       T_B + 9 and T_B + 10 and a cache access just after the event.
+   * - V2
+     - Contradiction in the Beam switch rule. A queued switch has "reads
+       from R = T_B - 7", which puts its eight reads at 37 to 51 for
+       T_B = 44. The event rule and the paragraph on a command after a
+       queued swap put them at T_B - 3 to T_B + 11 (41 to 55), with the
+       engine starting at R. The event edge T_B + 14 and the free edge
+       T_B + 12 follow only from the latter.
+     - low
+     - Proposed: the engine starts at R = T_B - 7 and reads from T_B - 3
+       to T_B + 11.
+     - text only. ``review2_swap`` checks the swap edges, not the reads.
+   * - V3
+     - The status window no longer fits the events. A STATUS_READ with
+       arg[0] = 1 at T_B + 4 is captured at T_B + 5 and holds B's swap
+       (swap counter, new beam ID, no switch in progress), then clears.
+       B's event is taken at T_B + 14, nine edges later, where the
+       interface leaves only an event within four edges of the capture
+       undefined. Bit 25 also falls at T_B, while the switch holds the
+       bank macros until T_B + 12.
+     - low
+     - Proposed: state the window from the cause's edge (the swap, or an
+       error's cause) and note that bit 25 does not show when the macros
+       are free.
+     - none. The bench compares status words with the model.
+   * - V4
+     - Back-to-back reload-only switches. Commands at 0, 11, 32 and 48
+       swap at 34, 44, 60 and 76. B's rows land up to T_B + 16 or
+       T_B + 17 (header by T_B + 25, and six edges from read to row
+       write). A WORK_READ at 45 therefore restarts at C's swap at 60 and
+       again at 76. With a BEAM command every 16 edges it gets no header
+       while they continue. The stated bound of T_B + 25 holds only from
+       the last swap, and the text leaves open whether a swap in the edge
+       of the last row landing restarts the wait.
+     - low
+     - Proposed: give the bound from the last swap within the wait and
+       define the edge at which the wait ends.
+     - none yet. Proposed run: WORK_READ at T_B + 1 with swaps 16 apart.
+   * - V5
+     - Shifted data can clear the SRAM hold flop through the
+       synchroniser, whose two flops are on the chains. A shift leaves the
+       second flop asserted and the first deasserted. ``scan_en`` falls at
+       edge k and ``rst_n`` at k + 10, which the notes allow. At k the
+       synchronised reset clears the hold flop and the ce decode. From
+       k + 1 to k + 11 it is deasserted, so the block acts as released and
+       takes a COEF_WRITE at k + 2 to k + 4, which writes its word at
+       k + 7, before the real reset at k + 12. The notes promise that the
+       macros stay off until the reset and keep the flop off the chains
+       for this reason.
+     - low
+     - Proposed: ``rst_n`` low no later than the edge at which
+       ``scan_en`` falls, or ``cfg_tvalid`` low from the shift until
+       r + 3. Otherwise the flop should be cleared only from the third
+       edge after the shift.
+     - none yet. Proposed check: the scan check with that synchroniser
+       state, ``scan_en`` ten edges ahead of ``rst_n`` and a COEF_WRITE
+       between.
+   * - V6
+     - No mode times the fall of ``scan_en`` against functional edges.
+       Mode shift takes up to 2,000 ps of input delay and needs 1,515 to
+       1,752 ps of setup at SS, while mode func holds the pin at 0. If the
+       SoC changes to 1,350 MHz at the last shift edge, the edges at 2.2,
+       3.0 and 3.7 ns fall inside the transition, and its loads can disagree.
+       If the hold flop and the synchroniser see the fall before some ce
+       decode registers' SE pins do, those registers keep scan data while
+       the flop clears. The arrival order is in no document, so no write
+       was shown.
+     - low
+     - Proposed: the notes require the clock to stay at the shift rate,
+       or stop, until one shift period after ``scan_en`` falls.
+     - none. ``make check-scan-enable`` times only 5 ns edges.

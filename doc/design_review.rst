@@ -1212,8 +1212,10 @@ We worked these cases edge by edge and found them consistent:
 - ``scan_en`` and ``rst_n`` falling in the same edge with every value of
   the synchroniser's shifted state, and capture edges between shifts.
 
-The faults found are these. The Fix column proposes a change, since this
-review changed no other file.
+The faults found are these. Each was then checked by directed simulation
+of the RTL in the simulator, with the SRAM models of the testbench, on a
+scratch testbench that drives the ports as the directed runs do. That
+testbench was not kept. Edges in the last column count as above.
 
 .. list-table::
    :header-rows: 1
@@ -1225,90 +1227,103 @@ review changed no other file.
      - Fix
      - Covered by
    * - V1
-     - Two switch-done events merge at an allowed spacing. Commands at 0,
-       11 and 32 swap at 34, 44 and 60. A STATUS_READ at 54 has its header
-       at 57, ahead of B's event, which is not yet due, and words at 58
-       to 61. B's event is due at 58 and taken at 62 (T_B + 18, the stated
-       latest), but C swaps at 60, so one event carries both swaps. The
-       interface says that this does not happen even with a reply ahead.
-       If the merged event still goes at 62, it comes before C's last
-       read (71), and a host that sent one COEF_WRITE at 33 and sends the
-       next after the event finds the waiting register full until 72
-       (``access_drop``). If the event waits for C instead (74), B's event
-       is 12 edges past its bound.
-     - medium
-     - Proposed: remove the no-merge sentence, make a merged event due on
-       the newest swap's condition and bound it from that swap, or keep a
-       second switch-done register.
-     - none yet. Proposed run: the case above, with the STATUS_READ at
-       T_B + 9 and T_B + 10 and a cache access just after the event.
+     - Two switch-done events might merge at an allowed spacing. Commands
+       at 0, 11 and 32 swap at 34, 44 and 60. A STATUS_READ at 54 has its
+       header at 57 and words at 58 to 61, so B's event, due at 58, is
+       taken at 62 (T_B + 18), after C's swap. The interface claimed that
+       no event merges but gave no reason, and a merged event would either
+       come before C's last read (an access sent after it finds the waiting
+       register full) or 12 edges past B's bound.
+     - low (document only)
+     - The design does not merge. A swap changes the event word from the
+       fourth edge after it, so B's event at 62 carries B alone and C's
+       follows at 74. The interface (Replies and events) now gives this
+       reason with the spacings and latest edges.
+     - Directed simulation, not kept: the case above traced, then 14,907
+       cases with the second command at 11 to 33, the third at every edge
+       from T_B - 12 to T_B - 1 (swap T_B + 16), a STATUS_READ at T_B + 6
+       to T_B + 22 or none, and no cache access, one after the third
+       command with the next in the edge after C's event, or one before
+       the third command with the next in the edge after B's event. No
+       merge, no drop, every event in order, latest T_B + 18, every
+       written word read back.
    * - V2
-     - Contradiction in the Beam switch rule. A queued switch has "reads
+     - Contradiction in the Beam switch rule. A queued switch had "reads
        from R = T_B - 7", which puts its eight reads at 37 to 51 for
        T_B = 44. The event rule and the paragraph on a command after a
-       queued swap put them at T_B - 3 to T_B + 11 (41 to 55), with the
-       engine starting at R. The event edge T_B + 14 and the free edge
-       T_B + 12 follow only from the latter.
+       queued swap put them at T_B - 3 to T_B + 11 (41 to 55).
      - low
-     - Proposed: the engine starts at R = T_B - 7 and reads from T_B - 3
-       to T_B + 11.
-     - text only. ``review2_swap`` checks the swap edges, not the reads.
+     - The specification (Beam switch) now says that the engine starts at
+       R = T_B - 7 and reads row j at T_B - 3 + 2j, and names the replace
+       condition by the engine start.
+     - Directed simulation, not kept: commands at 0, 11, 32 and 48 with
+       the macro enables traced. The engines start at 13, 37, 53 and 69,
+       and the reads are at 17 to 31, 41 to 55, 57 to 71 and 73 to 87,
+       every second edge. It showed the case.
    * - V3
-     - The status window no longer fits the events. A STATUS_READ with
-       arg[0] = 1 at T_B + 4 is captured at T_B + 5 and holds B's swap
-       (swap counter, new beam ID, no switch in progress), then clears.
-       B's event is taken at T_B + 14, nine edges later, where the
-       interface leaves only an event within four edges of the capture
-       undefined. Bit 25 also falls at T_B, while the switch holds the
-       bank macros until T_B + 12.
+     - The status window no longer fits the events. A STATUS_READ at
+       T_B + 4 is captured at T_B + 5 and holds B's swap (swap counter, new
+       beam ID, no switch in progress), while B's event is taken at
+       T_B + 14. The interface left only an event within four edges of the
+       capture undefined. Bit 25 also falls at T_B, while the switch holds
+       the bank macros until T_B + 12.
      - low
-     - Proposed: state the window from the cause's edge (the swap, or an
-       error's cause) and note that bit 25 does not show when the macros
-       are free.
-     - none. The bench compares status words with the model.
+     - The interface (Status words) now gives the capture edges from the
+       swap (beam ID and bit 25 from T + 1, swap counter from T + 3), what
+       bit 25 covers, and the undefined window of an error from its
+       event's edge.
+     - Directed simulation, not kept: a STATUS_READ at every edge from
+       T - 4 to T + 16 of a full and of a queued switch, and one with
+       arg[0] = 1 at 0 to 8 edges after a bad packet. It showed the case.
+       A read at T_B + 2 to T_B + 10 counts the swap 7 to 11 edges before
+       its event is taken. The bad packet (event at e + 4) is in a capture
+       from e + 3 and not in one at e + 2.
    * - V4
      - Back-to-back reload-only switches. Commands at 0, 11, 32 and 48
-       swap at 34, 44, 60 and 76. B's rows land up to T_B + 16 or
-       T_B + 17 (header by T_B + 25, and six edges from read to row
-       write). A WORK_READ at 45 therefore restarts at C's swap at 60 and
-       again at 76. With a BEAM command every 16 edges it gets no header
-       while they continue. The stated bound of T_B + 25 holds only from
-       the last swap, and the text leaves open whether a swap in the edge
-       of the last row landing restarts the wait.
+       swap at 34, 44, 60 and 76. A WORK_READ at 45 waits again at each
+       later swap, so the stated bound of T_B + 25 holds only from the
+       last swap, and with a BEAM command every 16 edges the read gets no
+       header while they continue.
      - low
-     - Proposed: give the bound from the last swap within the wait and
-       define the edge at which the wait ends.
-     - none yet. Proposed run: WORK_READ at T_B + 1 with swaps 16 apart.
+     - The interface (Replies and events) now bounds the header from the
+       last swap before it, states that a swap during the wait starts it
+       again, and that the read waits while commands come every 16 edges.
+     - Directed simulation, not kept: two to six commands at 0, 11, 32,
+       48, 64 and 80 and a WORK_READ at T_B + 1 to T_B + 3. Every header
+       came 25 edges after the last swap (69, 85, 101, 117, 133) with the
+       newest set. It showed the case.
    * - V5
-     - Shifted data can clear the SRAM hold flop through the
-       synchroniser, whose two flops are on the chains. A shift leaves the
-       second flop asserted and the first deasserted. ``scan_en`` falls at
-       edge k and ``rst_n`` at k + 10, which the notes allow. At k the
-       synchronised reset clears the hold flop and the ce decode. From
-       k + 1 to k + 11 it is deasserted, so the block acts as released and
-       takes a COEF_WRITE at k + 2 to k + 4, which writes its word at
-       k + 7, before the real reset at k + 12. The notes promise that the
-       macros stay off until the reset and keep the flop off the chains
-       for this reason.
-     - low
-     - Proposed: ``rst_n`` low no later than the edge at which
-       ``scan_en`` falls, or ``cfg_tvalid`` low from the shift until
-       r + 3. Otherwise the flop should be cleared only from the third
-       edge after the shift.
-     - none yet. Proposed check: the scan check with that synchroniser
-       state, ``scan_en`` ten edges ahead of ``rst_n`` and a COEF_WRITE
-       between.
+     - Shifted data can leave the synchroniser asserting reset (second
+       flop asserted, first released). With ``scan_en`` falling at k and
+       ``rst_n`` at k + 10, the synchronised reset at k clears the hold
+       flop, the block is out of reset from k + 1, and a COEF_WRITE at
+       k + 2 to k + 4 is written before the reset at k + 12. The
+       integration notes promised that the SRAMs stay off until the reset.
+     - low (document only)
+     - The integration notes (Scan) now promise only that the SRAMs never
+       act on a shifted request, state that a shifted synchroniser gives
+       a reset of one or two edges and then runs the block until the
+       reset on ``rst_n``, and require the host to send no packet from the
+       shift until r + 3. The write is the host's own request after a
+       reset, not shifted state, so the RTL needs no change.
+     - Directed simulation, not kept: the synchroniser set to each of its
+       four states after a shift, ``scan_en`` low at k, a COEF_WRITE at
+       k + 2 to k + 4 or none, ``rst_n`` low from k + 10 for eight edges,
+       then a COEF_READ. In the reviewed state the write lands and with no
+       write the word is unchanged. With both flops asserted or only the
+       first, the header at k + 2 is not accepted (bad packet), and with
+       both released the SRAMs stay held and the write is lost.
    * - V6
      - No mode times the fall of ``scan_en`` against functional edges.
-       Mode shift takes up to 2,000 ps of input delay and needs 1,515 to
-       1,752 ps of setup at SS, while mode func holds the pin at 0. If the
-       SoC changes to 1,350 MHz at the last shift edge, the edges at 2.2,
-       3.0 and 3.7 ns fall inside the transition, and its loads can disagree.
-       If the hold flop and the synchroniser see the fall before some ce
-       decode registers' SE pins do, those registers keep scan data while
-       the flop clears. The arrival order is in no document, so no write
-       was shown.
-     - low
-     - Proposed: the notes require the clock to stay at the shift rate,
-       or stop, until one shift period after ``scan_en`` falls.
-     - none. ``make check-scan-enable`` times only 5 ns edges.
+       Mode shift takes up to 2,000 ps of input delay and the shift models
+       ask 1,515 to 1,752 ps of setup at SS, while mode func holds the pin
+       at 0. If the clock changes to 1,350 MHz at the last shift edge, the
+       next edges fall inside the transition, and the hold flop and the
+       synchroniser could see the fall before some enable registers' SE
+       pins do.
+     - low (document only)
+     - The integration notes (Clock and reset) now require the next clock
+       edge at least one shift period after the last shift edge, with
+       ``scan_en`` falling in the timing of mode shift.
+     - None. Not simulated, since the RTL has no scan chains and no delay
+       on ``scan_en``; ``make check-scan-enable`` times only 5 ns edges.

@@ -287,6 +287,13 @@ Clock and reset
 - ``scan_en`` must be low in functional operation. It opens every clock
   gate, switches every scan flop to its scan input and holds every SRAM
   off.
+- ``scan_en`` falls with the timing of mode shift, and the next clock edge
+  comes at least one shift period (5 ns) after the last shift edge. The
+  functional clock may start from that edge. Mode shift times the fall
+  only against 5 ns edges, and mode func holds ``scan_en`` at 0, so no
+  mode times a fall that faster edges follow. At such edges the scan
+  flops, the clock gates, the SRAM ``ce`` gates and the SRAM hold flop
+  could see the fall at different edges.
 
 The reset sequence is given by the specification (specification, Reset).
 Edge s is the first edge that samples ``rst_n`` low, and edge r the first
@@ -347,11 +354,19 @@ reset:
   otherwise clear it and let the SRAMs act on shifted requests.
 - The enables stay low for as long as the synchronised reset is asserted.
 
-The SRAMs therefore stay off from the shift until the reset, whether
-``scan_en`` falls before ``rst_n`` or in the same edge. A capture edge
-after a shift never reaches them. The scan shift check fills every word of
-the 13 SRAMs, ends each of 64 random shifts with ``scan_en`` low and an
-eight-edge reset, and then reads every word back.
+The SRAMs therefore never act on a shifted request, whether ``scan_en``
+falls before ``rst_n`` or in the same edge, and a capture edge after a
+shift never reaches them. The two synchroniser flops are on the chains,
+so the shift can leave them asserting the synchronised reset while
+``rst_n`` is still high. One or both of the first two edges with
+``scan_en`` low are then reset edges, which clear the hold flop and the
+enable registers, and the block runs out of reset after them until the
+reset on ``rst_n`` reaches it. A packet taken in that gap is carried out
+(a COEF_WRITE writes its word), so the host sends no packet from the shift
+until r + 3 of the reset that follows it.
+
+The scan shift check fills every word of the 13 SRAMs, ends each of 64
+random shifts with ``scan_en`` low and an eight-edge reset, and then reads every word back.
 
 Timing of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~

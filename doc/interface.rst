@@ -126,11 +126,13 @@ error          [31:28] 0xF, [15:0] sticky error bits when sent
 
 Each event has a reserved register and needs no queue entry. The swap
 count is a 4-bit count of swaps since reset that wraps and is never
-cleared, so the first switch-done event after reset shows 1. A swap that
-comes before the previous switch-done event has gone out updates that event
-(the swap count shows the merge). This does not happen at the spacing of
-swaps that the Beam switch section allows, even with a reply ahead of each
-event. When both events are due, switch done goes first. Bits not listed in
+cleared, so the first switch-done event after reset shows 1. Every swap
+gets an event of its own. A swap changes the event word from the fourth
+edge after it, so an event taken up to three edges after the next swap
+still carries its own swap alone. The next swap comes at least 10 edges
+after a full switch's swap and 16 edges after a reload-only switch's, and
+the events are taken by T + 8 and T_B + 18 even with a reply ahead (below).
+When both events are due, switch done goes first. Bits not listed in
 an event word are zero. Sticky bits that rise while an error event waits go
 out in that event. The swap count is apart
 from the saturating swap counter of status word 3. An error event is raised when a sticky
@@ -174,10 +176,13 @@ it by their beats. Two reads also wait in the core:
   cache). Its header is then taken by T + 2 of a full switch and by
   T_B + 16 of a reload-only switch.
 - A WORK_READ waits while the reload of the active set still writes rows,
-  from the swap until all eight rows have landed. Its header is then
-  taken by T + 11 of a full switch and by T_B + 25 of a reload-only
-  switch. A later swap within that wait starts it again for the new set.
-  A write-back row request in the edge of the read delays it by one edge.
+  from the swap until all eight rows have landed. A swap that comes while
+  the read waits starts the wait again for the new set, so the header is
+  taken by 11 edges after the last swap before it when that is a full
+  switch's swap, and by 25 edges after it when that is a reload-only
+  switch's. Under a BEAM command every 16 edges the read waits until the
+  commands stop. A write-back row request in the edge of the read delays
+  it by one edge.
 
 The reply queue holds two replies, the one being sent and one waiting. An
 entry is in use from its request until its last beat is driven, so a read
@@ -210,10 +215,16 @@ Sticky bits: 0 ``bad_packet``, 1 ``rx_overrun``, 2 ``tx_underflow``, 3
 ``tx_overflow``, 4 ``read_drop``, 5 ``access_drop``, 6 ``beam_replaced``, 7
 ``lut_reject``, 8 ``invalid_lookup``, 9 ``rx_lost``. Counters saturate at
 their all-ones value. The status words are captured in the edge after the
-request's last beat; whether an event within four edges of that capture is
-in it is not defined. With arg[0] = 1 the sticky bits and counters clear
-right after the capture. An event that the capture does not hold stays
-counted after a clear.
+request's last beat. A capture at T + 1 or later of a swap at edge T shows
+the new beam ID and bit 25 low, and one at T + 3 or later also counts the
+swap in word 3, while the swap's switch-done event comes up to 18 edges
+after the swap. Bit 25 is high from a BEAM command to the swap of the last
+switch in progress, so it does not show when a reload-only switch frees the
+bank macros (T_B + 12). Whether an error is in a capture made within four
+edges before its event's edge with ``sts`` idle is not defined. An earlier
+capture does not hold it and a later one does. With arg[0] = 1 the sticky
+bits and counters clear right after the capture. An error that the capture
+does not hold stays counted after a clear.
 
 Where requests meet
 -------------------

@@ -266,11 +266,13 @@ newer one's. A command at edge c_B while a switch is in progress:
   its lookup is ready before the first reload read; the swap stays at
   T = S + 34 and a write-back already started stays;
 - otherwise, when no switch is queued, is *queued*: it becomes a
-  reload-only switch with reads from R = T_B - 7 and its swap at
-  T_B = max(T + 10, c_B + 13). It does no write-back, since the set it
+  reload-only switch with its swap at T_B = max(T + 10, c_B + 13), whose
+  engine starts at R = T_B - 7 and reads row j at T_B - 3 + 2j, the last
+  at T_B + 11. It does no write-back, since the set it
   replaces is frozen from its start and takes no update;
-- replaces the target of a queued switch whose reads have not started
-  (c_B + 6 <= R), without moving R or T_B;
+- replaces the target of a queued switch when its own lookup is ready
+  before that switch's engine starts (c_B + 6 <= R), without moving R or
+  T_B;
 - else waits behind the reload-only switch in progress, as a new queued
   switch with T = max(T_prev + 16, c_B + 13), so that its reads follow the
   last read of the previous one with one edge free for a waiting cache
@@ -287,8 +289,8 @@ replace its target is at S + 10, and is served at S + 34, 24 edges after it.
 A command at S + 11 is queued with T_B = max(S + 44, S + 24) = S + 44, which
 is 33 edges after it. A third command at S + 12 replaces the queued target
 (its lookup is ready at S + 18, before R = S + 37) and is served at S + 44,
-32 edges after it. A command just after the queued switch has started its
-reads (c = R - 5 = S + 32) waits for T = max(S + 60, S + 45) = S + 60, 28
+32 edges after it. A command too late to replace the queued target
+(c = R - 5 = S + 32) waits for T = max(S + 60, S + 45) = S + 60, 28
 edges after it. The longest wait from a command to its set is therefore 34
 edges, met by the full switch itself. The Murphi model of the sequencer
 checks the bound for every spacing of up to three commands and every pass

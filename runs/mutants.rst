@@ -351,6 +351,35 @@ so the sign-off bench of the frozen design passes. The run ``late_lookup``
 (``tests/cases/late_lookup``) now holds the case, and the sign-off bench of
 ECO 1 runs it within ``switch``.
 
+Draw on the RTL of the port repairs
+-----------------------------------
+
+The port repairs add the SRAM hold term to every SRAM wrapper and the
+switch-done and WORK_READ logic of commit a85eb89. The mutants group of
+the whole sign-off of ``natore_sic`` on P1 (``make signoff`` from a clean
+checkout, runs/port_repairs.rst) passed with 29 of 30 in the draw over all
+modules and the same three control survivors::
+
+  PASS  mutants      2 of 2 items passed, 4284 s
+    note: survivor 9 (all): rtl/sic_sram_256x32.sv:21: u_cache.g_bank[0].u_bank_even.hold
+          stuck at 0 in '~hold', in the logic of u_lut.u_sram.read_data
+    note: survivor 90 (control): rtl/sic_cfg.sv:610: ...
+    note: survivor 103 (control): rtl/sic_lane.sv:274: ...
+    note: survivor 108 (control): rtl/sic_switch.sv:235: ...
+
+Survivor 9 takes the hold term out of the lookup SRAM's enable. The
+sign-off bench never writes the lookup SRAM within two edges of a reset,
+so it passes. The directed run ``reset_write`` (tb/natore_sic_directed_tb.sv,
+``make sim``) does: on a copy of the RTL with ``~hold`` replaced by
+``~1'b0`` in rtl/sic_sram_256x32.sv, built and run by hand in the simulator,
+it fails at its first case::
+
+  MISMATCH edge 40: LUT_READ of 16: expected b0000020 got f1000128
+  reset write: LUT_WRITE ending at s + 0, case 0, carried out
+
+The directed runs cannot join the sign-off bench, whose file and cases are
+locked, so survivor 9 stays a survivor of the sign-off's draw.
+
 Open
 ----
 

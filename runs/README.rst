@@ -329,6 +329,33 @@ clocks. Area is the standard-cell area without macros.
      - 0
      - 113,490
      - 17,659 (standard cells, sign-off)
+   * - `port_repairs`_ P1: switch-done event, WORK_READ wait and SRAM hold in the RTL, lane 5's macros kept off the east strip
+     - ECO after detailed routing; flow judge passes with the 5 ps setup margin
+     - +6.66 (flow)
+     - 0
+     - +4.81 (flow, FF)
+     - 34 tracks on 34 edges
+     - 0
+     - 110,716
+     - 23,496 (synthesis)
+   * - `port_repairs`_ P1, whole sign-off of ``natore_sic_1500`` (``make signoff``, clean checkout of 82239d6)
+     - SIGNOFF PASS (28 checks, the 5 ps setup goal met); own checks at 1,500 MHz pass
+     - +7.8
+     - 0
+     - +5.0 (FF)
+     - 34 tracks on 34 edges
+     - 0
+     - 110,716
+     - 17,340 (standard cells, sign-off)
+   * - `port_repairs`_ P1, whole sign-off of ``natore_sic`` (same run)
+     - SIGNOFF OPEN: 27 checks pass, power goal open (77.80 mW against 77.71 mW, tb/pending); own power check 37.085 mW against 37.0 mW
+     - +35.4
+     - 0
+     - +5.0 (FF)
+     - 34 tracks on 34 edges
+     - 0
+     - 110,716
+     - 17,340 (standard cells, sign-off)
 
 .. _first_synthesis: first_synthesis.rst
 .. _first_placement: first_placement.rst
@@ -342,6 +369,7 @@ clocks. Area is the standard-cell area without macros.
 .. _release_1_2: release_1_2.rst
 .. _release_2_0: release_2_0.rst
 .. _spare_cells: spare_cells.rst
+.. _port_repairs: port_repairs.rst
 .. _flow_correlation: flow_correlation.rst
 .. _power_recovery: power_recovery.rst
 .. _speed_grade: speed_grade.rst

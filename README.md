@@ -7,8 +7,8 @@ per stream pair, refines every tap with an LMS update once per sample, and
 keeps the leakage channels of 64 beams in a coefficient cache of twelve
 SRAMs, from which it interpolates the working set of the scheduled beam on
 each beam switch. It is one flat ASAP7 block, `natore_sic`, with 13 SRAM
-macros, clocked at 1,350 MHz at the slow corner. A 1,500 MHz speed grade
-from one layout is in progress.
+macros, clocked at 1,350 MHz at the slow corner, with a 1,500 MHz speed
+grade from the same layout.
 
 ![floorplan of releases 1.2 and 2.0: macros with halos, columns, spare groups and pins, 251 x 168 um](runs/floorplan.png)
 
@@ -98,56 +98,74 @@ release 1.2's (`make check-abstract`).
   data (the lanes' interpolator capture registers, row port and rounded
   transmit history, up to about 2 mW) are left for a later respin.
 
-**Speed grade (release 3.0, part one).** Main now builds one layout for
-1,500 MHz, to be signed off at two grades: `natore_sic` at 1,350 MHz and
+**Speed grade and port repairs (main).** Main builds one layout for
+1,500 MHz and signs it off at two grades: `natore_sic` at 1,350 MHz and
 `natore_sic_1500` at 1,500 MHz (666.6 ps, with the port budgets as shares
 of the period; specification, Speed grade). Release 2.0 stays the current
 release and rebuilds from its commit (`make release-build RELEASE=2.0`).
-The first full pass at 666.6 ps is run R5 of the speed grade's record,
-laid out by the flow of commit 8b2dbcd (the same DEF, `54a4cd15...`, from a
-clean clone of commit 981eca1). Both whole sign-off runs took that
-development build's layout (`-D layout=`), not a clean checkout, so
-neither is a release. R5's figures:
+After the first full pass at 666.6 ps (R5 of runs/speed_grade.rst), five
+faults were mended (runs/port_repairs.rst):
 
-| Target | 1,350 MHz | 1,500 MHz | Run |
+- A switch-done event now waits for the switch's last reload read and for
+  the cache access that waited behind it (T + 4 after a full switch,
+  T_B + 14 after a reload-only one, with `sts` idle), so a host that keeps
+  the cache-access rule never loses an access.
+- A WORK_READ waits while a reload still writes rows into the active set,
+  so it returns the old or the new set, never an older one.
+- Every SRAM is held off from a scan shift until the first edge of the
+  synchronised reset, by one flop kept off the scan chains, and while that
+  reset lasts, so the SRAMs keep their words through a shift and its reset
+  and a write whose last beat is taken at s is ignored.
+- Mode shift times `scan_en` to every scan enable, test enable and SRAM
+  enable gate, and the hand-off views carry shift-mode timing models.
+
+The layout was run again for these changes (run P1). `make signoff` from a
+clean checkout of commit 82239d6 (142 minutes) gave these results. Only
+`natore_sic_1500`'s SIGNOFF PASS is a sign-off; `natore_sic` is open on
+its power goal.
+
+| Target | 1,350 MHz (`natore_sic`) | 1,500 MHz (`natore_sic_1500`) | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 28 passed, goals of release 2.0 included (power 77.15 mW with the SRAMs, leakage 1.91 mW) | SIGNOFF OPEN, 27 passed, open: the 5 ps setup goal | sign-off on R5 |
-| Setup at SS | +28.2 ps (rx_data[98]), goal 5 ps | +0.84 ps (rx_data[98]), goal 5 ps | sign-off on R5 |
-| Hold at FF | +0.03 ps (rx_data[39]) | +0.03 ps (rx_data[39]) | sign-off on R5 |
-| Full-load standard-cell power at TT | 36.44 mW (bound 37.0 mW) | 40.47 mW at 68.3 Msps, no bound | power check on R5 |
-| Idle, worst stream pair | 4.3%, 34.4% | 4.2%, 34.3% | power check on R5 |
-| Clock insertion at SS, skew SS/FF | 295.4 to 333.8 ps, 38.4/25.5 ps (at most 370, 50/45) | the same, against 333 and 46/41 ps: insertion misses by 0.8 ps | design figures on R5 |
-| SLVT | 16,254 of 112,410 cells, 14.5% (at most 28%) | the same | design figures on R5 |
-| Utilization after scan stitching | 62.79% (61% to 63%) | the same | floorplan check on R5 |
-| Cells at synthesis | 99,478 (release 2.0: 94,807), under about 105,000 | the same | sign-off's size figure |
+| Sign-off verdict | SIGNOFF OPEN, 27 passed, open: the power goal of release 2.0 (77.80 mW with the SRAMs against 77.71 mW, listed) | **SIGNOFF PASS**, 28 passed, its 5 ps setup goal met | sign-off on P1 |
+| Setup at SS | +35.4 ps | +7.8 ps (goal 5 ps) | sign-off on P1 |
+| Hold at FF | +5.0 ps | +5.0 ps | sign-off on P1 |
+| Leakage with the SRAMs | 1.93 mW (goal at most 1.999 mW) | no goal | sign-off on P1 |
+| Full-load standard-cell power at TT | 37.085 mW against release 2.0's 37.0 mW (listed), clock network 10.33 mW | 41.18 mW at 68.3 Msps, no bound | power check on P1 |
+| Idle, worst stream pair | 5.3%, 35.0% | 5.2%, 34.9% | power check on P1 |
+| Clock insertion at SS, skew SS/FF | 286.6 to 331.8 ps, 45.1/29.2 ps (at most 370, 50/45) | the same, against 333 and 46/41 ps | design figures on P1 |
+| Port registers against the mean clock arrival | 25.4 ps at SS (at most 30) | the same | sign-off on P1 |
+| Static IR drop | 0.71% | 0.79% | sign-off on P1 |
+| SLVT | 16,611 of 109,636 cells, 15.2% (at most 28%) | the same | design figures on P1 |
+| Cells at synthesis | 99,049 (R5: 99,478) | the same | sign-off's size figure |
+| Scan | 16 chains, every SRAM word kept over 64 random shifts; `scan_en` +1,039 ps setup, +28.3 ps hold (mode shift) | the same | own scan and scan_en checks on P1 |
+| Mutants | 29 of 30, 17 of 20 in control (survivors 9, 90, 103, 108; the directed run `reset_write` kills 9, runs/mutants.rst) | the same draw and survivors | sign-off on P1 |
 
-The lanes close at 666.6 ps in their present stages through synthesis's
-faster arithmetic (one lane alone placed with +13.2 ps, `make
-lane-trial`). One RTL change was made: the receive data register loads in
-every edge (commit 53ef6c8), because its enable from `rx_tvalid` could not
-reach 128 registers within 233 ps, and `make lockstep` runs the RTL in step
-with release 2.0's at every port. Repair may no longer swap a cell to a
-leakier Vt (SLVT fell from 35.8% to 14.3%), and the ECO stage pads the
-receive inputs that hold repair leaves short.
+**RTL freeze.** The RTL was frozen at commit 53ef6c8. It changed after the
+freeze only for the faults above, each shown by a failing test: commit
+a85eb89 (switch-done event and WORK_READ) and commit f13ff67 (SRAM hold).
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
-**RTL freeze.** The RTL is frozen at commit 53ef6c8. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+Open:
 
-Open in the speed grade, for its closure:
-
-- Setup at SS keeps 0.84 ps at 1,500 MHz, not the 5 ps for metal ECOs
-  (tb/pending), and hold at FF on the receive data bits keeps 0.03 ps,
-  which leaves no margin for the SoC's own timing of the block. The
-  receive window is bought with buffers; hold from wire and the receive
-  registers' clock offset are not used yet.
-- Clock insertion at SS reaches 333.8 ps against the 333 ps derived for
-  666.6 ps, so the design figures fail at 1,500 MHz (tb/pending).
-- No hand-off views are written for the grade yet, and leakage at SS is
-  not measured. `make power-breakdown` still takes its per-cycle column
-  from design.json's period.
-- A reading of the lockstep bench: if `scan_en` falls in the edge in which
-  `rst_n` goes low, the SRAM enables decode shifted state for two edges.
-  This is reasoning only; no test covers it.
+- Full-load power at 1,350 MHz misses release 2.0's bounds: 37.085 mW
+  against 37.0 mW at TT in the power check, and 77.80 mW with the SRAMs
+  against the goal of 77.71 mW in sign-off (tb/pending). The tree of P1
+  took 152 more clock buffers than R5's, and its network 0.52 mW more;
+  no layout run was made to win it back.
+- Hold at FF keeps 5.0 ps, and the SoC's flat timing of the block may
+  read a few ps less.
+- Mutant survivor 9 (the hold term of the lookup SRAM's enable) is caught
+  only by the directed bench, which cannot join the locked sign-off bench.
+- `make release` and the hand-off views at two grades were not run on P1;
+  the views of mode shift were written and checked on P1 (`make handoff
+  check-handoff`), and leakage at SS is not measured. `make
+  power-breakdown` still takes its per-cycle column from design.json's
+  period.
+- A WORK_READ waits for as long as reload-only switches follow each other
+  at the least spacing (interface, Replies and events).
+- The sign-off bench checks only the earliest edge of a switch-done event;
+  its latest edge is checked by the directed runs and the lockstep bench.
 
 **RTL.** The RTL of releases 1.0 and 1.1 was frozen at commit bc07ddd,
 with only the lane-count stop of release 1.1 (commit 6180ed2) after it.
@@ -161,20 +179,20 @@ layout.
 
 ```
 make ci          # what CI runs (the test command)
-make sim         # every bench run in the simulator, with the sweeps and review runs
+make sim         # every bench run in the simulator, with the sweeps, review runs and directed runs
 make sim-bad     # the bench on faulty cases, which it must fail
 make place       # synthesis and layout up to detailed placement
 make model       # Murphi models (needs the Debian package rumur)
-make own-checks  # scan shift, reset from X, design figures, power ratios
+make own-checks  # scan shift with SRAM readback, scan_en timing, reset from X, figures, power, spares
 make power-breakdown  # the power check's runs by clock network, registers and unit
 make signoff     # the layout once, the whole sign-off at 1,350 and at 1,500 MHz, the own checks at both
 make own-checks-1500  # design figures and power ratios at 1,500 MHz, after make own-checks
-make lockstep    # the RTL beside release 2.0's RTL at every port, locked cases and random seeds
+make lockstep    # the RTL beside release 2.0's: cx and scan_out each edge, sts within the stated bounds
 make speed-gate  # release 2.0's layouts timed at 1,500 MHz (after make release-build RELEASE=2.0)
 make lane-trial  # one lane synthesized and placed alone at 1,500 MHz
 make lanes       # elaboration at L = 3 to 7: only 6 may pass
 make release     # the sign-off command's release run, after make signoff
-make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+make handoff     # GDS, LEF, Liberty of modes func and shift at SS and FF, netlist, SPEF and SDC
 make check-handoff  # the hand-off views against each other and the flat block
 make equivalence    # the synthesized netlist against the RTL, the routed one against it
 make release-build RELEASE=1.2  # an old release's layout and views from its commit

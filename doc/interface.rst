@@ -169,7 +169,9 @@ error event by e + 11.
 The header of a reply is taken at these edges after the request's beat
 (edge p) while ``sts`` is idle: STATUS_READ p + 3, LUT_READ p + 6,
 COEF_READ p + 7 and WORK_READ p + 8. Replies and events ahead of it delay
-it by their beats. Two reads also wait in the core:
+it by their beats, and a dropped COEF_READ ahead of a STATUS_READ can delay
+it by one edge (see the reply queue below). Two reads also wait in the
+core:
 
 - A COEF_READ runs after the last reload read of every switch started by
   an earlier BEAM command (specification, Configuration access to the
@@ -194,7 +196,8 @@ A host that sends each read request only after the header beat of the
 previous reply never loses one. A COEF_READ that finds both reply entries
 in use is counted as ``read_drop`` only, whatever the waiting register
 holds. A COEF_READ that the waiting register drops keeps its reply entry in
-use for the two edges after its request. A COEF_READ that waits behind a
+use for the two edges after its request, and a STATUS_READ taken in the
+next edge has its header at p + 4. A COEF_READ that waits behind a
 switch keeps its place in the order, so the replies behind it wait too.
 
 Status words

@@ -329,10 +329,8 @@ replaced before its swap counts nothing. The set is also not valid after
 reset, so the first switch after reset writes nothing back.
 
 Every swap sends a switch-done event once the switch's last reload read has
-passed and the cache access that waited for it has run. While ``sts`` is
-idle the event is taken at T + 4 for a full switch and at T_B + 14 for a
-reload-only switch, whose reads end at T_B + 11 (see the interface,
-Replies and events).
+passed and the cache access that waited for it has run. The interface
+(Replies and events) gives the edges at which the event is taken.
 
 Configuration access to the cache
 ---------------------------------

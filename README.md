@@ -107,9 +107,9 @@ After the first full pass at 666.6 ps (R5 of runs/speed_grade.rst), five
 faults were mended (runs/port_repairs.rst):
 
 - A switch-done event now waits for the switch's last reload read and for
-  the cache access that waited behind it (T + 4 after a full switch,
-  T_B + 14 after a reload-only one, with `sts` idle), so a host that keeps
-  the cache-access rule never loses an access.
+  the cache access that waited behind it (its edges are in the interface,
+  Replies and events), so a host that keeps the cache-access rule never
+  loses an access.
 - A WORK_READ waits while a reload still writes rows into the active set,
   so it returns the old or the new set, never an older one.
 - Every SRAM is held off from a scan shift until the first edge of the
